@@ -1,0 +1,713 @@
+=====================================
+Tilcara-CID block specification
+=====================================
+
+Tilcara-CID finds the carrier ID of a satellite transponder carrier. The
+channelizer upstream replays a captured snapshot of one carrier several times
+over four sample links. In the acquisition passes four correlator slices test
+up to 1,024 hypotheses (four Doppler bins, one per slice, times up to 256 code
+phases) and dump partial sums into eight accumulation banks. After the last
+acquisition pass the banks are drained into a peak search that picks the
+winning hypothesis. One more replay, the despread pass, runs the slices at the
+winning code phase. The winner's dumps become soft symbols for a K=7 rate-1/2
+Viterbi decoder and a BCH(127,64) decoder, which return the 64-bit ID on the
+result port.
+
+The block is built on IHP SG13G2 with a 135 MHz core clock (7.41 ns). It has
+two levels: the top ``cid_top`` and the hardened slice ``cid_slice``, placed
+four times as ``u_slice0`` to ``u_slice3``. Ports, ring registers and the
+outcome of every collision are in the interface specification
+(Tilcara-CID interface specification). This document gives the operation, the
+arithmetic that the reference model and the RTL share bit for bit, the
+pipeline, the budgets, the floorplan and the clocking.
+
+Signal model
+============
+
+Beat ``n`` of a pass carries one complex sample ``x[n]`` and the host
+estimate ``e[n]`` (10-bit signed I and Q each). The wanted carrier is
+
+.. code-block:: text
+
+   x[n] - e[n] = A * b[sym(n)] * (1 - 2 c[(n + tau) mod 1024]) * exp(j (theta + 2 pi f n)) + noise
+
+where ``c`` is the 1,024-chip code, ``tau`` the code phase (0 to 255), ``f``
+the residual Doppler, ``theta`` the carrier phase and ``b`` the coded data
+symbol (+1 for a coded bit 0, -1 for a 1). A symbol lasts ``W`` windows of 32
+beats (``W`` is the ring field ``sym_windows``), and the snapshot starts on a
+symbol boundary. One snapshot holds one frame of 266 coded symbols, so a pass
+is at least ``266 * 32 * W`` beats long for the ID to decode.
+
+Because the data symbols modulate the code, a coherent sum over the whole
+snapshot is proportional to the sum of the symbol signs, which can be zero.
+Acquisition therefore accumulates the complex square of each window's dump,
+which removes the symbol sign and doubles the carrier phase. The winner's
+phase is recovered modulo 180 degrees, and the remaining sign ambiguity is
+resolved in the Viterbi decoder (see Viterbi decoder).
+
+Hypotheses
+==========
+
+A hypothesis is a slice ``s`` (its Doppler bin) and a code phase ``p``. Its
+index is ``h = 256*s + p`` (10 bits). The ring field ``phase_count`` (1 to 256)
+sets how many phases each bin tests, so a carrier tests ``4 * phase_count``
+hypotheses. Acquisition pass ``k`` runs lane ``l`` of every slice at phase
+``p = k*LANES + l``, and a dump whose phase is at or above ``phase_count`` is
+dropped in the slice. The carrier takes ``P = ceil(phase_count / LANES)``
+acquisition passes.
+
+The dump index is ``{ctx, h}`` (11 bits). The bank is ``h[2:0]`` and the bank
+address is ``{ctx, h[9:3]}``. ``LANES`` is a multiple of 8, so
+``h[2:0] = l[2:0]``, and the eight dumps that the four slices send in one
+cycle fall in eight different banks (see Slice serializer).
+
+The choice of ``h = 256*s + p`` rather than a pass-major index keeps every bin
+at exactly ``phase_count`` phases for any ``LANES``. With a pass-major index
+and 48 lanes, a full search would give the bins 288, 256, 240 and 240 phases.
+
+Slice datapath
+==============
+
+Each slice handles one beat per cycle with no backpressure. The top's ingress
+guarantees the spacing rules below, so the slice never stalls.
+
+Input and host subtraction
+--------------------------
+
+``y = x - e``, computed as 11-bit signed I and Q.
+
+Oscillator and derotation
+-------------------------
+
+The phase accumulator ``phi`` is 16 bits. It is zero on the first beat of
+every pass and advances by the slice's ``doppler_step`` (16-bit signed, modulo
+2^16) on each later beat, so beat ``n`` uses ``phi = n * doppler_step mod
+2^16``. The table index is ``k = phi[15:8]``. The tables hold
+``cos_t[k] = round(511 * cos(2 pi k / 256))`` and
+``sin_t[k] = round(511 * sin(2 pi k / 256))`` (10-bit signed, round half away
+from zero). The derotated sample is
+
+.. code-block:: text
+
+   z_i = (y_i * cos_t[k] + y_q * sin_t[k]) >>> 10
+   z_q = (y_q * cos_t[k] - y_i * sin_t[k]) >>> 10
+
+with ``>>>`` an arithmetic shift (floor). ``|z|`` is at most 723, so ``z`` is
+11-bit signed. The shift of 10 rather than 9 is the scaling that keeps a
+full-scale matched window inside the 16-bit dump: 32 beats of at most 723 give
+23,136.
+
+Code generator
+--------------
+
+The code is a Gold code of 1,023 chips plus one chip, 1,024 in all. Two 10-bit
+Fibonacci registers ``r1`` and ``r2`` (bits ``r[1]`` to ``r[10]``) shift
+``r[i] <= r[i-1]``, ``r[1] <= feedback`` once per chip:
+
+* G1: feedback ``r1[3] ^ r1[10]``, start value all ones.
+* G2: feedback ``r2[2] ^ r2[3] ^ r2[6] ^ r2[8] ^ r2[9] ^ r2[10]``, start
+  value ``code_seed`` (a seed of zero is taken as all ones).
+
+Chip ``c[i]`` for ``i`` from 0 to 1,022 is ``r1[10] ^ r2[10]`` after ``i``
+shifts from the start values. Chip 1,023 is 0, and the registers do not shift
+for it, so the code repeats every 1,024 chips. A chip of 0 multiplies by +1,
+a chip of 1 by -1.
+
+Lanes
+-----
+
+Lane ``l`` of pass ``k`` correlates beat ``n`` against chip
+``c[(n + k*LANES + l) mod 1024]``. At every ``ctl_start`` the slice jumps the
+generator to the pass's first phase and loads all ``LANES`` taps in parallel,
+so lane ``l`` has its own chip from the pass's first beat. The jump takes at
+most 10 cycles, and the top holds the pass's first beat for
+``CODE_SETUP = 12`` cycles after ``ctl_start`` leaves the sequencer.
+
+Each lane adds ``z`` or ``-z`` to its I and Q sums. The sums are 16-bit and
+saturate at -32768 and +32767. The scaling above means a valid input never
+saturates, and the guard only contains faulty input.
+
+Windows
+-------
+
+A window ends on beat ``n`` of a pass when ``(n + window_offset) mod 32 =
+31``, and on the last beat of the pass. All lanes of all slices end their
+windows on the same beat. At the end of a window the sums move into shadow
+registers in one cycle, together with the pass number, context and despread
+flag that the serializer needs, and the lane sums restart at zero.
+
+Slice serializer
+----------------
+
+The serializer sends a window's ``LANES`` dumps in ``LANES/2`` cycles, two per
+cycle. In serializer cycle ``j`` slice ``s`` sends lane
+``2 * ((j + s) mod (LANES/2))`` on ``dmp0`` and the next lane up on ``dmp1``.
+Because ``LANES/2`` is a multiple of 4, the four slices' ``dmp0`` lanes in one
+cycle have four different values of ``l[2:1]``, so the eight dumps of a cycle
+use eight different banks.
+
+In acquisition passes the dump is the rescaled complex square of the lane sum
+``(I, Q)``:
+
+.. code-block:: text
+
+   dump_i = sat16((I*I - Q*Q) >>> 14)
+   dump_q = sat16((I*Q) >>> 13)
+
+``sat16`` clamps to -32768..32767. In the despread pass the dump is the lane
+sum ``(I, Q)`` itself.
+
+Slice timing
+------------
+
+``SLICE_LATENCY = 8`` edges separate the input register that takes a window's
+last beat from the output register that launches serializer cycle 0 of that
+window. Cycle ``j`` launches ``j`` edges later. The constant lives in the
+shared package, and the top's sequencer derives its pass timing from it.
+
+Spacing rules that the top guarantees
+-------------------------------------
+
+* A beat that ends a window is released at least 32 cycles after the
+  previous window-ending beat of the same carrier. Since ``LANES/2`` is at
+  most 24, the serializer has always finished the previous window, so a short
+  last window (a pass of ``32m + r`` beats) never overwrites the shadows. The
+  32-cycle spacing also keeps ``32 - LANES/2`` idle bank cycles in every
+  window for the background drain, even for passes of 24 beats or fewer.
+* The first beat of a pass is released ``CODE_SETUP`` cycles or more after
+  ``ctl_start``.
+
+Update path
+===========
+
+Every dump reaches its bank's write exactly 8 cycles after the slice's output
+register launches it, for all eight banks. Edges count from the launch (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - E0
+     - slice output register
+     - slice, east edge
+   * - E1
+     - dump capture, one per slice dump port (8)
+     - spine, beside the slice's east edge
+   * - E2
+     - bank select, one per bank
+     - spine, mid-height
+   * - E3
+     - transport 1
+     - spine, at the bank's row
+   * - E4
+     - transport 2
+     - west end of the bank channel (column B after crossing column A on Metal5)
+   * - E5
+     - read request, drives port B address and enable
+     - bank channel, under the address pins
+   * - E6
+     - SRAM port B samples the address
+     - macro
+   * - E7
+     - read data register
+     - bank channel, under the data-out pins
+   * - E8
+     - SRAM port A samples the sum and the address
+     - macro
+
+The operand (the dump's I or Q) travels with the address in operand delay
+registers from E3 to E7. Between E7 and E8 the bank adds the sign-extended
+16-bit operand to the 32-bit read data, so the add sits in one cycle, as
+required. The read access is about 5.3 ns at the slow corner, so only wire
+sits between the data-out pins and the E7 registers. Far banks get the same
+registers with longer wires.
+
+A hypothesis is updated at most once per window, and windows end at least 32
+cycles apart, so a read never meets an earlier write of the same address
+still in flight (read to write is 2 cycles). The bench asserts this and the
+one-dump-per-bank rule. The RTL still keeps a sticky ``xbar_conflict`` flag:
+if two captured dumps select one bank, the lowest input (slice 0 ``dmp0``,
+slice 0 ``dmp1``, slice 1 ``dmp0`` and so on) wins and the others are lost.
+
+The update-path monitor measures the count in hardware. The E1 capture
+register takes a 4-bit timestamp of the cycle, which travels with the dump,
+and the bank computes ``latency = (write cycle - capture cycle) + 1`` at the
+E8 write (E0 to E1 is a single register-to-register hop). Each bank keeps the
+minimum and maximum since the core reset, readable through the ring.
+
+Banks, drain and clear
+======================
+
+Each bank ``b`` is a pair of two-port 256x32 macros, one for the I sums and
+one for the Q sums. Port B reads (dump reads and drain reads), port A writes
+(sum, clear after drain, reset clear). Addresses ``{ctx, s, g}`` hold the
+entry of hypothesis ``h = 256*s + 8*g + b``. Sums are 32-bit two's complement
+and wrap. A pass of up to 2^21 beats cannot wrap them (65,536 windows of at
+most 2^15).
+
+Drain tokens
+------------
+
+The drain shares the update path. At E2, in any cycle in which no captured
+dump selects any bank, the spine may insert a drain token with the drain
+pointer's address into all eight bank pipelines. It travels E3 to E5 like a
+dump. Its read data goes from E7 to the peak search, and at E8 port A writes
+zero to the same address (clear after drain). That port A slot is free,
+because no dump read used the matching port B slot.
+
+The drain pointer walks phase groups ``g`` from 0 to
+``ceil(phase_count/8) - 1`` and, within each, slices ``s`` from 0 to 3. In
+bank ``b`` the entry ``(s, g)`` exists when ``8g + b < phase_count``, and only
+existing entries take part in the peak search. Group ``g`` belongs to pass
+``floor(8g / LANES)`` and may be drained only once that pass is final.
+
+A pass is final once the last write of its last window is done. The sequencer
+marks pass ``k`` final ``FINAL_DELAY`` cycles after it released the pass's
+last beat. ``FINAL_DELAY`` is the ingress-to-slice register count, plus
+``SLICE_LATENCY``, plus ``LANES/2 - 1`` serializer cycles, plus the 8 edges of
+the update path, plus one, all from the shared package.
+
+Background and final drain
+--------------------------
+
+During later passes the drain takes the idle cycles of every window. When the
+last beat of the last acquisition pass has been released, the links stop and
+the rest is drained at full rate, one token per cycle, interleaved with the
+final window's dumps. Dumps always take precedence.
+
+Clear
+-----
+
+Every drained entry is cleared two cycles after its read. Every entry that a
+carrier writes is drained, so a context holds zeros when its next carrier
+starts, two carriers later. After a core reset each bank clears all 256
+addresses of both contexts through port A, one per cycle, before any link is
+ready.
+
+Peak search
+===========
+
+Each drained entry gives ``mag = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)``, with
+``|I|`` and ``|Q|`` as 32-bit unsigned values and ``mag`` 33 bits. Each bank
+keeps its best entry: a new one replaces it when its ``mag`` is larger, or
+equal with a smaller ``h``. After the last drain read, a three-level compare
+tree over the eight banks, by the same rule, gives the winner ``h``, its
+context and its sums ``(S_i, S_q)``.
+
+Despread pass
+=============
+
+The sequencer starts the despread pass with ``ctl_despread`` high and
+``ctl_pass = floor(p_w / LANES)`` for the winner's phase ``p_w``. All slices
+run and dump as usual. The crossbar writes nothing to the banks during this
+pass and hands the captured dump whose ``h`` equals the winner's ``h`` to the
+despreader, one per window.
+
+Winner phase
+------------
+
+The despreader computes the angle of ``(S_i, S_q)`` with a CORDIC:
+
+#. Normalize: ``k`` is the smallest shift for which ``S_i >>> k`` and
+   ``S_q >>> k`` both lie in -16384..16383. ``x = S_i >>> k``,
+   ``y = S_q >>> k``.
+#. If ``x < 0``, take ``x = -x``, ``y = -y`` and ``a = 32768``, else
+   ``a = 0``. Angles are in units of 2^-16 of a turn.
+#. For ``i`` from 0 to 13: if ``y >= 0``, then ``x, y, a = x + (y >>> i),
+   y - (x >>> i), a + T[i]``, else ``x, y, a = x - (y >>> i),
+   y + (x >>> i), a - T[i]``, with ``T[i] = round(65536 * atan(2^-i) /
+   (2 pi))``. ``x`` and ``y`` are 18-bit signed.
+#. ``a2 = a mod 65536`` is the angle of the winner's sum, which is twice the
+   carrier phase. The table index of the carrier phase is
+   ``q = (((a2 >> 1) + 128) >> 8) mod 256``.
+
+``C = cos_t[q]`` and ``S = sin_t[q]`` come from the same tables as the
+oscillator's.
+
+Soft symbols
+------------
+
+Symbol ``i`` is the sum of the winner's dumps of windows ``iW`` to
+``iW + W - 1`` (21-bit signed ``v_i``, ``v_q``). Its soft value is
+
+.. code-block:: text
+
+   soft = clamp((v_i * C + v_q * S) >>> (9 + soft_shift), -7, 7)
+
+A positive soft value means coded bit 0. The first 266 soft values go to the
+Viterbi decoder, in order. A partial last symbol is dropped, and if the pass
+ends with fewer than 266 symbols, the missing ones are sent as 0.
+
+Viterbi decoder
+===============
+
+The code is K=7, rate 1/2. The encoder state is the last six input bits,
+``s = {u[t-1], u[t-2], ..., u[t-6]}`` with ``u[t-1]`` as bit 5. For input
+``u`` from state ``s`` the coded bits are, in the order sent,
+
+.. code-block:: text
+
+   c0 = u ^ s[5] ^ s[4] ^ s[3] ^ s[0]        (171 octal)
+   c1 = u ^ s[4] ^ s[3] ^ s[1] ^ s[0]        (133 octal)
+
+and the next state is ``{u, s[5:1]}``. A frame is the 127 BCH bits followed by
+six zero tail bits, 133 trellis steps and 266 coded symbols.
+
+Both generators have odd weight, so the complement of a codeword is the code
+of the complemented input from state 63, ending in state 63. The winner phase
+is known only modulo 180 degrees, so the decoder starts from states 0 and 63,
+ends in whichever of them has the smaller metric (0 on a tie) and complements
+the decoded bits when it ends in 63.
+
+Branch metric for expected bits ``(e0, e1)`` and soft values ``(s0, s1)``:
+``m(e, s) = e ? 7 + s : 7 - s`` and ``bm = m(e0, s0) + m(e1, s1)``.
+
+Path metrics are 10-bit unsigned and wrap. ``a`` is smaller than ``b`` when
+``(a - b) mod 1024 >= 512``. They start at 0 for states 0 and 63 and at 128
+for the others. For each new state ``s'`` the predecessors are
+``p_d = {s'[4:0], d}`` for ``d`` = 0 and 1, with input ``u = s'[5]``. The new
+metric is the smaller of ``M(p_0) + bm_0`` and ``M(p_1) + bm_1``, ties to
+``d = 0``, and the decision bit ``d`` of state ``s'`` goes into bit ``s'`` of
+row ``t`` of the 256x64 decision macro.
+
+After step 132 the traceback starts from the end state ``e``. For ``t`` from
+132 down to 0: bit ``u[t] = state[5]``, then ``state = {state[4:0],
+row[t][state]}``. The first 127 bits, complemented if ``e`` is 63, are the
+BCH word.
+
+BCH decoder
+===========
+
+BCH(127,64) with ``t = 10`` over GF(2^7) with the primitive polynomial
+``x^7 + x^3 + 1``. The generator ``g(x)`` is the least common multiple of the
+minimal polynomials of ``alpha^1`` to ``alpha^20`` (degree 63). The frame's
+first bit is the coefficient of ``x^126``, so ``frame[k]`` (the bit sent
+``126 - k``-th) is the coefficient of ``x^k``. The code is systematic:
+``c(x) = m(x) x^63 + (m(x) x^63 mod g(x))``, and the ID is
+``id[i] = frame[63 + i]``, sent most significant bit first.
+
+The decoder computes the syndromes ``S_1`` to ``S_20``, finds the error
+locator by Berlekamp-Massey, and searches its roots over the 127 positions.
+A frame fails when the locator's degree exceeds 10 or the number of roots
+differs from the degree. The result is the corrected ID with ``res_fail`` low,
+or on a failure the uncorrected ID with ``res_fail`` high.
+
+Carrier sequencing
+==================
+
+The sequencer runs one carrier at a time:
+
+#. When all four links hold a carrier's first beat, it takes any pending
+   configuration, toggles the context (the first carrier after a core reset
+   uses context 0), and sends ``ctl_start`` for pass 0 with ``ctl_load`` high
+   if a configuration was taken.
+#. At the last beat of each acquisition pass but the last it sends
+   ``ctl_start`` for the next pass.
+#. After the last acquisition beat the links stop. When the drain and the
+   peak tree are done, it sends ``ctl_start`` for the despread pass.
+#. After the despread pass's last beat it returns to step 1, and every link
+   discards beats until its own next first beat. The decoders finish the
+   carrier in the background.
+
+``switch_cycles`` counts from the cycle after the last acquisition beat is
+accepted to the cycle the first despread beat is accepted, with the links
+offering beats throughout. The limit is 160.
+
+Switch budget
+-------------
+
+The worst case is one-window passes at ``phase_count = 256``. With 48 lanes
+that is six passes, each bank holding 24 entries of each of the first five
+passes and 8 of the last. The figures below are at 48 lanes and are checked by
+the bench's ``test=switch_worst`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Last beat from the ingress release register to the slice input register
+     - 2
+   * - ``SLICE_LATENCY`` and the last window's 8 dumps per bank
+     - 8 + 8
+   * - Drain owed at the switch, one token per idle cycle (about 88 per bank)
+     - about 88, overlapping the above after the first dump cycle
+   * - Last drain token from E2 through E7, to the peak registers
+     - 6
+   * - Per-bank compare, three-level tree, winner register
+     - 5
+   * - ``ctl_start`` for the despread pass, then ``CODE_SETUP``
+     - 1 + 12
+   * - First despread beat accepted
+     - 1
+
+The sum is about 125 to 135 cycles, inside the limit of 160. At 64 lanes the
+windows have no idle cycles and the full drain alone passes 160, so ``LANES``
+is 32, 40 or 48.
+
+Sizing
+======
+
+``LANES`` is a multiple of 8 from 32 to 48, planned 48. The first synthesis
+counts cells, and ``LANES`` is then set to come nearest 17,000 cells per
+slice (results under Sizing results below, once measured).
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - ``core_clk``
+     - ``clk``
+     - 7.41 ns
+     - func
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns
+     - func
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 50 ns
+     - shift
+
+``core_clk`` and ``ring_clk`` are asynchronous. One ``cid_clkmux`` per domain
+at the top selects ``scan_clk`` when ``test_mode`` is high, so in shift mode
+every register shifts on ``scan_clk`` through the functional trees. Inside
+``cid_slice`` the shift clock is therefore declared on its ports ``clk`` and
+``ring_clk``.
+
+Each domain's reset is asserted asynchronously and released through one
+``cid_rstsync`` at the top. The released reset reaches the slices as a timed
+signal. In test mode the synchronizers pass ``rst_n`` and ``ring_rst_n``
+straight through, so shift is never disturbed. Resets, ``scan_en``,
+``test_mode`` and ``slice_id`` are not registered at the slice boundary.
+
+Every register is a scan flop. Each slice has two chains and the top four,
+twelve top-level chains on ``scan_in[11:0]`` and ``scan_out[11:0]``
+(``scan_in[2s+1:2s]`` belong to slice ``s``). Chains are stitched by location
+after the first placement, with a lockup latch where a chain changes clock
+domain, and no chain ends on a synchronizer's first stage. Clock gates are
+``sg13g2_slgcp_1`` behind ``cid_clkgate``, with the test enable on
+``scan_en``.
+
+Crossings
+---------
+
+All configuration and status crossings go through the ring handshakes of the
+interface specification. The only multi-bit crossings are the ring shadows
+(ring domain) into the core's working configuration and the core's status
+snapshot into the ring's shift registers. Both are held stable by the
+handshake while the other side copies them, and their enables follow from a
+``cid_sync`` in the same domain as the copy.
+
+Floorplan
+=========
+
+The data flows west to east. The sample links enter on the west edge, the
+slices sit in one column, the spine with the crossbar lies east of them, and
+two columns of bank tiles fill the east. The decoders sit in the south strip
+beside the result pins. The 135 MHz PLL lies at the northeast corner, so the
+``clk`` pin is on the north edge within 20 um of the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placement (estimate until synthesis)
+   * - Die
+     - 1.30:1, sized from the synthesized areas
+   * - PLL keep-out
+     - northeast, 15% of the width by 20% of the height, no cells and no
+       routing on any layer
+   * - Ingress strip
+     - west edge
+   * - Slice column
+     - ``u_slice0`` (south) to ``u_slice3``, orientations R0, MX, R0, MX,
+       plain channels of at most 40 um
+   * - Spine
+     - east of the slices: capture, crossbar, transport, peak tree,
+       despreader, sequencer
+   * - Bank column A
+     - banks 0 to 3
+   * - Bank column B
+     - banks 4 to 7, below the keep-out
+   * - South strip
+     - Viterbi macro, BCH, result, top ring node, reset and test logic
+
+A bank tile is the I macro (MX, pins up) below a 75 um logic channel and the
+Q macro (R0, pins down) above it, 703 um by 349 um, with the channel open to
+the west. The channel holds the read request, read data and sum registers, the
+hold buffers that the SRAM inputs need and the tie cells. Operand delay
+registers stay in the spine. Macros are never turned by 90 degrees. The SRAMs
+block Metal1 to Metal4, so column B's dump buses and drain returns cross
+column A on Metal5, which runs east and west. The slices use only R0 and MX,
+since their sample pins must face the west edge, and their pin plan is
+symmetric about the slice's horizontal centre line, so one abstract serves
+every placement.
+
+Utilization
+-----------
+
+In a slice, utilization is the cell area over the slice's core area, with a
+target of 58%. At the top it is the top's own cell area plus the SRAM area,
+over the core less the keep-out and the slice footprints, with a target of
+52%. Fill, decap and tap cells are not counted. At RTL freeze these targets
+fix the outline.
+
+Layers and power
+----------------
+
+Slices route signals on Metal1 to Metal4 and carry Metal5 straps as their
+supply pins. The top routes signals on Metal1 to Metal5 and carries power on
+Metal5 (short macro grids over the SRAMs' Metal4 supply pins), TopMetal1 and
+TopMetal2.
+
+Static IR drop is 3% per rail. Since the drops of the two levels add, the
+slice takes 1% and the top 2%.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+   * - Setup and hold uncertainty
+     - 220 ps and 50 ps, every clock
+   * - Sample links (``smp*``)
+     - input 2.6 ns, and 2.6 ns for ``smpN_ready``
+   * - Result (``res*``)
+     - output 3.7 ns, and 3.7 ns for ``res_ready``
+   * - Ring data ports
+     - 16 ns each way
+   * - OCV
+     - 5% early and late, cells and nets
+
+Slice port budgets
+------------------
+
+The slice's core-domain inputs are registered at its boundary and its outputs
+leave from registers, so each slice-to-top path is one register-to-register
+hop with a share on each side. On the output side the slice's share is the
+clock-to-output and the wire to its pin, and the top's share is the wire to
+the E1 capture register beside the slice's east edge plus setup. We give the
+top 5.4 ns of the 7.41 ns (output delay 5.4 ns), which leaves the slice
+``7.41 - 5.4 - 0.22 = 1.79`` ns from its clock to the pin. On the input side
+the top's registers (ingress beat registers in the west strip, the
+sequencer's control registers in the spine) launch and the slice captures at
+its boundary. We give the top 4.5 ns (input delay 4.5 ns), which leaves the
+slice 2.69 ns from pin to register. The ring ports run on the 40 ns
+``ring_clk``: ``ring_so`` is launched on the falling edge (output delay
+16 ns), and ``ring_si`` arrives from the neighbour's falling-edge launch
+(input delay 23 ns against the rising edge). The budgets are the same in all
+four placements because the pin plan is symmetric, and flat timing with
+extracted parasitics across both levels confirms them.
+
+Units
+=====
+
+One module per file. The shared package ``cid_pkg`` holds ``LANES``,
+``SLICE_LATENCY``, ``CODE_SETUP``, ``WINDOW_SPACING`` and the frame sizes,
+and ``cid_slice`` takes its ``LANES`` default from it, so the top never
+overrides a slice parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``cid_ingress``
+     - top
+     - four link receivers with two-entry skids, per-link discard until a
+       first beat, the join, the flag check, the window spacing and
+       ``CODE_SETUP`` holds
+   * - ``cid_seq``
+     - top
+     - carrier and pass sequencing, context, drain pointer and finality,
+       winner hand-off, configuration copy and status snapshot
+   * - ``cid_xbar``
+     - top
+     - E1 capture registers and timestamps, E2 bank select and drain token
+       insertion, E3 transport, despread tap
+   * - ``cid_bank`` x 8
+     - top
+     - E4 to E8: transport 2, read request, read data, add, write, clear,
+       reset clear, latency monitor
+   * - ``cid_peak``
+     - top
+     - magnitude, per-bank best, three-level tree
+   * - ``cid_despread``
+     - top
+     - winner phase by CORDIC, symbol sums, soft values
+   * - ``cid_viterbi``
+     - top
+     - path metrics, decisions into the 256x64 macro, traceback
+   * - ``cid_bch``
+     - top
+     - syndromes, Berlekamp-Massey, root search, correction
+   * - ``cid_result``
+     - top
+     - two-entry result buffer and the valid/ready port
+   * - ``top_ring``, ``slice_ring``
+     - both
+     - ring nodes, shadows, update and capture handshakes
+   * - ``slice_input``
+     - slice
+     - boundary registers and host subtraction
+   * - ``slice_nco``, ``slice_derotate``
+     - slice
+     - phase accumulator and tables, pipelined complex multiply
+   * - ``slice_code``
+     - slice
+     - code generator, jump, parallel tap load
+   * - ``slice_lane`` x ``LANES``
+     - slice
+     - conditional negate and accumulate
+   * - ``slice_dump``
+     - slice
+     - shadows, serializer, complex square, index, limit, output registers
+   * - ``cid_sram_2p``, ``cid_sram_1p``, ``cid_clkgate``, ``cid_clkmux``,
+       ``cid_sync``, ``cid_rstsync``
+     - both
+     - wrappers around kit cells and macros
+
+Decoder chain inside the top
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``desp_start``, ``win_i[31:0]``, ``win_q[31:0]``, ``sym_windows[5:0]``,
+       ``soft_shift[3:0]``
+     - ``cid_seq`` to ``cid_despread``
+     - one-cycle pulse when the despread pass starts, with the winner's sums
+       and the carrier's settings
+   * - ``desp_valid``, ``desp_i[15:0]``, ``desp_q[15:0]``
+     - ``cid_xbar`` to ``cid_despread``
+     - the winner's dump of one window
+   * - ``desp_end``
+     - ``cid_seq`` to ``cid_despread``
+     - one-cycle pulse once the despread pass's last window has been dumped
+   * - ``soft_valid``, ``soft[3:0]``, ``frame_start``
+     - ``cid_despread`` to ``cid_viterbi``
+     - one soft value per pulse, 266 per frame; ``frame_start`` restarts the
+       trellis
+   * - ``frame_valid``, ``frame_bits[126:0]``
+     - ``cid_viterbi`` to ``cid_bch``
+     - one-cycle pulse with the decoded word, ``frame_bits[k]`` the
+       coefficient of ``x^k``
+   * - ``dec_valid``, ``dec_id[63:0]``, ``dec_fail``
+     - ``cid_bch`` to ``cid_result``
+     - one-cycle pulse with the result

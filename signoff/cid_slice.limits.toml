@@ -1,0 +1,29 @@
+# cid_slice: correlator slice, hardened partition placed four times in cid_top
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                  # ceiling: twice the planned 17,000 cells per slice
+
+[limits]
+ir_drop_pct = 1.0              # the slice's share of the 3% per rail; the top takes 2%
+
+[routing]
+top_layer = "Metal4"           # slice signals on Metal1 to Metal4
+top_supply_layer = "Metal5"    # Metal5 straps
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.41
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.22]
