@@ -169,7 +169,7 @@ Spacing rules that the top guarantees
 -------------------------------------
 
 * A beat that ends a window is released at least 32 cycles after the
-  previous window-ending beat of the same carrier. Since ``LANES/2`` is at
+  previous window-ending beat, across carrier boundaries too. Since ``LANES/2`` is at
   most 24, the serializer has always finished the previous window, so a short
   last window (a pass of ``32m + r`` beats) never overwrites the shadows. The
   32-cycle spacing also keeps ``32 - LANES/2`` idle bank cycles in every
@@ -406,7 +406,10 @@ The sequencer runs one carrier at a time:
 #. At the last beat of each acquisition pass but the last it sends
    ``ctl_start`` for the next pass.
 #. After the last acquisition beat the links stop. When the drain and the
-   peak tree are done, it sends ``ctl_start`` for the despread pass.
+   peak tree are done, and the decoders have returned the previous carrier's
+   result, it sends ``ctl_start`` for the despread pass. The decoders need
+   about 520 cycles after a frame's last soft value, so the wait only
+   occurs with snapshots too short to hold a frame.
 #. After the despread pass's last beat it returns to step 1, and every link
    discards beats until its own next first beat. The decoders finish the
    carrier in the background.
@@ -418,41 +421,79 @@ offering beats throughout. The limit is 160.
 Switch budget
 -------------
 
-The worst case is one-window passes at ``phase_count = 256``. With 48 lanes
-that is six passes, each bank holding 24 entries of each of the first five
-passes and 8 of the last. The figures below are at 48 lanes and are checked by
-the bench's ``test=switch_worst`` run.
+The worst case is one-window passes at ``phase_count = 256``. With 32 lanes
+that is eight passes, and each bank holds 16 entries of every pass. A window
+takes 16 serializer cycles and leaves 16 idle, so the background drain keeps
+pace with every pass but the last, and the switch owes the last pass's 16
+entries per bank. Counted from the cycle after the last acquisition beat is
+released:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - Last beat from the ingress release register to the slice input register
-     - 2
-   * - ``SLICE_LATENCY`` and the last window's 8 dumps per bank
-     - 8 + 8
-   * - Drain owed at the switch, one token per idle cycle (about 88 per bank)
-     - about 88, overlapping the above after the first dump cycle
-   * - Last drain token from E2 through E7, to the peak registers
+   * - Release register to the slice input register
+     - 1
+   * - ``SLICE_LATENCY``, then the last window's 16 dump cycles
+     - 8 + 15
+   * - Update path to the last write, one more edge for finality
+     - 8 + 1
+   * - Last pass's 16 entries per bank, one drain token per cycle, E2 to E7
+     - 16 + 5
+   * - Peak input register, magnitude, per-bank compare, tree, winner
      - 6
-   * - Per-bank compare, three-level tree, winner register
-     - 5
    * - ``ctl_start`` for the despread pass, then ``CODE_SETUP``
      - 1 + 12
    * - First despread beat accepted
      - 1
 
-The sum is about 125 to 135 cycles, inside the limit of 160. At 64 lanes the
-windows have no idle cycles and the full drain alone passes 160, so ``LANES``
-is 32, 40 or 48.
+The sum is about 80 cycles, well inside the limit of 160, and the bench's
+``test=switch_worst`` run measures it. At 48 lanes a window leaves only 8 idle
+cycles and the same count comes to about 140. At 64 lanes the windows have no
+idle cycles and the full drain alone passes 160, so ``LANES`` is 32, 40 or
+48.
 
 Sizing
 ======
 
-``LANES`` is a multiple of 8 from 32 to 48, planned 48. The first synthesis
-counts cells, and ``LANES`` is then set to come nearest 17,000 cells per
-slice (results under Sizing results below, once measured).
+``LANES`` is a multiple of 8 from 32 to 48, planned 48, and is set to come
+nearest 17,000 cells per slice. The first synthesis of the slice at the slow
+corner gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Area (um2)
+   * - 48
+     - 23,805
+     - 3,945
+     - 388,013
+   * - 40
+     - 21,189
+     - 3,426
+     - 342,762
+   * - 32
+     - 18,583
+     - 2,900
+     - 295,127
+
+Each lane costs about 327 cells and the rest of the slice about 8,150 (front
+end, code generator with its parallel taps, serializer and the four 16x16
+multipliers of the complex square). No lane count reaches 17,000, so
+``LANES`` is 32, the nearest, and the planned slice size is corrected to
+about 18,600 cells. A bank then evaluates 128 hypotheses per cycle, and a
+full search of 1,024 hypotheses takes eight passes.
+
+The top's own logic came to about 34,900 cells, against a plan of 14,000.
+The peak search (about 10,900 cells: eight 32-bit magnitude paths, per-bank
+best registers and the tree), the crossbar (4,600), the decoders (10,500)
+and the bank pipelines (6,000) make up most of it. This is above the 28,000
+that the top's limits file names as a ceiling, and within the sign-off size
+bar of 1.5 times that figure. The overrun is listed as open.
 
 Clocks, resets and test
 =======================
@@ -700,7 +741,7 @@ Decoder chain inside the top
    * - ``desp_end``
      - ``cid_seq`` to ``cid_despread``
      - one-cycle pulse once the despread pass's last window has been dumped
-   * - ``soft_valid``, ``soft[3:0]``, ``frame_start``
+   * - ``soft_valid``, ``soft_value[3:0]``, ``frame_start``
      - ``cid_despread`` to ``cid_viterbi``
      - one soft value per pulse, 266 per frame; ``frame_start`` restarts the
        trellis

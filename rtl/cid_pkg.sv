@@ -2,7 +2,7 @@
 package cid_pkg;
 
   // correlator lanes per slice, a multiple of 8 from 32 to 48
-  localparam int LANES = 48;
+  localparam int LANES = 32;
 
   // edges from the slice input register that takes a window's last beat
   // to the output register that launches serializer cycle 0 of that window

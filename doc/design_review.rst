@@ -1,0 +1,168 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it
+and reported faults they could show. A second reading of the plan added cases
+13 to 18. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Runs named ``test=...`` are
+runs of the top-level testbench. Figures come from the runs recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - At 48 lanes a pass of 1,000 beats ends a window at beat 992 and a tail
+       window at beat 1,000. The shadows reload 8 cycles later with 16
+       serializer cycles still unsent, and a restarted serializer would read
+       one address before its earlier write.
+     - high
+     - A window-ending beat is held at the ingress until the serializer has
+       sent the previous window. This is now the 32-cycle spacing rule of
+       case 18, which implies it.
+     - ``test=short_passes`` (32m+1, 32m+2, 32m+8, 32m+23, 32m+24 and 16
+       beats), with the bank-conflict and read-during-write assertions
+   * - 2
+     - Lane 47 reads tap 47, which holds the previous pass's chips for its
+       first 47 beats after a back-to-back pass start.
+     - high
+     - At every ``ctl_start`` the generator jumps and all taps load in
+       parallel, before the pass's first beat (``CODE_SETUP``).
+     - ``test=workload`` and ``test=short_passes`` against the model, winners
+       in high lanes
+   * - 3
+     - With the drain only at the switch, 128 drain reads and the final
+       window leave the first despread beat no earlier than cycle 160.
+     - high
+     - Entries are drained in idle bank cycles as soon as their pass is final;
+       dumps take precedence; only the rest is drained at the switch.
+     - ``test=switch_worst``, ``FIGURE switch_cycles``
+   * - 4
+     - At 48 lanes six full passes reach h = 1,151, and h = 1,024 aliases onto
+       the entry of h = 0.
+     - high
+     - The ring field is now phases per bin (case 14), the pass count follows
+       from it, and the slice drops dumps at or above it.
+     - ``test=workload`` (phase count 100), ``test=switch_worst`` (256)
+   * - 5
+     - A core reset at beat 1,000 of pass 2 restarts the sequencer on a
+       mid-pass beat, and every later carrier is one pass off.
+     - high
+     - A first-beat flag on each link; after a core reset each link discards
+       until its own first beat, and the configuration is reloaded through
+       the ring handshake.
+     - ``test=core_reset``
+   * - 6
+     - A slice boundary register on ``rst_n``, ``scan_en`` or ``test_mode``
+       shifts chain data in shift mode and clears both chains.
+     - medium-high
+     - These inputs and ``slice_id`` are not registered at the slice
+       boundary.
+     - scan shift simulation through every chain of the final netlist (not
+       run yet)
+   * - 7
+     - A ring reset 10 ns after ``ring_upd`` returns the shadow to defaults
+       while the core copies it.
+     - medium
+     - Level request with acknowledge; the core blocks its copy while its
+       synchronized ring reset is active; the host does not assert the ring
+       reset while ``upd_busy`` is high (the remaining window, shown by the
+       protocol model).
+     - ring handshake model (``make model``), ``test=ring_reset``
+   * - 8
+     - The host retunes for carrier N+1 during pass 3 of carrier N, and each
+       ring node applies the new settings when its own synchronizer fires.
+     - medium
+     - Pending settings apply at the next carrier's first beat (see case 16
+       for the slices).
+     - ``test=config``
+   * - 9
+     - Derotation at 45 degrees of a full-scale sample gives 1,447 per
+       component, and 32 beats wrap the 16-bit dump.
+     - medium
+     - The derotation shift is 10, so ``|z|`` is at most 723 and a matched
+       window at most 23,136; saturation remains as a guard.
+     - ``test=full_scale``, the model's bound test
+   * - 10
+     - A 40 um bank channel cannot hold the read pipeline, adders, hold
+       buffers and ties.
+     - medium
+     - 75 um channels, 349 um tiles, operand delay registers in the spine,
+       explicit halos.
+     - the floorplan check's channel density; global route overflow
+   * - 11
+     - At 58% and 52% the sketched die cannot hold the slices and the top.
+     - medium
+     - The floorplan script derives the slice and die sizes from the
+       synthesized areas and the utilization definitions.
+     - first synthesis and floorplan (``runs/``)
+   * - 12
+     - After the clock tree the result registers see about 2.9 ns of clock
+       latency on their output path.
+     - rejected
+     - Port budgets count from the mean clock arrival at the port registers,
+       so the latency cancels; sign-off holds port registers within 300 ps
+       of that mean.
+     - sign-off timing after the clock tree (not run yet)
+   * - 13
+     - Acquisition replays the frame's 266 coded symbols, so a coherent sum
+       at the right hypothesis is proportional to the sum of the symbol
+       signs. With 133 of each it is zero, and with 123 and 143 the phase is
+       180 degrees off and the ID returns complemented with ``res_fail``
+       low, since the all-ones word is a BCH codeword.
+     - high
+     - Acquisition accumulates each dump's complex square. The winner's
+       angle is halved, and the Viterbi decoder starts from states 0 and 63,
+       ends in the better of the two and complements the bits for 63.
+     - ``test=inverted``, the model's complemented-stream test
+   * - 14
+     - With 48 lanes and 1,024 hypotheses the pass-major index gives the four
+       bins 288, 256, 240 and 240 phases, so a carrier in bin 3 at phase 245
+       is never tested.
+     - high
+     - ``h = 256*s + p`` with ``p = pass*LANES + lane``, and the ring field
+       is the number of phases per bin (1 to 256). The bank is still
+       ``lane mod 8``.
+     - ``test=workload`` (phase count 100), ``test=switch_worst``
+   * - 15
+     - Two-entry skids let links run apart. After a core reset link 1 is two
+       beats behind link 0, and link 0's flags decide, so the skew never
+       ends.
+     - high
+     - After a core reset each link discards up to its own first beat. The
+       channelizer restarts all four links at the same carrier's first beat.
+     - ``test=core_reset`` (links misaligned by stalls before the reset)
+   * - 16
+     - Five ring nodes each synchronize the update, and the slices apply it
+       one cycle after the top, so one carrier can run with old settings in
+       the top and new ones in the slices.
+     - medium
+     - Only the top node synchronizes the update. At a carrier's first beat
+       the sequencer sends ``ctl_load`` with ``ctl_start``, and the slices
+       copy their shadows only on that bit. The shadows stay frozen until
+       the handshake ends.
+     - ``test=config``, ring handshake model
+   * - 17
+     - The context clear needs 128 port A cycles and outlasts a one-window
+       despread pass, so it collides with the next carrier's sum writes.
+     - high
+     - Each entry is cleared through port A two cycles after its drain read,
+       in the write slot that its read slot left free. Only a core reset
+       runs a full clear.
+     - bank pipeline model (``make model``), ``test=workload``
+   * - 18
+     - Passes of 24 beats or fewer at 48 lanes use every bank read slot, so
+       the background drain gets nothing and the switch takes about 165
+       cycles.
+     - medium
+     - A window-ending beat is released at least 32 cycles after the
+       previous one, which restores the idle cycles the drain needs.
+     - ``test=switch_worst``, ``test=short_passes``
