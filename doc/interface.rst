@@ -333,6 +333,15 @@ A core reset does not change the ring. A beat offered in the first cycle after
 the clear is accepted if the skid has room, and is discarded unless it is a
 first beat.
 
+Two rules keep the handshakes whole across a core reset, and both were found
+with the protocol model. The core answers no update or capture request until
+its bank clear is done (256 cycles, about 47 ``ring_clk`` cycles), because
+the ring may still act on an acknowledge raised before the reset. And a
+carrier does not start after a core reset until the ring has answered the
+reload, unless the ring itself is held in reset, in which case its shadows
+are the defaults that the core already holds. The status snapshot has no
+reset, so that a core reset cannot change it while the ring loads it.
+
 Ring reset alone
 ----------------
 
@@ -343,7 +352,10 @@ shadow while its synchronized view of the ring reset is active. The ring reset
 reaches the core through a synchronizer, so the host must not assert
 ``ring_rst_n`` while ``upd_busy`` is high, because the core could copy a shadow
 that the reset is changing. ``ring_upd`` and ``ring_cap`` in the first cycle
-after the release are accepted.
+after the release are accepted. The ring's reset synchronizer holds a ring
+reset for at least one ``ring_clk`` period (more than 5 core cycles), which
+the capture handshake needs so that a stale acknowledge cannot complete a new
+request.
 
 Collisions and order
 ====================

@@ -13,6 +13,7 @@ module cid_seq (
 
   input  logic [21:0] shadow_config,
   input  logic        config_pending,
+  input  logic        reload_wait,
   output logic        config_take,
 
   input  logic        heads_ready,
@@ -157,7 +158,7 @@ module cid_seq (
   assign working_config = config_q;
 
   // events
-  assign carrier_begin = (state == IDLE) & heads_ready;
+  assign carrier_begin = (state == IDLE) & heads_ready & ~reload_wait;
   assign config_take = carrier_begin & config_pending;
   assign next_offset = config_take ? shadow_config[21:17] : config_q[21:17];
   assign next_phase_count_m1 = config_take ? shadow_config[7:0] : phase_count_m1;

@@ -100,6 +100,7 @@ module cid_top (
   logic             slice_cap;
   logic [21:0]      shadow_config;
   logic             config_pending;
+  logic             reload_wait;
   logic             config_take;
 
   // update path
@@ -233,6 +234,7 @@ module cid_top (
     .scan_en           (scan_en),
     .shadow_config     (shadow_config),
     .config_pending    (config_pending),
+    .reload_wait       (reload_wait),
     .config_take       (config_take),
     .heads_ready       (heads_ready),
     .pop               (pop),
@@ -439,6 +441,8 @@ module cid_top (
     .shadow_config  (shadow_config),
     .config_pending (config_pending),
     .config_take    (config_take),
+    .core_ready     (bank_clearing == '0),
+    .reload_wait    (reload_wait),
     .status_low     (status_low),
     .status_latency (status_latency)
   );

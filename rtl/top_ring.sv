@@ -24,6 +24,8 @@ module top_ring (
   output logic [21:0]  shadow_config,
   output logic         config_pending,
   input  logic         config_take,
+  input  logic         core_ready,
+  output logic         reload_wait,
   input  logic [59:0]  status_low,
   input  logic [63:0]  status_latency
 );
@@ -210,7 +212,7 @@ module top_ring (
         ack <= 1'b1;
       end
 
-      cap_ack <= cap_request_seen;
+      cap_ack <= cap_request_seen & (cap_ack | core_ready);
 
       if (request_seen) begin
         reload <= 1'b0;
@@ -218,8 +220,14 @@ module top_ring (
     end
   end
 
+  // A carrier may not start on the reset defaults while the ring still has
+  // to answer the reload, unless the ring itself is held in reset.
+  assign reload_wait = reload & ring_alive;
+
   // status snapshot
-  assign snapshot_load = cap_request_seen & ~cap_ack;
+  // The core answers no capture until its reset clear is done, which is far
+  // longer than the ring needs to see an acknowledge from before the reset.
+  assign snapshot_load = cap_request_seen & ~cap_ack & core_ready;
 
   cid_clkgate u_snapshot_gate (
     .clk         (clk),
@@ -228,14 +236,11 @@ module top_ring (
     .clk_gated   (snapshot_clk)
   );
 
-  always_ff @(posedge snapshot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot_low <= '0;
-      snapshot_latency <= '0;
-    end else begin
-      snapshot_low <= status_low;
-      snapshot_latency <= status_latency;
-    end
+  // No reset here: a core reset must not change the snapshot while the ring
+  // may be loading it.
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_low <= status_low;
+    snapshot_latency <= status_latency;
   end
 
 endmodule
