@@ -122,7 +122,9 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - Acquisition accumulates each dump's complex square. The winner's
        angle is halved, and the Viterbi decoder starts from states 0 and 63,
        ends in the better of the two and complements the bits for 63.
-     - ``test=inverted``, the model's complemented-stream test
+     - ``test=inverted`` (a terminated frame of this code always has an even
+       number of coded ones, so the case uses 122 and 144), the model's
+       complemented-stream test
    * - 14
      - With 48 lanes and 1,024 hypotheses the pass-major index gives the four
        bins 288, 256, 240 and 240 phases, so a carrier in bin 3 at phase 245

@@ -390,8 +390,9 @@ first bit is the coefficient of ``x^126``, so ``frame[k]`` (the bit sent
 
 The decoder computes the syndromes ``S_1`` to ``S_20``, finds the error
 locator by Berlekamp-Massey, and searches its roots over the 127 positions.
-A frame fails when the locator's degree exceeds 10 or the number of roots
-differs from the degree. The result is the corrected ID with ``res_fail`` low,
+A frame fails when the Berlekamp-Massey length ``L`` exceeds 10 or the
+number of roots differs from ``L``. (The locator's degree never exceeds
+``L``, so a frame that passes has exactly ``L`` errors.) The result is the corrected ID with ``res_fail`` low,
 or on a failure the uncorrected ID with ``res_fail`` high.
 
 Carrier sequencing

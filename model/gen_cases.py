@@ -1,0 +1,374 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import sys
+import time
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+import numpy as np
+
+import cid_model as cid
+import cid_signal as sig
+
+OUTPUT = cid.REPO / "tests" / "cases"
+ID_SEED = 20251
+SOFT_TARGET = 5
+
+
+@dataclass
+class Carrier:
+    signal: sig.CarrierSignal
+    phase_count: int
+    steps: tuple
+    winner_slice: int
+    check: str = "decode"
+    end_state: int = 0
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    carriers: list
+
+
+def bins(first, winner_slice, offset=0.0):
+    """Four Doppler bins 2048 apart, and the true Doppler of the winning slice."""
+    steps = tuple(first + 2048 * s for s in range(cid.SLICES))
+    return steps, steps[winner_slice] + offset
+
+
+def carrier(ident, seed, *, code_seed, tau, first_bin, winner_slice, phase_count, theta,
+            amplitude=40.0, sigma=40.0, host=200.0, doppler_offset=0.0, check="decode",
+            end_state=0, **extra):
+    steps, doppler = bins(first_bin, winner_slice, doppler_offset)
+    signal = sig.CarrierSignal(ident=ident, code_seed=code_seed, tau=tau, doppler=doppler,
+                               theta=theta, amplitude=amplitude, sigma=sigma, host=host,
+                               seed=seed, **extra)
+    return Carrier(signal, phase_count, steps, winner_slice, check, end_state)
+
+
+def frame_balance(ident):
+    _, coded = cid.frame_symbols(ident)
+    return coded.count(0)
+
+
+def pick_ident(rng, want_plus=None):
+    # A terminated frame always holds an even number of coded 1 bits.
+    assert want_plus is None or want_plus % 2 == 0
+    while True:
+        ident = int(rng.integers(0, 1 << 63)) << 1 | int(rng.integers(0, 2))
+        if want_plus is None or frame_balance(ident) == want_plus:
+            return ident
+
+
+def pick_flips(rng, count):
+    """Error positions, at least half of them inside the ID bits."""
+    inside = rng.choice(np.arange(cid.BCH_PARITY, cid.BCH_N), (count + 1) // 2, replace=False)
+    outside = rng.choice(np.arange(0, cid.BCH_PARITY), count // 2, replace=False)
+    return tuple(sorted(int(k) for k in np.concatenate([inside, outside])))
+
+
+def failing_flips(rng, ident, count):
+    """Error positions that make the decoder fail.
+
+    The pattern is kept only if the locator degree equals the register length of
+    Berlekamp-Massey, so a decoder that tests either one against 10 fails alike.
+    """
+    while True:
+        flips = pick_flips(rng, count)
+        frame = cid.bch_encode(ident)
+        for k in flips:
+            frame ^= 1 << k
+        result = cid.bch_decode(frame)
+        if result.fail and result.degree == result.length:
+            return flips
+
+
+def build_cases():
+    rng = np.random.default_rng(ID_SEED)
+    ident = lambda: pick_ident(rng)
+
+    workload = Case("workload", "Three carriers back to back with winners in slices 2, 0 and 3. "
+                    "The second has phase_count 100, and its winner lies in the last pass, which "
+                    "drops the lanes at phase 100 and above. The others sit at phases 31 and 63, "
+                    "the top lane of a pass at 32 lanes.", [
+        carrier(ident(), 101, code_seed=0x2D3, tau=31, first_bin=-5096, winner_slice=2,
+                phase_count=32, theta=40.0),
+        carrier(ident(), 102, code_seed=0x1A5, tau=98, first_bin=5000, winner_slice=0,
+                phase_count=100, theta=125.0, doppler_offset=0.3, window_offset=5),
+        carrier(ident(), 103, code_seed=1023, tau=63, first_bin=-9000, winner_slice=3,
+                phase_count=64, theta=75.0),
+    ])
+
+    switch_worst = Case("switch_worst", "Passes of one 32-beat window at phase_count 256, the "
+                        "longest drain at the context switch. The single window leaves 265 of the "
+                        "266 soft values at zero, so the decoders return the all-zero codeword "
+                        "(ID 0 with res_fail 0).", [
+        carrier(ident(), 201, code_seed=0x0F3, tau=250, first_bin=0, winner_slice=1,
+                phase_count=256, theta=60.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=32, check="winner"),
+    ])
+
+    short = dict(amplitude=60.0, sigma=20.0, host=150.0, check="winner")
+    short_passes = Case("short_passes", "Passes of 32m+1 and 32m+23 beats (m = 266) that "
+                        "decode, and of 98, 168, 24 and 16 beats (32m+2, 32m+8, 32m+24 and a "
+                        "16-beat pass). All end on a short window. The four short ones check the "
+                        "winner only and decode to ID 0.", [
+        carrier(ident(), 301, code_seed=0x155, tau=9, first_bin=-2000, winner_slice=0,
+                phase_count=16, theta=20.0, length=32 * 266 + 1),
+        carrier(ident(), 302, code_seed=0x2AA, tau=17, first_bin=700, winner_slice=1,
+                phase_count=24, theta=50.0, length=32 * 3 + 2, **short),
+        carrier(ident(), 303, code_seed=0x0C9, tau=39, first_bin=-7000, winner_slice=2,
+                phase_count=40, theta=95.0, length=32 * 5 + 8, window_offset=9, **short),
+        carrier(ident(), 304, code_seed=0x31E, tau=6, first_bin=3000, winner_slice=3,
+                phase_count=8, theta=150.0, length=32 * 266 + 23),
+        carrier(ident(), 305, code_seed=0x200, tau=62, first_bin=-1024, winner_slice=1,
+                phase_count=64, theta=10.0, length=24, **short),
+        carrier(ident(), 306, code_seed=0x001, tau=3, first_bin=9000, winner_slice=2,
+                phase_count=8, theta=170.0, length=16, window_offset=20, **short),
+    ])
+
+    full_scale = Case("full_scale", "Samples at full scale, with x - e at plus or minus 1023 and "
+                      "windows at the 45 degree derotation phase. The lane sums pass 23,000 and "
+                      "the complex square 32,500 without saturating.", [
+        carrier(ident(), 401, code_seed=0x3C5, tau=5, first_bin=1 - 4096, winner_slice=2,
+                phase_count=16, theta=180.3, full_scale=True, end_state=63),
+    ])
+
+    base = ident()
+    errors = Case("errors", "One ID with 0, 5 and 10 frame bit errors, which are corrected, "
+                  "and with 14 errors, which the BCH decoder reports as a failure.", [
+        carrier(base, 501, code_seed=0x17B, tau=2, first_bin=-3000, winner_slice=0,
+                phase_count=8, theta=35.0),
+        carrier(base, 502, code_seed=0x17B, tau=14, first_bin=-3000, winner_slice=1,
+                phase_count=16, theta=65.0, flips=pick_flips(rng, 5)),
+        carrier(base, 503, code_seed=0x17B, tau=19, first_bin=-3000, winner_slice=2,
+                phase_count=24, theta=105.0, flips=pick_flips(rng, 10), window_offset=3),
+        carrier(base, 504, code_seed=0x17B, tau=47, first_bin=-3000, winner_slice=3,
+                phase_count=48, theta=140.0, flips=failing_flips(rng, base, 14), check="fail"),
+    ])
+
+    inverted = Case("inverted", "Carrier phase 250 degrees, so the winner phase is 180 degrees "
+                    "off. The frame has 122 symbols of +1 and 144 of -1 and decodes through end "
+                    "state 63.", [
+        carrier(pick_ident(rng, want_plus=122), 601, code_seed=0x2E7, tau=12, first_bin=-6000,
+                winner_slice=1, phase_count=24, theta=250.0, end_state=63),
+    ])
+
+    reset = Case("reset", "Two carriers for the reset runs.", [
+        carrier(ident(), 701, code_seed=0x0A6, tau=11, first_bin=-4000, winner_slice=3,
+                phase_count=16, theta=55.0),
+        carrier(ident(), 702, code_seed=0x39C, tau=39, first_bin=2500, winner_slice=0,
+                phase_count=40, theta=115.0, window_offset=2),
+    ])
+
+    config = Case("config", "Two carriers with different configurations for the update run. "
+                  "The second has two windows per symbol, a window offset and a code seed of "
+                  "zero.", [
+        carrier(ident(), 801, code_seed=0x3A1, tau=7, first_bin=-1500, winner_slice=1,
+                phase_count=16, theta=80.0),
+        carrier(ident(), 802, code_seed=0, tau=37, first_bin=4200, winner_slice=2,
+                phase_count=40, theta=130.0, sym_windows=2, window_offset=6),
+    ])
+
+    return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config]
+
+
+def choose_soft_shift(config, transmission, lanes):
+    """Shift that puts the median |soft| of the winner nearest 5."""
+    probe = cid.run_carrier(replace(config, soft_shift=0), transmission.snapshot, lanes)
+    dumps_i, dumps_q = cid.despread(config, transmission.snapshot, probe.winner_h)
+    v_i, v_q = cid.symbol_sums(dumps_i, dumps_q, config.sym_windows)
+    c = int(cid.COS_TABLE[probe.phase_index])
+    s = int(cid.SIN_TABLE[probe.phase_index])
+    raw = np.array([(vi * c + vq * s) >> 9 for vi, vq in zip(v_i, v_q)][:cid.FRAME_SYMBOLS])
+    best = None
+    for shift in range(16):
+        median = float(np.median(np.abs(np.clip(raw >> shift, -7, 7))))
+        if best is None or abs(median - SOFT_TARGET) < best[0]:
+            best = (abs(median - SOFT_TARGET), shift)
+    return best[1]
+
+
+def evaluate(entry, lanes):
+    signal = entry.signal
+    transmission = sig.generate(signal)
+    config = cid.CarrierConfig(pass_length=len(transmission.snapshot),
+                               phase_count=entry.phase_count,
+                               sym_windows=signal.sym_windows, soft_shift=0,
+                               window_offset=signal.window_offset,
+                               code_seed=signal.code_seed, doppler_steps=entry.steps)
+    config = replace(config, soft_shift=choose_soft_shift(config, transmission, lanes))
+    result = cid.run_carrier(config, transmission.snapshot, lanes)
+    return config, transmission, result
+
+
+def check(entry, config, transmission, result):
+    signal = entry.signal
+    true_h = 256 * entry.winner_slice + signal.tau
+    problems = []
+    if result.winner_h != true_h:
+        problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
+    if result.acquisition.lane_saturations or result.acquisition.dump_saturations:
+        problems.append("saturation in a lane or a dump")
+    if entry.check in ("decode", "fail"):
+        if result.winner_mag < 3 * result.runner_mag:
+            problems.append(f"margin {result.winner_mag}/{result.runner_mag} under 3")
+        if result.viterbi_frame != transmission.frame:
+            problems.append("Viterbi output differs from the sent frame")
+        if result.end_state != entry.end_state:
+            problems.append(f"end state {result.end_state}, not {entry.end_state}")
+        median = float(np.median(np.abs(result.soft)))
+        if not 4 <= median <= 6:
+            problems.append(f"median |soft| {median}")
+    if entry.check == "decode" and (result.fail or result.ident != signal.ident):
+        problems.append("ID not recovered")
+    if entry.check == "fail" and not result.fail:
+        problems.append("BCH decoder did not fail")
+    return problems
+
+
+def config_words(config, result, lanes, first_beat):
+    words = [config.pass_length, config.phase_count, config.sym_windows, config.soft_shift,
+             config.window_offset, config.code_seed]
+    words += [step & 0xFFFF for step in config.doppler_steps]
+    words += [cid.acquisition_passes(config.phase_count, lanes) + 1, result.winner_h,
+              int(result.fail), result.ident >> 32, result.ident & 0xFFFFFFFF, first_beat]
+    assert len(words) == 16
+    return words
+
+
+def beat_lines(snapshot):
+    mask = 0x3FF
+    lines = []
+    for x_i, x_q, e_i, e_q in zip(snapshot.x_i, snapshot.x_q, snapshot.e_i, snapshot.e_q):
+        word = ((int(x_i) & mask) << 30) | ((int(x_q) & mask) << 20) | ((int(e_i) & mask) << 10) \
+            | (int(e_q) & mask)
+        lines.append(f"{word:010x}")
+    return lines
+
+
+README_HEAD = """\
+==========
+Test cases
+==========
+
+This file and the ``.cfg.hex`` and ``.smp.hex`` files beside it are written by
+``model/gen_cases.py`` from the reference model, for ``LANES`` = {lanes}. Run
+``python3 model/gen_cases.py`` again after a change to the model or to
+``LANES``. Each case has two files that the testbench reads with ``$readmemh``.
+
+Configuration file
+==================
+
+``NAME.cfg.hex`` holds 32-bit words, one per line. Word 0 is the number of
+carriers ``C``. Carrier ``c`` follows in 16 words from word ``1 + 16c``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - ``pass_length``, beats per pass
+   * - 1
+     - ``phase_count`` (1 to 256)
+   * - 2
+     - ``sym_windows`` (1 to 32)
+   * - 3
+     - ``soft_shift``
+   * - 4
+     - ``window_offset``
+   * - 5
+     - ``code_seed``, the same for all four slices
+   * - 6 to 9
+     - ``doppler_step`` of slices 0 to 3, 16-bit two's complement in bits 15:0
+   * - 10
+     - passes that the channelizer sends, ``P + 1``
+   * - 11
+     - expected ``winner_h``
+   * - 12
+     - expected ``res_fail`` (0 or 1)
+   * - 13
+     - expected ID, bits 63:32
+   * - 14
+     - expected ID, bits 31:0
+   * - 15
+     - line in ``NAME.smp.hex`` of the carrier's first beat
+
+Sample file
+===========
+
+``NAME.smp.hex`` holds one beat per line as 10 hex digits,
+``{{i[9:0], q[9:0], hi[9:0], hq[9:0]}}`` with ``i`` in bits 39:30. A carrier's
+snapshot is ``pass_length`` lines from its first beat. The testbench replays
+the snapshot for every pass, acquisition and despread alike, and drives the
+same beat on all four links, with ``smpN_first`` on the carrier's first beat
+and ``smpN_last`` on the last beat of every pass.
+
+Cases
+=====
+
+Unless noted, a decoded carrier has a winner magnitude at least three times
+the runner-up and decodes without channel errors before the BCH decoder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Carriers
+     - Purpose
+"""
+
+
+def write_case(case, results, lanes, directory):
+    words = [len(case.carriers)]
+    lines = []
+    for config, transmission, result in results:
+        words += config_words(config, result, lanes, len(lines))
+        lines += beat_lines(transmission.snapshot)
+    (directory / f"{case.name}.cfg.hex").write_text("".join(f"{w:08x}\n" for w in words))
+    (directory / f"{case.name}.smp.hex").write_text("".join(f"{line}\n" for line in lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=OUTPUT)
+    parser.add_argument("--lanes", type=int, default=None)
+    args = parser.parse_args()
+
+    lanes = args.lanes or cid.read_lanes()
+    args.out.mkdir(parents=True, exist_ok=True)
+    start = time.time()
+    readme = [README_HEAD.format(lanes=lanes)]
+    failed = False
+    for case in build_cases():
+        results = [evaluate(entry, lanes) for entry in case.carriers]
+        for index, (entry, outcome) in enumerate(zip(case.carriers, results)):
+            config, transmission, result = outcome
+            problems = check(entry, config, transmission, result)
+            failed |= bool(problems)
+            ratio = result.winner_mag / max(result.runner_mag, 1)
+            corrected = "-" if result.fail else len(result.bch.positions)
+            acquisition = result.acquisition
+            print(f"{case.name}[{index}] beats {config.pass_length}"
+                  f" phase_count {config.phase_count} passes {result.passes}"
+                  f" winner_h {result.winner_h} margin {ratio:.1f}"
+                  f" soft_shift {config.soft_shift} end {result.end_state}"
+                  f" fail {int(result.fail)} id {result.ident:016x} corrected {corrected}"
+                  f" lane_peak {acquisition.lane_peak} dump_peak {acquisition.dump_peak}")
+            for problem in problems:
+                print(f"  error: {problem}")
+        write_case(case, results, lanes, args.out)
+        readme.append(f"   * - ``{case.name}``\n     - {len(case.carriers)}\n"
+                      f"     - {case.purpose}\n")
+    (args.out / "README.rst").write_text("".join(readme))
+    print(f"model time {time.time() - start:.1f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
