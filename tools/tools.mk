@@ -1,0 +1,151 @@
+# Synthesis (gatesyn), place and route (laypnr on OpenROAD-flow-scripts) and equivalence (eqcheck)
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+PYTHON ?= python3
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+CID_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CID_BUILD ?= build/flow
+BUILD := $(abspath $(CID_BUILD))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+RTL_PACKAGES := $(wildcard $(CID_ROOT)/rtl/*_pkg.sv)
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(CID_ROOT)/rtl/*.sv))
+SLICE_NETLIST ?= $(BUILD)/cid_slice/synth/cid_slice.v
+TOP_NETLIST ?= $(BUILD)/cid_top/synth/cid_top.v
+SLICE_VIEWS := $(BUILD)/cid_slice/views
+PLAN_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+
+orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+orfs_make = cd $(BUILD)/$(1)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CID_ROOT)/flow/$(1)/config.mk CID_BUILD=$(BUILD) WORK_HOME=. \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(2) \
+  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
+
+.PHONY: synth-cid_slice synth-cid_top plan place-cid_slice views-cid_slice place-cid_top cts-cid_slice cts-cid_top \
+  check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top
+
+# Synthesis of each level
+synth-cid_slice: $(BUILD)/cid_slice/synth/cid_slice.v
+synth-cid_top: $(BUILD)/cid_top/synth/cid_top.v
+
+define synthesis
+	mkdir -p $(@D)
+	$(GATESYN) --run-record $(@D)/run.json $(CID_ROOT)/tools/synth.tcl $(1) \
+	  $(CID_ROOT)/constraints/$(1).func.sdc $(@D) $(THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	  || (tail -n 40 $(@D)/synth.log; exit 1)
+endef
+
+$(BUILD)/cid_slice/synth/cid_slice.v: $(RTL_FILES) $(CID_ROOT)/constraints/cid_slice.func.sdc $(CID_ROOT)/tools/synth.tcl
+	$(call synthesis,cid_slice)
+
+$(BUILD)/cid_top/synth/cid_top.v: $(RTL_FILES) $(CID_ROOT)/constraints/cid_top.func.sdc $(CID_ROOT)/tools/synth.tcl
+	$(call synthesis,cid_top)
+
+# Outlines of both levels from the two netlists
+plan: $(BUILD)/plan/plan.json
+
+$(BUILD)/plan/plan.json: $(SLICE_NETLIST) $(TOP_NETLIST) $(CID_ROOT)/flow/floorplan.py
+	$(PYTHON) $(CID_ROOT)/flow/floorplan.py --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  $(foreach lef,$(PLAN_LEFS),--lef $(lef)) --out $(BUILD)/plan
+
+# The flow through global and detailed placement, from a clean folder, with a DEF of each saved stage
+define placement
+	rm -rf $(BUILD)/$(1)/orfs
+	mkdir -p $(call orfs_results,$(1))
+	cp $(2) $(call orfs_results,$(1))/1_2_yosys.v
+	cp $(CID_ROOT)/constraints/$(1).func.sdc $(call orfs_results,$(1))/1_2_yosys.sdc
+	$(call orfs_make,$(1),$(2)) place
+	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
+	for stage in 2_1_floorplan 2_floorplan 3_3_place_gp 3_place; do \
+	  $(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/write_def.tcl CID_DEF_STAGE=$$stage \
+	    RUN_LOG_NAME_STEM=def_$$stage run || exit 1; \
+	done
+endef
+
+place-cid_slice: $(BUILD)/plan/plan.json
+	$(call placement,cid_slice,$(SLICE_NETLIST))
+
+place-cid_top: $(BUILD)/plan/plan.json
+	$(call placement,cid_top,$(TOP_NETLIST))
+
+# Clock tree and timing repair on the placed database
+cts-cid_slice:
+	$(call orfs_make,cid_slice,$(SLICE_NETLIST)) cts
+
+cts-cid_top:
+	$(call orfs_make,cid_top,$(TOP_NETLIST)) cts
+
+# Abstract and timing views of the placed slice, one corner a session
+views-cid_slice:
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow fast typ; do \
+	  $(call orfs_make,cid_slice,$(SLICE_NETLIST)) RUN_SCRIPT=$(CID_ROOT)/flow/views.tcl CORNERS=$$corner \
+	    CID_VIEW_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+# Floorplan and scan targets on the placed DEF
+define floorplan_check
+	$(PYTHON) $(CID_ROOT)/flow/check_floorplan.py --level $(1) --plan $(BUILD)/plan/plan.json \
+	  --def $(call orfs_results,$(1))/3_place.def --config $(CID_ROOT)/flow/$(1)/config.mk \
+	  $(foreach lef,$(PLAN_LEFS) $(wildcard $(SLICE_VIEWS)/cid_slice.lef),--lef $(lef))
+endef
+
+check-cid_slice:
+	$(call floorplan_check,cid_slice)
+
+check-cid_top:
+	$(call floorplan_check,cid_top)
+
+# Equivalence of the placed netlist, scan chains stitched, to the RTL. eqcheck refuses paths through the build
+# link and inputs in its own folder, so it runs in the real folder with its inputs one level below.
+EQ_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+define equivalence
+	rm -rf $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
+	$(GATESYN) ref --top $(1) $(foreach lib,$(EQ_LIBS),--lib $(lib)) $(2) --threads $(THREADS) \
+	  --remove-port scan_out -o $(BUILD)/$(1)/eqcheck/in/ref.v \
+	  --findings $(BUILD)/$(1)/eqcheck/in/ref.findings $(RTL_FILES)
+	$(call orfs_make,$(1),$(3)) RUN_SCRIPT=$(CID_ROOT)/flow/write_netlist.tcl CID_NETLIST_STAGE=3_place \
+	  CID_NETLIST=$(BUILD)/$(1)/eqcheck/in/placed.v RUN_LOG_NAME_STEM=netlist_3_place run
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	cd $$(realpath $(BUILD)/$(1)/eqcheck) && { \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(call yaml_list,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(4)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	} > job.yaml && $(EQCHECK) --config job.yaml
+endef
+
+eqcheck-cid_slice:
+	$(call equivalence,cid_slice,,$(SLICE_NETLIST),$(call yaml_list,clk ring_clk))
+
+eqcheck-cid_top:
+	$(call equivalence,cid_top,--blackbox cid_slice,$(TOP_NETLIST),$(call yaml_list,clk ring_clk scan_clk))
