@@ -1,0 +1,482 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets; exits 1 on any miss."""
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+from floorplan import BANK_MACRO, SLICE_CELL, VITERBI_MACRO, read_lef_sizes
+
+# Placement, buffering and repair add cells after the outline is fixed, so the placed figure may stand above
+# the target by this much, and below it only by rounding.
+UTILIZATION_ABOVE = 0.08
+UTILIZATION_BELOW = 0.01
+BANK_CHANNEL_DENSITY_MAX = 0.80
+EDGE_TOLERANCE = 1.0
+CLOCK_PIN_FROM_KEEPOUT = 20.0
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)_")
+SLICE_WEST = re.compile(r"^smp_")
+TOP_WEST = re.compile(r"^smp\d_")
+TOP_SOUTH = re.compile(r"^(res_|ring_|scan_|test_mode$|rst_n$)")
+ROTATED = {"E", "W", "FE", "FW"}
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                                                text).groups()]
+
+    def section(name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    components = {}
+    for entry in section("COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
+        components[name] = {"master": master, "placed": bool(place),
+                            "x": int(place.group(2)) / units if place else 0.0,
+                            "y": int(place.group(3)) / units if place else 0.0,
+                            "orient": place.group(4) if place else "N"}
+
+    pins = {}
+    for entry in section("PINS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        pins[name] = {"net": net, "layers": layers, "use": (re.search(r"\+\s+USE\s+(\S+)", rest) or [None, "SIGNAL"])[1],
+                      "x": int(place.group(2)) / units if place else None,
+                      "y": int(place.group(3)) / units if place else None}
+
+    nets = {}
+    for entry in section("NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        body = rest.split("+")[0]
+        terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
+        nets[name] = {"terms": terms, "layers": layers}
+
+    special = []
+    for entry in section("SPECIALNETS").split(";"):
+        for layer, width, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s*(?:\+\s*SHAPE\s+\S+\s*)?((?:\(\s*[-\d*]+\s+[-\d*]+\s*(?:[-\d]+\s*)?\)\s*)+)",
+                                               entry):
+            coords = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            half = int(width) / 2 / units
+            previous = None
+            for x, y in coords:
+                x = previous[0] if x == "*" else int(x) / units
+                y = previous[1] if y == "*" else int(y) / units
+                if previous:
+                    special.append((layer, min(previous[0], x) - half, min(previous[1], y) - half,
+                                    max(previous[0], x) + half, max(previous[1], y) + half))
+                previous = (x, y)
+
+    blockages = []
+    for entry in section("BLOCKAGES").split(";"):
+        layer = re.search(r"-\s+LAYER\s+(\S+)", entry)
+        placement = re.search(r"-\s+PLACEMENT", entry)
+        soft = "SOFT" in entry or "PARTIAL" in entry
+        for rect in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            box = [int(v) / units for v in rect]
+            if layer:
+                blockages.append(("routing", layer.group(1), box))
+            elif placement and not soft:
+                blockages.append(("placement", None, box))
+    return {"die": die, "components": components, "pins": pins, "nets": nets, "special": special,
+            "blockages": blockages}
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def bbox(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ROTATED:
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] + 1e-6 and outer[1] <= inner[1] + 1e-6 and \
+        outer[2] >= inner[2] - 1e-6 and outer[3] >= inner[3] - 1e-6
+
+
+def is_block(master):
+    return master in (BANK_MACRO, VITERBI_MACRO, SLICE_CELL)
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.failures.append(message)
+
+    def report(self, label, value):
+        print(f"  {label}: {value}")
+
+
+def check_utilization(check, level, design, plan, sizes):
+    components = design["components"]
+    cells = sum(area(bbox(c, sizes)) for c in components.values()
+                if not is_block(c["master"]) and not NOT_COUNTED.match(c["master"]))
+    if level == "cid_slice":
+        core = plan["slice"]["core"]
+        target = plan["targets"]["slice_utilization"]
+        utilization = cells / area(core)
+    else:
+        core = plan["core"]
+        target = plan["targets"]["top_utilization"]
+        srams = sum(area(bbox(c, sizes)) for c in components.values() if c["master"] in (BANK_MACRO, VITERBI_MACRO))
+        slices = sum(area(bbox(c, sizes)) for c in components.values() if c["master"] == SLICE_CELL)
+        free = area(core) - overlap(core, plan["keepout"]) - slices
+        utilization = (cells + srams) / free
+    check.report("utilization", f"{100 * utilization:.1f}% (target {100 * target:.0f}%)")
+    check.expect(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+                 f"utilization {100 * utilization:.1f}% is outside {100 * (target - UTILIZATION_BELOW):.0f}% "
+                 f"to {100 * (target + UTILIZATION_ABOVE):.0f}%")
+
+
+def check_keepout(check, design, plan, sizes):
+    keepout = plan["keepout"]
+    inside = [name for name, c in design["components"].items() if c["placed"] and overlap(bbox(c, sizes), keepout) > 0]
+    check.report("cells in the keep-out", len(inside))
+    check.expect(not inside, f"cells in the keep-out: {inside[:5]}")
+    pins = [name for name, p in design["pins"].items() if p["x"] is not None and
+            keepout[0] < p["x"] < keepout[2] and keepout[1] < p["y"] < keepout[3]]
+    check.expect(not pins, f"pins in the keep-out: {pins[:5]}")
+    check.expect(any(kind == "placement" and covers(box, keepout) for kind, _, box in design["blockages"]),
+                 "no placement blockage over the keep-out")
+    for layer in ROUTING_LAYERS:
+        check.expect(any(kind == "routing" and name == layer and covers(box, keepout)
+                         for kind, name, box in design["blockages"]),
+                     f"no {layer} routing blockage over the keep-out")
+    wires = [shape for shape in design["special"] if overlap(shape[1:], keepout) > 0]
+    check.report("supply shapes in the keep-out", len(wires))
+    check.expect(not wires, f"supply wiring in the keep-out, such as {wires[:2]}")
+
+
+def check_slice_channels(check, design, plan, sizes):
+    slices = sorted(plan["slices"], key=lambda s: s["box"][1])
+    channels = [[lower["box"][0], lower["box"][3], lower["box"][2], upper["box"][1]]
+                for lower, upper in zip(slices, slices[1:])]
+    widths = [box[3] - box[1] for box in channels]
+    check.report("slice channels", ", ".join(f"{width:.2f} um" for width in widths))
+    check.expect(all(width <= plan["targets"]["slice_channel_max"] + 1e-6 for width in widths),
+                 "a channel between slices is wider than its limit")
+    crowded = [name for name, c in design["components"].items()
+               if not is_block(c["master"]) and any(overlap(bbox(c, sizes), box) > 0 for box in channels)]
+    check.expect(not crowded, f"cells in the plain channels between slices: {crowded[:5]}")
+
+
+def check_pins(check, level, design, plan):
+    die = design["die"]
+    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    unplaced = [name for name, pin in pins.items() if pin["x"] is None]
+    check.expect(not unplaced, f"unplaced pins: {unplaced[:5]}")
+
+    def edge(pin):
+        if abs(pin["x"] - die[0]) <= EDGE_TOLERANCE:
+            return "west"
+        if abs(pin["x"] - die[2]) <= EDGE_TOLERANCE:
+            return "east"
+        if abs(pin["y"] - die[1]) <= EDGE_TOLERANCE:
+            return "south"
+        if abs(pin["y"] - die[3]) <= EDGE_TOLERANCE:
+            return "north"
+        return "inside"
+
+    wrong = []
+    for name, pin in pins.items():
+        if pin["x"] is None:
+            continue
+        side = edge(pin)
+        if level == "cid_slice":
+            wanted = "west" if SLICE_WEST.match(name) else "east"
+        elif TOP_WEST.match(name):
+            wanted = "west"
+        elif TOP_SOUTH.match(name):
+            wanted = "south"
+        elif name == "clk":
+            wanted = "north"
+        else:
+            wanted = "any"
+        if wanted != "any" and side != wanted:
+            wrong.append(f"{name} on {side}, not {wanted}")
+    check.report("pins on the wrong edge", len(wrong))
+    check.expect(not wrong, f"pins on the wrong edge: {wrong[:5]}")
+
+    if level == "cid_slice":
+        centre = (die[1] + die[3]) / 2
+        for side in ("west", "east"):
+            offsets = sorted(round(pin["y"] - centre, 3) for pin in pins.values() if pin["x"] is not None
+                             and edge(pin) == side)
+            mirrored = sorted(round(-offset, 3) for offset in offsets)
+            check.expect(offsets == mirrored, f"{side} pins are not symmetric about the centre line")
+        ring = [pins.get("ring_si"), pins.get("ring_so")]
+        if None in ring:
+            check.failures.append("the slice has no ring_si or ring_so pin")
+        else:
+            pitch = plan["slice"]["pins"]["pitch"]
+            gap = abs(ring[0]["y"] - ring[1]["y"])
+            check.report("ring_si to ring_so", f"{gap:.2f} um, mid-height within "
+                         f"{max(abs(p['y'] - centre) for p in ring):.2f} um")
+            check.expect(gap <= 2 * pitch + 1e-6 and all(abs(p["y"] - centre) <= pitch + 1e-6 for p in ring),
+                         "ring_si and ring_so are not side by side at mid-height")
+    else:
+        clock = pins.get("clk")
+        if clock and clock["x"] is not None:
+            distance = plan["keepout"][0] - clock["x"]
+            check.report("clk from the keep-out", f"{distance:.2f} um")
+            check.expect(0 <= distance <= CLOCK_PIN_FROM_KEEPOUT, "clk is not within 20 um of the keep-out")
+
+
+def check_macros(check, level, design, plan):
+    components = design["components"]
+    rotated = [name for name, c in components.items() if is_block(c["master"]) and c["orient"] in ROTATED]
+    check.expect(not rotated, f"macros turned by 90 degrees: {rotated}")
+    if level == "cid_slice":
+        return
+    wanted = {}
+    for name, c in components.items():
+        if c["master"] == BANK_MACRO:
+            match = re.search(r"(?:^|[/.])u_bank(\d+)[/.]u_sram_([iq])[/.]", name)
+            wanted[name] = "FS" if match and match.group(2) == "i" else "N"
+        elif c["master"] == VITERBI_MACRO:
+            wanted[name] = "FS"
+        elif c["master"] == SLICE_CELL:
+            match = re.match(r"u_slice(\d+)$", name)
+            wanted[name] = "N" if match and int(match.group(1)) % 2 == 0 else "FS"
+    counts = {master: sum(1 for c in components.values() if c["master"] == master)
+              for master in (BANK_MACRO, VITERBI_MACRO, SLICE_CELL)}
+    check.report("macros", f"{counts[BANK_MACRO]} bank, {counts[VITERBI_MACRO]} Viterbi, {counts[SLICE_CELL]} slices")
+    check.expect(counts == {BANK_MACRO: 16, VITERBI_MACRO: 1, SLICE_CELL: 4}, f"macro counts {counts}")
+    wrong = [f"{name} {components[name]['orient']} (wants {orient})" for name, orient in wanted.items()
+             if components[name]["orient"] != orient]
+    check.expect(not wrong, f"macros in the wrong orientation: {wrong}")
+    unfixed = [name for name in wanted if not components[name]["placed"]]
+    check.expect(not unfixed, f"unplaced macros: {unfixed}")
+
+
+class Netlist:
+    def __init__(self, design):
+        self.components = design["components"]
+        self.net_of = {}
+        self.port_net = {}
+        self.loads = {}
+        for net, info in design["nets"].items():
+            for inst, pin in info["terms"]:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                else:
+                    self.net_of[(inst, pin)] = net
+                self.loads.setdefault(net, []).append((inst, pin))
+
+    def sinks(self, net, wanted):
+        """Terms in wanted reached from net through buffers alone."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.loads.get(current, []):
+                if inst == "PIN":
+                    if wanted(inst, pin):
+                        found.append((inst, pin))
+                    continue
+                master = self.components[inst]["master"]
+                if master.startswith("sg13g2_buf_") and pin == "A":
+                    output = self.net_of.get((inst, "X"))
+                    if output:
+                        pending.append(output)
+                elif wanted(inst, pin):
+                    found.append((inst, pin))
+        return found
+
+
+def check_scan(check, level, design):
+    netlist = Netlist(design)
+    components = design["components"]
+    flops = {name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    plain = [name for name, c in components.items() if re.match(r"sg13g2_df", c["master"])]
+    check.expect(not plain, f"flops without scan: {plain[:5]}")
+
+    def chain_term(inst, pin):
+        if inst == "PIN":
+            return pin.startswith("scan_out[")
+        master = components[inst]["master"]
+        return (pin == "SCD" and inst in flops) or (master.startswith("sg13g2_dllrq") and pin == "D") or \
+            (master == SLICE_CELL and pin.startswith("scan_in["))
+
+    chains = {}
+    links = []
+    stitched = set()
+    for port in sorted(p for p in design["pins"] if p.startswith("scan_in[")):
+        index = int(re.search(r"\[(\d+)\]", port).group(1))
+        net = netlist.port_net.get(port)
+        length = 0
+        while net:
+            sinks = netlist.sinks(net, chain_term)
+            if len(sinks) != 1:
+                check.failures.append(f"{port}: after {length} flops the chain reaches {len(sinks)} scan inputs")
+                break
+            inst, pin = sinks[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    check.failures.append(f"{port} ends on {pin}")
+                chains[index] = length
+                break
+            if components[inst]["master"] == SLICE_CELL:
+                links.append(f"{port} to {inst}/{pin}")
+                break
+            if inst in flops:
+                if inst in stitched:
+                    check.failures.append(f"{inst} sits on two chains")
+                    break
+                stitched.add(inst)
+                length += 1
+            net = netlist.net_of.get((inst, "Q"))
+        else:
+            check.failures.append(f"{port}: the chain stops after {length} flops")
+    wanted = 2 if level == "cid_slice" else 4
+    check.report("chains", ", ".join(f"scan_in[{index}] {length} flops" for index, length in sorted(chains.items())))
+    check.expect(len(chains) == wanted, f"{len(chains)} chains, not {wanted}")
+    check.expect(stitched == flops, f"{len(flops - stitched)} scan flops on no chain")
+    if level == "cid_top":
+        for slice_index in range(4):
+            for bit in range(2):
+                port = f"scan_in[{2 * slice_index + bit}]"
+                check.expect(f"{port} to u_slice{slice_index}/scan_in[{bit}]" in links,
+                             f"{port} does not reach u_slice{slice_index}")
+                net = netlist.net_of.get((f"u_slice{slice_index}", f"scan_out[{bit}]"))
+                ends = netlist.sinks(net, lambda inst, pin: inst == "PIN") if net else []
+                check.expect(ends == [("PIN", f"scan_out[{2 * slice_index + bit}]")],
+                             f"u_slice{slice_index}/scan_out[{bit}] does not reach scan_out[{2 * slice_index + bit}]")
+
+    enable = netlist.port_net.get("scan_en")
+    reached = set(inst for inst, pin in netlist.sinks(enable, lambda inst, pin: pin in ("SCE", "scan_en"))) \
+        if enable else set()
+    missing = [name for name in flops if name not in reached]
+    check.report("scan flops on scan_en", f"{len(flops) - len(missing)} of {len(flops)}")
+    check.expect(not missing, f"scan flops whose SCE is not on scan_en: {missing[:5]}")
+
+
+def check_layers(check, level, design, settings, limits):
+    top = limits["routing"]["top_layer"]
+    supply = limits["routing"]["top_supply_layer"]
+    check.report("routing layers", f"{settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}, "
+                 f"limit {top}")
+    check.expect(settings.get("MAX_ROUTING_LAYER") == top,
+                 f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {top}")
+    allowed = ROUTING_LAYERS[:ROUTING_LAYERS.index(top) + 1]
+    high = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")
+            and any(layer not in allowed for layer in pin["layers"])]
+    check.expect(not high, f"signal pins above {top}: {high[:5]}")
+    wired = [name for name, net in design["nets"].items() if any(layer not in allowed for layer in net["layers"])]
+    check.expect(not wired, f"signal wires above {top}: {wired[:5]}")
+    supply_layers = {layer for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")
+                     for layer in pin["layers"]}
+    check.report("supply pins", ", ".join(sorted(supply_layers)))
+    check.expect(supply_layers == {supply}, f"supply pins on {sorted(supply_layers)}, not {supply}")
+
+
+def check_bank_channels(check, design, plan, sizes):
+    densities = []
+    for tile in plan["tiles"]:
+        box = tile["channel"]
+        used = sum(overlap(bbox(c, sizes), box) for c in design["components"].values()
+                   if not is_block(c["master"]) and not NOT_COUNTED.match(c["master"]))
+        densities.append(used / area(box))
+    check.report("bank channel density", ", ".join(f"{100 * d:.0f}%" for d in densities))
+    check.expect(max(densities) <= BANK_CHANNEL_DENSITY_MAX,
+                 f"a bank channel is {100 * max(densities):.0f}% full, over {100 * BANK_CHANNEL_DENSITY_MAX:.0f}%")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=("cid_slice", "cid_top"), required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", help="plan.json of flow/floorplan.py; needed by all checks but macros, scan and layers")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml of this checkout")
+    parser.add_argument("--checks", default="utilization,keepout,pins,macros,scan,layers,channels",
+                        help="comma-separated subset of the checks")
+    args = parser.parse_args()
+
+    wanted = set(args.checks.split(","))
+    unknown = wanted - {"utilization", "keepout", "pins", "macros", "scan", "layers", "channels"}
+    if unknown:
+        sys.exit(f"check_floorplan: unknown checks {sorted(unknown)}")
+    design = read_def(args.def_file)
+    sizes = read_lef_sizes(args.lef)
+    if wanted & {"utilization", "keepout", "pins", "channels"}:
+        if not args.plan:
+            sys.exit("check_floorplan: these checks need --plan")
+        missing = {c["master"] for c in design["components"].values()} - set(sizes)
+        if missing:
+            sys.exit(f"check_floorplan: no LEF size for {sorted(missing)[:5]}")
+    plan = json.loads(Path(args.plan).read_text()) if args.plan else {}
+    settings = read_config(args.config)
+    limits_path = args.limits or Path(__file__).resolve().parent.parent / "signoff" / f"{args.level}.limits.toml"
+    limits = tomllib.loads(Path(limits_path).read_text())
+
+    check = Check()
+    print(f"{args.level}: {args.def_file}")
+    if "utilization" in wanted:
+        check_utilization(check, args.level, design, plan, sizes)
+    if "keepout" in wanted and args.level == "cid_top":
+        check_keepout(check, design, plan, sizes)
+        check_slice_channels(check, design, plan, sizes)
+    if "pins" in wanted:
+        check_pins(check, args.level, design, plan)
+    if "macros" in wanted:
+        check_macros(check, args.level, design, plan)
+    if "scan" in wanted:
+        check_scan(check, args.level, design)
+    if "layers" in wanted:
+        check_layers(check, args.level, design, settings, limits)
+    if "channels" in wanted and args.level == "cid_top":
+        check_bank_channels(check, design, plan, sizes)
+
+    for failure in check.failures:
+        print(f"FAIL {failure}")
+    print("PASS" if not check.failures else f"{len(check.failures)} misses")
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

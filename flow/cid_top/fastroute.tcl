@@ -1,0 +1,8 @@
+# Global routing resources of the top
+
+# Metal2 is crowded by the cells' pins and Metal3 by the SRAM pin escapes, so the router is steered up.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

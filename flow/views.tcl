@@ -1,0 +1,24 @@
+# Abstract and timing view of the placed slice at the one corner of this session
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set corner $::env(CORNERS)
+set stage 3_place
+
+# The model must not hold the outside driver's delay in every arc, so the views come from an SDC without it.
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
+set target [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+while {[gets $source line] >= 0} {
+    if {![string match set_driving_cell* $line]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+
+load_design $stage.odb ${stage}_views.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -corner $corner -library_name cid_slice_$corner $::env(CID_VIEW_DIR)/cid_slice_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(CID_VIEW_DIR)/cid_slice.lef
+}
