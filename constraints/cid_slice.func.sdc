@@ -29,6 +29,13 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# Scan enable
+# In the flow scan_en stays free, so it is timed as a core input and its tree gets built and repaired.
+if {[info exists ::env(CID_FLOW_SCAN_EN_FREE)]} {
+    set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+}
+
 # Beat inputs
 set_input_delay {*}$core_clock -max 4.5 [get_ports smp_*]
 set_input_delay {*}$core_clock -min 0.0 [get_ports smp_*]

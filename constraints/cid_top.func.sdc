@@ -29,6 +29,13 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# Scan enable
+# In the flow scan_en stays free, so it is timed as a core input and its tree gets built and repaired.
+if {[info exists ::env(CID_FLOW_SCAN_EN_FREE)]} {
+    set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+}
+
 # Sample links
 set sample_inputs [get_ports {smp?_valid smp?_first smp?_last smp?_i* smp?_q* smp?_hi* smp?_hq*}]
 set_input_delay {*}$core_clock -max 2.6 $sample_inputs
@@ -42,10 +49,13 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {res_valid res_data* res_fai
 set_input_delay {*}$core_clock -max 3.7 [get_ports res_ready]
 set_input_delay {*}$core_clock -min 0.0 [get_ports res_ready]
 
-# Scan chain ends. The tester holds scan_in steady and ignores scan_out in this mode, so the paths are only
-# kept within one period.
-set_input_delay {*}$core_clock 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_clock 0.0 [get_ports scan_out*]
+# Scan chain ends
+# The tester holds scan_in steady and ignores scan_out in this mode, so 1 ns each way only keeps the
+# paths timed without pulling the chain ends across the die.
+set_input_delay {*}$core_clock -max 1.0 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 1.0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
 # Ring
 set_input_delay {*}$ring_clock -max 16.0 [get_ports {ring_si ring_en ring_upd ring_cap}]
@@ -54,7 +64,8 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports ring_so]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports ring_so]
 
 # Test clock, which the clock muxes leave unused in this mode
-set_input_delay {*}$core_clock 0.0 [get_ports scan_clk]
+set_input_delay {*}$core_clock -max 1.0 [get_ports scan_clk]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_clk]
 
 # Resets
 set_input_delay {*}$core_clock 0.0 [get_ports rst_n]

@@ -37,7 +37,8 @@ set_input_delay {*}$scan_clock -max 20.0 $idle_inputs
 set_input_delay {*}$scan_clock -min 0.0 $idle_inputs
 
 # Functional clocks, which the clock muxes leave unused in this mode
-set_input_delay {*}$scan_clock 0.0 [get_ports {clk ring_clk}]
+set_input_delay {*}$scan_clock -max 1.0 [get_ports {clk ring_clk}]
+set_input_delay {*}$scan_clock -min 0.0 [get_ports {clk ring_clk}]
 
 # Register outputs, which shift with their chains
 set_output_delay {*}$scan_clock -max 20.0 [get_ports {smp?_ready res_valid res_data* res_fail ring_so}]

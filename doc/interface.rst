@@ -288,15 +288,18 @@ Update handshake
    register and the top raises its request level. If ``upd_busy`` is high the
    update is ignored and ``upd_lost`` is set.
 #. The core synchronizes the request and marks the configuration pending.
-#. At the first beat of the next carrier the sequencer copies the top's
-   shadow, and sends ``ctl_load`` with the ``ctl_start`` of pass 0; each slice
-   copies its own shadow on that bit. The core then raises its acknowledge.
+#. As soon as no carrier runs (at once if the core is idle, else when the
+   running carrier's despread pass ends), the sequencer copies the top's
+   shadow and sends a ``ctl_load`` pulse; each slice copies its own shadow on
+   that bit. The core then raises its acknowledge, and the next carrier starts
+   no earlier than the cycle after.
 #. The ring drops the request when it sees the acknowledge, and the core
    drops the acknowledge when it sees the request low. ``upd_busy`` is the
    request or the synchronized acknowledge.
 
 So a carrier always runs on one configuration, in the top and all slices
-alike, and a configuration change takes effect at a carrier's first beat. The
+alike, and a configuration change takes effect between carriers. The
+handshake takes about 5 ``ring_clk`` cycles when the core is idle. The
 shadows stay frozen from the accepted update until the handshake ends.
 
 Capture handshake
@@ -320,6 +323,11 @@ No port accepts a transfer while the logic behind it is in reset.
 Core reset alone
 ----------------
 
+Both resets are released through a two-stage synchronizer, so a reset ends
+two edges of its own clock after the port rises. "The first cycle after a
+reset" below means the cycle after that synchronized release, and for the
+sample links the cycle after the bank clear that follows it.
+
 ``rst_n`` low clears the whole core domain: ingress, sequencer, slice
 datapaths, crossbar, banks' pipelines, peak, decoders and the result buffer
 (a result not yet taken is lost). All ``smpN_ready`` and ``res_valid`` are low
@@ -328,7 +336,10 @@ banks clear both contexts, 256 cycles, and the links stay not ready. Then
 every link accepts and discards beats until its own next first beat, which it
 keeps. The channelizer must restart all four links at the same carrier's
 first beat after a core reset. The core raises a reload request, which the
-ring answers like an update, so the next carrier runs on the ring's shadows.
+ring answers like an update without touching the shadows, so the next carrier
+runs on the ring's shadows. The reload keeps ``upd_busy`` high for a few
+``ring_clk`` cycles after the clear, and a ``ring_upd`` in that time is lost
+and sets ``upd_lost``.
 A core reset does not change the ring. A beat offered in the first cycle after
 the clear is accepted if the skid has room, and is discarded unless it is a
 first beat.
@@ -396,8 +407,8 @@ Collisions and order
    * - ``ring_en`` with ``ring_upd`` or ``ring_cap``
      - the shift is taken and the update or capture is ignored
    * - Update request and a carrier's first beat
-     - the update is applied at the first carrier whose first beat is joined
-       after the core has seen the request
+     - the update is applied first, and the carrier starts in the next cycle
+       on the new configuration
 
 Slice ports
 ===========
@@ -453,7 +464,8 @@ outputs leave from registers. Resets, ``scan_en``, ``test_mode`` and
      - in
      - 1
      - east
-     - with ``ctl_start``: copy the slice's ring shadow into its working
+     - one-cycle pulse between carriers, at least one cycle before the next
+       ``ctl_start``: copy the slice's ring shadow into its working
        configuration
    * - ``dmpK_valid``, ``dmpK_idx``, ``dmpK_i``, ``dmpK_q``
      - out

@@ -400,10 +400,11 @@ Carrier sequencing
 
 The sequencer runs one carrier at a time:
 
-#. When all four links hold a carrier's first beat, it takes any pending
-   configuration, toggles the context (the first carrier after a core reset
-   uses context 0), and sends ``ctl_start`` for pass 0 with ``ctl_load`` high
-   if a configuration was taken.
+#. While no carrier runs it takes any pending configuration at once and
+   sends ``ctl_load`` to the slices. When all four links hold a carrier's
+   first beat and no configuration is pending, it toggles the context (the
+   first carrier after a core reset uses context 0) and sends ``ctl_start``
+   for pass 0.
 #. At the last beat of each acquisition pass but the last it sends
    ``ctl_start`` for the next pass.
 #. After the last acquisition beat the links stop. When the drain and the

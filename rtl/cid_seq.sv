@@ -158,8 +158,10 @@ module cid_seq (
   assign working_config = config_q;
 
   // events
-  assign carrier_begin = (state == IDLE) & heads_ready & ~reload_wait;
-  assign config_take = carrier_begin & config_pending;
+  // A pending configuration is taken as soon as no carrier runs, and the
+  // slices copy theirs on ctl_load alone, so a carrier starts after it.
+  assign config_take = (state == IDLE) & config_pending;
+  assign carrier_begin = (state == IDLE) & heads_ready & ~reload_wait & ~config_pending;
   assign next_offset = config_take ? shadow_config[21:17] : config_q[21:17];
   assign next_phase_count_m1 = config_take ? shadow_config[7:0] : phase_count_m1;
   assign pass_end = pop & pop_last;

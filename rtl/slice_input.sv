@@ -65,12 +65,12 @@ module slice_input (
   logic              beat_end;
 
   logic              start_q;
+  logic              load_q;
   logic              start_ctx;
   logic              start_despread;
   logic [4:0]        start_offset;
   logic [8:0]        start_limit;
-  logic              start_load;
-  logic [ARM_STEP:1] setup_q;
+    logic [ARM_STEP:1] setup_q;
   logic              work_load;
 
   logic              start_clk;
@@ -128,8 +128,10 @@ module slice_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_q <= 1'b0;
+      load_q <= 1'b0;
     end else begin
       start_q <= ctl_start;
+      load_q <= ctl_load;
     end
   end
 
@@ -147,14 +149,12 @@ module slice_input (
       start_despread <= 1'b0;
       start_offset <= '0;
       start_limit <= '0;
-      start_load <= 1'b0;
     end else begin
       start_pass <= ctl_pass;
       start_ctx <= ctl_ctx;
       start_despread <= ctl_despread;
       start_offset <= ctl_offset;
       start_limit <= ctl_hyp_limit;
-      start_load <= ctl_load;
     end
   end
 
@@ -181,7 +181,7 @@ module slice_input (
   // working configuration
   // The ring shadow belongs to ring_clk, and the update handshake holds it
   // stable from before ctl_start until well after this copy.
-  assign work_load = start_q & start_load;
+  assign work_load = load_q;
 
   cid_clkgate u_work_gate (
     .clk         (clk),

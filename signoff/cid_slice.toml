@@ -1,0 +1,65 @@
+# Correlator slice, hardened and placed four times in cid_top
+include = "signoff/cid_slice.limits.toml"
+design = "designs/cid_slice.json"
+patience = 3
+
+[files]
+synth = "build/flow/cid_slice/synth/cid_slice.v"
+def = "build/flow/cid_slice/final/cid_slice.def"
+gds = "build/flow/cid_slice/final/cid_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cid_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cid_slice.shift.sdc"]
+
+# Slice port budgets, from the block specification (Budgets, Slice port budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 5.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[timing.port]]
+name = "ring_si"
+modes = ["func"]
+input_ns = [0.0, 23.0]
+
+[[timing.port]]
+name = "ring_so"
+modes = ["func"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_en"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_upd"
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_cap"
+modes = ["func"]
+input_ns = [0.0, 16.0]
