@@ -1,0 +1,28 @@
+# Integration checks of a placed database, run by the layout tool (laypnr) on flow/check_placed.tcl
+
+CHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: placed-check-cid_slice placed-check-cid_top
+
+# Every mode's SDC in a session of its own; the verdict line must be there, or the check fails.
+define placed_check
+	for mode in func shift; do \
+	  log=$(BUILD)/$(1)/placed_check_$$mode.log; \
+	  CID_CHECK_DB=$(call orfs_results,$(1))/3_place.odb CID_CHECK_SDC=$(CID_ROOT)/constraints/$(1).$$mode.sdc \
+	  CID_CHECK_LIBS="$(CHECK_LIBS) $(2)" $(LAYPNR) -no_splash -threads $(THREADS) -exit \
+	    $(CID_ROOT)/flow/check_placed.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(FAULT|checked|PLACED CHECK)' $$log | head -n 40; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PLACED CHECK PASS' $$log; then \
+	    echo "placed check of $(1), mode $$mode: FAIL (log $$log)" >&2; exit 1; \
+	  fi; \
+	done
+endef
+
+placed-check-cid_slice:
+	$(call placed_check,cid_slice,)
+
+placed-check-cid_top:
+	$(call placed_check,cid_top,$(SLICE_VIEWS)/cid_slice_slow.lib)
