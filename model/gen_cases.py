@@ -103,13 +103,16 @@ def build_cases():
                 phase_count=64, theta=75.0),
     ])
 
-    switch_worst = Case("switch_worst", "Passes of one 32-beat window at phase_count 256, the "
-                        "longest drain at the context switch. The single window leaves 265 of the "
-                        "266 soft values at zero, so the decoders return the all-zero codeword "
-                        "(ID 0 with res_fail 0).", [
+    switch_worst = Case("switch_worst", "Passes of one 32-beat window, then of 24 beats, at "
+                        "phase_count 256, the longest drain at the context switch. The single window "
+                        "leaves 265 of the 266 soft values at zero, so the decoders return the "
+                        "all-zero codeword (ID 0 with res_fail 0).", [
         carrier(ident(), 201, code_seed=0x0F3, tau=250, first_bin=0, winner_slice=1,
                 phase_count=256, theta=60.0, amplitude=80.0, sigma=10.0, host=150.0,
                 length=32, check="winner"),
+        carrier(ident(), 202, code_seed=0x2C5, tau=133, first_bin=500, winner_slice=2,
+                phase_count=256, theta=-40.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=24, check="winner"),
     ])
 
     short = dict(amplitude=60.0, sigma=20.0, host=150.0, check="winner")
