@@ -324,7 +324,9 @@ Core reset alone
 ----------------
 
 Both resets are released through a two-stage synchronizer, so a reset ends
-two edges of its own clock after the port rises. "The first cycle after a
+two edges of its own clock after the port rises. After a core reset the
+links become ready 259 cycles after ``rst_n`` rises: two synchronizer edges,
+the 256-cycle bank clear, and the register that drives ``smpN_ready``. "The first cycle after a
 reset" below means the cycle after that synchronized release, and for the
 sample links the cycle after the bank clear that follows it.
 

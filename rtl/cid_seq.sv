@@ -124,7 +124,7 @@ module cid_seq (
   logic [9:0]  pass_reach;
 
   logic [FINAL_DELAY-1:0]   pass_end_delay;
-  logic [2:0]               final_count;
+  logic [3:0]               final_count;
   logic                     drain_active;
   logic [4:0]               drain_group;
   logic [1:0]               drain_slice;
@@ -308,13 +308,13 @@ module cid_seq (
       if (carrier_begin) begin
         final_count <= '0;
       end else if (pass_end_delay[FINAL_DELAY-1]) begin
-        final_count <= final_count + 3'd1;
+        final_count <= final_count + 4'd1;
       end
     end
   end
 
   // drain pointer
-  assign drain_ready = drain_active & (drain_pass < final_count);
+  assign drain_ready = drain_active & ({1'b0, drain_pass} < final_count);
   assign drain_addr = {ctx, drain_slice, drain_group};
   assign drain_last_token = (drain_slice == 2'd3) & (drain_group == phase_count_m1[7:3]);
 

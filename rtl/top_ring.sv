@@ -196,7 +196,7 @@ module top_ring (
 
   // The shadow may be changing while the ring is in reset, so no copy is
   // offered until the core has seen the ring reset released.
-  assign config_pending = request_seen & ~ack & ring_alive;
+  assign config_pending = request_seen & ~ack & ring_alive & core_ready;
 
   // The reload level is high from the core reset until the ring raises its
   // request, so the next carrier takes the ring's shadow.

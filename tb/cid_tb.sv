@@ -1,0 +1,1474 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of cid_top
+module cid_tb;
+  import cid_pkg::*;
+
+  localparam int SCHED_MAX = 16;
+  localparam int CFG_WORDS = 1 + 16 * 64;
+  localparam int BEAT_MAX = 1 << 18;
+  localparam int OVR_MAX = 8;
+  localparam int RING_BITS = 240;
+  localparam int SWITCH_LIMIT = 160;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int IDLE_LIMIT = 20000;
+  localparam int UPDATE_LATENCY = 8;
+  localparam int RESET_SYNC = 2;
+  localparam int READY_REGISTER = 1;
+  localparam int CHANGE_MAX = 64;
+  localparam int TAKE_CYCLES = 80;
+  localparam int RELOAD_RING_CYCLES = 20;
+
+  typedef struct packed {
+    logic [8:0]       phase_count;
+    logic [5:0]       sym_windows;
+    logic [3:0]       soft_shift;
+    logic [4:0]       window_offset;
+    logic [9:0]       code_seed;
+    logic [3:0][15:0] doppler;
+  } config_t;
+
+  localparam config_t RESET_CONFIG = '{phase_count: 9'd256, sym_windows: 6'd1, soft_shift: 4'd8,
+                                       window_offset: 5'd0, code_seed: 10'd1023, doppler: '0};
+
+  // run options
+  real   period_ns = 7.41;
+  string test_name = "workload";
+  string case_name = "";
+  string case_dir = "tests/cases";
+  int    seed = 1;
+
+  // clocks
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  int   cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.41;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // 25 MHz, started off the core clock's edges
+  initial begin
+    #13.3;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // design under test
+  logic             rst_n = 1'b1;
+  logic             ring_rst_n = 1'b1;
+  logic             ring_si = 1'b0;
+  logic             ring_en = 1'b0;
+  logic             ring_upd = 1'b0;
+  logic             ring_cap = 1'b0;
+  wire              ring_so;
+  logic             test_mode = 1'b0;
+  logic             scan_en = 1'b0;
+  logic [11:0]      scan_in = '0;
+  wire  [11:0]      scan_out;
+  logic [3:0]       smp_valid = '0;
+  logic [3:0]       smp_first = '0;
+  logic [3:0]       smp_last = '0;
+  logic [3:0][39:0] smp_beat = '0;
+  wire  [3:0]       smp_ready;
+  logic             res_ready = 1'b0;
+  wire              res_valid;
+  wire  [63:0]      res_data;
+  wire              res_fail;
+
+  // Both resets fall at time 0, so the reset synchronizers clear the design before the first
+  // clock edge and no register is sampled as X.
+  initial begin
+    rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
+  end
+
+  cid_top dut (
+    .clk(clk), .rst_n(rst_n), .scan_clk(scan_clk), .test_mode(test_mode), .scan_en(scan_en),
+    .scan_in(scan_in), .scan_out(scan_out),
+    .smp0_valid(smp_valid[0]), .smp0_ready(smp_ready[0]), .smp0_first(smp_first[0]),
+    .smp0_last(smp_last[0]), .smp0_i(smp_beat[0][39:30]), .smp0_q(smp_beat[0][29:20]),
+    .smp0_hi(smp_beat[0][19:10]), .smp0_hq(smp_beat[0][9:0]),
+    .smp1_valid(smp_valid[1]), .smp1_ready(smp_ready[1]), .smp1_first(smp_first[1]),
+    .smp1_last(smp_last[1]), .smp1_i(smp_beat[1][39:30]), .smp1_q(smp_beat[1][29:20]),
+    .smp1_hi(smp_beat[1][19:10]), .smp1_hq(smp_beat[1][9:0]),
+    .smp2_valid(smp_valid[2]), .smp2_ready(smp_ready[2]), .smp2_first(smp_first[2]),
+    .smp2_last(smp_last[2]), .smp2_i(smp_beat[2][39:30]), .smp2_q(smp_beat[2][29:20]),
+    .smp2_hi(smp_beat[2][19:10]), .smp2_hq(smp_beat[2][9:0]),
+    .smp3_valid(smp_valid[3]), .smp3_ready(smp_ready[3]), .smp3_first(smp_first[3]),
+    .smp3_last(smp_last[3]), .smp3_i(smp_beat[3][39:30]), .smp3_q(smp_beat[3][29:20]),
+    .smp3_hi(smp_beat[3][19:10]), .smp3_hq(smp_beat[3][9:0]),
+    .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data), .res_fail(res_fail),
+    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .ring_si(ring_si), .ring_so(ring_so),
+    .ring_en(ring_en), .ring_upd(ring_upd), .ring_cap(ring_cap)
+  );
+
+  // test data from the reference model
+  logic [31:0] cfg_mem [CFG_WORDS];
+  logic [39:0] smp_mem [BEAT_MAX];
+  int          file_carriers = 0;
+
+  // carriers in the order the run sends them
+  int          n_sched = 0;
+  int          s_file         [SCHED_MAX];
+  config_t     s_cfg          [SCHED_MAX];
+  int          s_len          [SCHED_MAX];
+  int          s_passes       [SCHED_MAX];
+  int          s_base         [SCHED_MAX];
+  logic [63:0] s_id           [SCHED_MAX];
+  logic        s_fail         [SCHED_MAX];
+  int          s_winner       [SCHED_MAX];
+  bit          s_check_result [SCHED_MAX];
+  bit          s_check_winner [SCHED_MAX];
+  bit          s_custom_cfg   [SCHED_MAX];
+  bit          s_start_hold   [SCHED_MAX];
+  int          s_junk         [SCHED_MAX][4];
+
+  // flag changes on single beats
+  int n_ovr = 0;
+  int ovr_k     [OVR_MAX];
+  int ovr_links [OVR_MAX];
+  int ovr_pass  [OVR_MAX];
+  int ovr_beat  [OVR_MAX];
+  int ovr_first [OVR_MAX];
+  int ovr_last  [OVR_MAX];
+  int ovr_kind  [OVR_MAX];
+
+  localparam int EV_LINK = 1;
+  localparam int EV_FRAME = 2;
+
+  // progress of every carrier
+  bit   s_started   [SCHED_MAX];
+  int   s_start_t   [SCHED_MAX];
+  int   s_epoch     [SCHED_MAX];
+  int   s_ctx       [SCHED_MAX];
+  bit   s_lost      [SCHED_MAX];
+  bit   s_dropped   [SCHED_MAX];
+  bit   s_gap       [SCHED_MAX];
+  bit   cfg_done    [SCHED_MAX];
+  bit   winner_done [SCHED_MAX];
+  bit   res_got     [SCHED_MAX];
+  logic res_fail_got[SCHED_MAX];
+  int   res_t       [SCHED_MAX];
+  int   first_t     [SCHED_MAX][4];
+  int   last_acq_t  [SCHED_MAX][4];
+  int   desp_t      [SCHED_MAX][4];
+  int   end_t       [SCHED_MAX][4];
+
+  // link cursors
+  int         cur_k [4];
+  int         cur_p [4];
+  int         cur_n [4];
+  int         cur_j [4];
+  int         redirect_junk [4];
+  int         pending_junk [4];
+  int         redirect_to = 0;
+  bit         redirect_pending = 1'b0;
+  bit         link_hold [4];
+  int         stall_pct [4];
+  logic [3:0] ready_seen = '0;
+
+  // result port
+  bit          res_hold = 1'b0;
+  int          res_stall_pct = 0;
+  int          res_next = 0;
+  int          results = 0;
+  logic        res_valid_seen = 1'b0;
+  logic [63:0] res_data_seen = '0;
+  logic        res_fail_seen = 1'b0;
+  int          winner_q [$];
+
+  // core reset state
+  int         reset_count = 0;
+  int         epoch_starts = 0;
+  bit         reset_event = 1'b0;
+  int         release_cycle = 0;
+  int         reset_cycle = 0;
+  int         clear_end = -1;
+  bit         exact_clear = 1'b0;
+  logic [3:0] clear_watch = '0;
+
+  // expected status
+  config_t    shadow_model = RESET_CONFIG;
+  config_t    last_issued = RESET_CONFIG;
+  bit         upd_lost_model = 1'b0;
+  int         ovf_model = 0;
+  int         ev_link_err = -1;
+  int         ev_frame_err = -1;
+  bit         frame_unknown = 1'b0;
+  logic [239:0] last_status = '0;
+
+  // working configuration: each change is taken by the core between change_from and
+  // change_until, or once carrier change_after has ended
+  int      n_change = 0;
+  int      change_from  [CHANGE_MAX];
+  int      change_until [CHANGE_MAX];
+  int      change_after [CHANGE_MAX];
+  config_t change_cfg   [CHANGE_MAX];
+
+  // ring access
+  bit ring_busy = 1'b0;
+
+  // bookkeeping
+  int errors = 0;
+  int checks = 0;
+  int last_progress = 0;
+  int cycle_limit = 0;
+  int unsigned rng_state [5];
+
+  // checks
+
+  function automatic void check(bit ok, string what);
+    checks++;
+    if (ok) $display("[%0d] ok: %s", cycle, what);
+    else begin
+      errors++;
+      $error("[%0d] FAIL: %s", cycle, what);
+    end
+  endfunction
+
+  // a failed check inside a group that prints one line when all pass
+  function automatic bit check_quiet(bit ok, string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $error("[%0d] FAIL: %s", cycle, what);
+    end
+    return ok;
+  endfunction
+
+  function automatic void fatal(string what);
+    errors++;
+    $error("[%0d] FAIL: %s", cycle, what);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic int unsigned rnd(int stream);
+    int unsigned x = rng_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    rng_state[stream] = x;
+    return x;
+  endfunction
+
+  // case files
+
+  function automatic int word(int c, int w);
+    return int'(cfg_mem[1 + 16 * c + w]);
+  endfunction
+
+  function automatic int passes_for(int phase_count);
+    return (phase_count + LANES - 1) / LANES + 1;
+  endfunction
+
+  task automatic load_case(string name);
+    string cfg_path = {case_dir, "/", name, ".cfg.hex"};
+    string smp_path = {case_dir, "/", name, ".smp.hex"};
+    cfg_mem[0] = '0;
+    $readmemh(cfg_path, cfg_mem);
+    $readmemh(smp_path, smp_mem);
+    if ($isunknown(cfg_mem[0]) || cfg_mem[0] < 1 || cfg_mem[0] > 64)
+      fatal($sformatf("cannot read %s (carrier count %h)", cfg_path, cfg_mem[0]));
+    file_carriers = int'(cfg_mem[0]);
+    $display("case %s: %0d carriers", name, file_carriers);
+  endtask
+
+  function automatic void clear_entry(int k);
+    s_file[k] = -1;
+    s_cfg[k] = RESET_CONFIG;
+    s_len[k] = 0;
+    s_passes[k] = 0;
+    s_base[k] = 0;
+    s_id[k] = '0;
+    s_fail[k] = 1'b0;
+    s_winner[k] = 0;
+    s_check_result[k] = 1'b0;
+    s_check_winner[k] = 1'b0;
+    s_custom_cfg[k] = 1'b0;
+    s_start_hold[k] = 1'b0;
+    s_started[k] = 1'b0;
+    s_start_t[k] = -1;
+    s_epoch[k] = -1;
+    s_ctx[k] = 0;
+    s_lost[k] = 1'b0;
+    s_dropped[k] = 1'b0;
+    s_gap[k] = 1'b0;
+    cfg_done[k] = 1'b0;
+    winner_done[k] = 1'b0;
+    res_got[k] = 1'b0;
+    res_fail_got[k] = 1'b0;
+    res_t[k] = -1;
+    for (int l = 0; l < 4; l++) begin
+      s_junk[k][l] = 0;
+      first_t[k][l] = -1;
+      last_acq_t[k][l] = -1;
+      desp_t[k][l] = -1;
+      end_t[k][l] = -1;
+    end
+  endfunction
+
+  function automatic int add_carrier(int c);
+    int k = n_sched;
+    if (k >= SCHED_MAX) fatal("too many carriers in the run");
+    n_sched++;
+    clear_entry(k);
+    s_file[k] = c;
+    s_len[k] = word(c, 0);
+    s_cfg[k].phase_count = 9'(word(c, 1));
+    s_cfg[k].sym_windows = 6'(word(c, 2));
+    s_cfg[k].soft_shift = 4'(word(c, 3));
+    s_cfg[k].window_offset = 5'(word(c, 4));
+    s_cfg[k].code_seed = 10'(word(c, 5));
+    for (int s = 0; s < 4; s++) s_cfg[k].doppler[s] = 16'(word(c, 6 + s));
+    s_passes[k] = passes_for(word(c, 1));
+    s_winner[k] = word(c, 11);
+    s_fail[k] = cfg_mem[1 + 16 * c + 12][0];
+    s_id[k] = {cfg_mem[1 + 16 * c + 13], cfg_mem[1 + 16 * c + 14]};
+    s_base[k] = word(c, 15);
+    s_check_result[k] = 1'b1;
+    s_check_winner[k] = 1'b1;
+    if (word(c, 1) < 1 || word(c, 1) > 256 || word(c, 2) < 1 || word(c, 2) > 32)
+      fatal($sformatf("carrier %0d of the case has phase_count %0d, sym_windows %0d", c,
+                      word(c, 1), word(c, 2)));
+    if (s_len[k] < 16 || s_base[k] < 0 || s_base[k] + s_len[k] > BEAT_MAX)
+      fatal($sformatf("carrier %0d of the case has %0d beats from line %0d", c, s_len[k], s_base[k]));
+    if (word(c, 10) != s_passes[k])
+      fatal($sformatf("carrier %0d of the case sends %0d passes, LANES %0d gives %0d", c,
+                      word(c, 10), LANES, s_passes[k]));
+    return k;
+  endfunction
+
+  // a carrier on the ring's reset settings, sent to test the ring, whose result is not known
+  function automatic int add_filler(int c, int len);
+    int k = n_sched;
+    if (k >= SCHED_MAX) fatal("too many carriers in the run");
+    n_sched++;
+    clear_entry(k);
+    s_cfg[k] = RESET_CONFIG;
+    s_len[k] = len;
+    s_passes[k] = passes_for(256);
+    s_base[k] = word(c, 15);
+    return k;
+  endfunction
+
+  function automatic void add_override(int k, int links, int pass, int beat, int first, int last,
+                                       int kind);
+    if (n_ovr >= OVR_MAX) fatal("too many flag changes");
+    ovr_k[n_ovr] = k;
+    ovr_links[n_ovr] = links;
+    ovr_pass[n_ovr] = pass;
+    ovr_beat[n_ovr] = beat;
+    ovr_first[n_ovr] = first;
+    ovr_last[n_ovr] = last;
+    ovr_kind[n_ovr] = kind;
+    n_ovr++;
+  endfunction
+
+  // links
+
+  function automatic bit winner_owed(int j);
+    return s_check_winner[j] && !s_lost[j] && !s_dropped[j] && !winner_done[j];
+  endfunction
+
+  function automatic bit beat_at(int l, output logic [39:0] beat, output logic first,
+                                 output logic last);
+    int k = cur_k[l];
+    int p = cur_p[l];
+    int n = cur_n[l];
+    beat = '0;
+    first = 1'b0;
+    last = 1'b0;
+    if (k >= n_sched) return 1'b0;
+
+    // tail of a carrier cut by a core reset
+    if (redirect_junk[l] > 0) begin
+      beat = smp_mem[s_base[k] + n];
+      last = (n == s_len[k] - 1);
+      return 1'b1;
+    end
+
+    // stray beats ahead of a first beat
+    if (cur_j[l] < s_junk[k][l]) begin
+      beat = smp_mem[s_base[k] + 1 + cur_j[l]];
+      return 1'b1;
+    end
+
+    if (p == 0 && n == 0 && (!cfg_done[k] || s_start_hold[k])) return 1'b0;
+    if (k > 0 && p == s_passes[k] - 2 && n == s_len[k] - 1 && winner_owed(k - 1)) return 1'b0;
+
+    beat = smp_mem[s_base[k] + n];
+    first = (p == 0 && n == 0);
+    last = (n == s_len[k] - 1);
+    for (int i = 0; i < n_ovr; i++) begin
+      if (ovr_k[i] == k && ovr_links[i][l] && ovr_pass[i] == p && ovr_beat[i] == n) begin
+        if (ovr_first[i] >= 0) first = ovr_first[i][0];
+        if (ovr_last[i] >= 0) last = ovr_last[i][0];
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void advance(int l);
+    int k = cur_k[l];
+    cur_n[l]++;
+    if (cur_n[l] == s_len[k]) begin
+      cur_n[l] = 0;
+      cur_p[l]++;
+      if (cur_p[l] == s_passes[k]) begin
+        cur_p[l] = 0;
+        cur_k[l]++;
+        cur_j[l] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void jump(int l);
+    cur_k[l] = redirect_to;
+    cur_p[l] = 0;
+    cur_n[l] = 0;
+    cur_j[l] = 0;
+    redirect_junk[l] = -1;
+  endfunction
+
+  function automatic void note_event(int kind);
+    if (kind == EV_LINK && ev_link_err < 0) ev_link_err = cycle;
+    if (kind == EV_FRAME && ev_frame_err < 0) ev_frame_err = cycle;
+  endfunction
+
+  function automatic void link_accept(int l);
+    int k = cur_k[l];
+    int p = cur_p[l];
+    int n = cur_n[l];
+    bit all;
+    last_progress = cycle;
+    if (k >= n_sched) begin
+      check(1'b0, $sformatf("link %0d took a beat after the last carrier", l));
+      return;
+    end
+
+    if (redirect_junk[l] > 0) begin
+      redirect_junk[l]--;
+      advance(l);
+      if (redirect_junk[l] == 0) jump(l);
+      return;
+    end
+
+    if (cur_j[l] < s_junk[k][l]) begin
+      cur_j[l]++;
+      note_event(EV_FRAME);
+      return;
+    end
+
+    if (p == 0 && n == 0) begin
+      first_t[k][l] = cycle;
+      all = 1'b1;
+      for (int i = 0; i < 4; i++) if (first_t[k][i] < 0) all = 1'b0;
+      if (all) begin
+        s_started[k] = 1'b1;
+        s_start_t[k] = cycle;
+        s_epoch[k] = reset_count;
+        s_ctx[k] = epoch_starts & 1;
+        epoch_starts++;
+        $display("[%0d] carrier %0d started (case carrier %0d, %0d passes of %0d beats)", cycle, k,
+                 s_file[k], s_passes[k], s_len[k]);
+      end
+    end
+    if (p == s_passes[k] - 2 && n == s_len[k] - 1) last_acq_t[k][l] = cycle;
+    if (p == s_passes[k] - 1 && n == 0) desp_t[k][l] = cycle;
+    if (p == s_passes[k] - 1 && n == s_len[k] - 1) end_t[k][l] = cycle;
+    for (int i = 0; i < n_ovr; i++)
+      if (ovr_k[i] == k && ovr_links[i][l] && ovr_pass[i] == p && ovr_beat[i] == n)
+        note_event(ovr_kind[i]);
+    advance(l);
+  endfunction
+
+  function automatic bit link_offer(int l, bit steady);
+    logic [39:0] beat;
+    logic first, last;
+    bit have = beat_at(l, beat, first, last);
+    bit stall = !steady && stall_pct[l] > 0 && (rnd(l) % 100) < stall_pct[l];
+    int k = cur_k[l];
+    if (have && !link_hold[l] && !stall) begin
+      smp_valid[l] = 1'b1;
+      smp_beat[l] = beat;
+      smp_first[l] = first;
+      smp_last[l] = last;
+    end else begin
+      // idle lines carry garbage and both flags, which the block must ignore
+      smp_valid[l] = 1'b0;
+      smp_beat[l] = ~beat;
+      smp_first[l] = 1'b1;
+      smp_last[l] = 1'b1;
+    end
+    if (k < n_sched && redirect_junk[l] <= 0 && cur_p[l] == s_passes[k] - 1 && cur_n[l] == 0
+        && !smp_valid[l])
+      s_gap[k] = 1'b1;
+    return have && !link_hold[l];
+  endfunction
+
+  // result port
+
+  function automatic void result_accept(logic [63:0] data, logic fail_bit);
+    int k;
+    bit sent;
+    last_progress = cycle;
+    while (res_next < n_sched && (s_lost[res_next] || s_dropped[res_next])) res_next++;
+    if (res_next >= n_sched) begin
+      check(1'b0, $sformatf("result %h fail %b arrived with no carrier owed", data, fail_bit));
+      return;
+    end
+    k = res_next;
+    res_next++;
+    results++;
+    res_got[k] = 1'b1;
+    res_fail_got[k] = fail_bit;
+    res_t[k] = cycle;
+    sent = 1'b1;
+    for (int l = 0; l < 4; l++) if (cur_k[l] <= k) sent = 1'b0;
+    check(sent, $sformatf("result of carrier %0d comes after its despread pass was sent", k));
+    if (s_check_result[k])
+      check(data === s_id[k] && fail_bit === s_fail[k],
+            $sformatf("carrier %0d result id %h fail %b (expected id %h fail %b)", k, data,
+                      fail_bit, s_id[k], s_fail[k]));
+    else
+      $display("[%0d] carrier %0d result id %h fail %b (not compared)", cycle, k, data, fail_bit);
+    if (s_check_winner[k]) winner_q.push_back(k);
+  endfunction
+
+  function automatic bit next_res_ready();
+    if (res_hold) return 1'b0;
+    if (res_stall_pct > 0 && (rnd(4) % 100) < res_stall_pct) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // core reset seen by the links and the result port
+  function automatic void core_reset_bookkeeping();
+    reset_count++;
+    epoch_starts = 0;
+    for (int k = 0; k < n_sched; k++)
+      if (s_started[k] && !res_got[k] && !s_dropped[k] && !s_lost[k]) begin
+        s_lost[k] = 1'b1;
+        $display("[%0d] carrier %0d cut by the core reset, no result expected", cycle, k);
+      end
+    ev_link_err = -1;
+    ev_frame_err = -1;
+    frame_unknown = 1'b0;
+    ovf_model = 0;
+    for (int i = 0; i < n_change; i++)
+      if (change_until[i] < 0) change_until[i] = cycle;
+  endfunction
+
+  function automatic void apply_redirect();
+    redirect_pending = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      redirect_junk[l] = pending_junk[l];
+      if (pending_junk[l] == 0) jump(l);
+    end
+    // whether the block counts the discarded tail as a framing error is left open
+    frame_unknown = 1'b1;
+  endfunction
+
+  // port rules, sampled between clock edges
+  function automatic void port_checks(bit reset_now, output logic [3:0] first_ready);
+    first_ready = '0;
+    if ($isunknown(smp_ready) || $isunknown(res_valid))
+      check(1'b0, $sformatf("X on smpN_ready (%b) or res_valid (%b)", smp_ready, res_valid));
+    if (rst_n !== 1'b1) begin
+      if (smp_ready !== 4'b0000)
+        check(1'b0, $sformatf("smpN_ready %b while rst_n is low", smp_ready));
+      if (res_valid !== 1'b0) check(1'b0, "res_valid high while rst_n is low");
+    end
+    if (!reset_now && rst_n === 1'b1 && res_valid_seen === 1'b1 && res_ready === 1'b0) begin
+      if (res_valid !== 1'b1)
+        check(1'b0, "res_valid fell without a transfer");
+      else if (res_data !== res_data_seen || res_fail !== res_fail_seen)
+        check(1'b0, $sformatf("res_data/res_fail changed from %h/%b to %h/%b while waiting",
+                              res_data_seen, res_fail_seen, res_data, res_fail));
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (clear_watch[l] && smp_ready[l] === 1'b1) begin
+        clear_watch[l] = 1'b0;
+        first_ready[l] = 1'b1;
+        check(cycle - release_cycle >= RESET_SYNC + CLEAR_CYCLES,
+              $sformatf("link %0d ready %0d cycles after rst_n rose (clear ends after %0d)", l,
+                        cycle - release_cycle, RESET_SYNC + CLEAR_CYCLES));
+        if (exact_clear)
+          check(cycle - release_cycle == RESET_SYNC + CLEAR_CYCLES + READY_REGISTER,
+                $sformatf("link %0d ready %0d cycles after rst_n rose, in the first cycle after the clear (%0d)",
+                          l, cycle - release_cycle, RESET_SYNC + CLEAR_CYCLES + READY_REGISTER));
+        if (clear_watch == '0) clear_end = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void watchdog();
+    if (cycle - last_progress > IDLE_LIMIT) begin
+      for (int l = 0; l < 4; l++)
+        $display("link %0d at carrier %0d pass %0d beat %0d, valid %b ready %b", l, cur_k[l],
+                 cur_p[l], cur_n[l], smp_valid[l], smp_ready[l]);
+      fatal($sformatf("no beat, result or ring access for %0d cycles", IDLE_LIMIT));
+    end
+    if (cycle_limit > 0 && cycle > cycle_limit)
+      fatal($sformatf("run longer than its limit of %0d cycles", cycle_limit));
+  endfunction
+
+  // everything on the core side happens here, half a cycle from the edges
+  always @(negedge clk) begin
+    bit reset_now;
+    bit offered;
+    logic [3:0] first_ready;
+    for (int l = 0; l < 4; l++)
+      if (smp_valid[l] === 1'b1 && ready_seen[l] === 1'b1) link_accept(l);
+    if (res_valid_seen === 1'b1 && res_ready === 1'b1) result_accept(res_data_seen, res_fail_seen);
+
+    reset_now = reset_event;
+    if (reset_event) begin
+      reset_event = 1'b0;
+      core_reset_bookkeeping();
+    end
+    if (redirect_pending) apply_redirect();
+
+    port_checks(reset_now, first_ready);
+    ready_seen = smp_ready;
+    res_valid_seen = res_valid;
+    res_data_seen = res_data;
+    res_fail_seen = res_fail;
+
+    // no stalls from a reset release up to the first ready cycle
+    for (int l = 0; l < 4; l++) begin
+      offered = link_offer(l, clear_watch[l] || first_ready[l]);
+      if (first_ready[l] && offered)
+        check(smp_valid[l] === 1'b1,
+              $sformatf("link %0d offers a beat in its first ready cycle after the clear", l));
+    end
+    res_ready = next_res_ready();
+    watchdog();
+  end
+
+  // ring access, launched on the falling edge like a neighbour node
+
+  task automatic ring_acquire();
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_busy = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  function automatic logic [21:0] working_image(config_t c);
+    return {c.window_offset, c.soft_shift, 5'(c.sym_windows - 6'd1), 8'(c.phase_count - 9'd1)};
+  endfunction
+
+  function automatic logic [239:0] ring_image(config_t c);
+    logic [239:0] v = '0;
+    v[239:112] = {106'd0, working_image(c)};
+    for (int s = 0; s < 4; s++) v[111 - 28 * s -: 28] = {2'b00, c.code_seed, c.doppler[s]};
+    return v;
+  endfunction
+
+  task automatic ring_shift_in(logic [239:0] v, bit upd_on_last);
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      ring_si = v[i];
+      ring_en = 1'b1;
+      if (i == RING_BITS - 1) ring_upd = upd_on_last;
+    end
+    @(negedge ring_clk);
+    ring_en = 1'b0;
+    ring_si = 1'b0;
+    ring_upd = 1'b0;
+  endtask
+
+  // called on a falling edge, right after a shift
+  task automatic ring_update(output int t_upd);
+    ring_upd = 1'b1;
+    @(posedge ring_clk);
+    t_upd = cycle;
+    @(negedge ring_clk);
+    ring_upd = 1'b0;
+  endtask
+
+  task automatic ring_write(config_t c, string why, output int t_upd);
+    $display("[%0d] ring write: %s", cycle, why);
+    ring_shift_in(ring_image(c), 1'b0);
+    ring_update(t_upd);
+  endtask
+
+  function automatic int core_cycles(int ring_cycles);
+    return int'($ceil(ring_cycles * 40.0 / period_ns));
+  endfunction
+
+  // the clear after the last core reset is over, and the reload has had time to finish
+  task automatic wait_reload();
+    while (clear_end < 0 || cycle < clear_end + core_cycles(RELOAD_RING_CYCLES))
+      @(negedge ring_clk);
+  endtask
+
+  task automatic ring_capture(output int t_cap);
+    @(negedge ring_clk);
+    ring_cap = 1'b1;
+    @(posedge ring_clk);
+    t_cap = cycle;
+    @(negedge ring_clk);
+    ring_cap = 1'b0;
+    repeat (7) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_shift_out(output logic [239:0] v);
+    v = '0;
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clk);
+      ring_en = 1'b1;
+      ring_si = 1'b0;
+      @(posedge ring_clk);
+      v[i] = ring_so;
+    end
+    @(negedge ring_clk);
+    ring_en = 1'b0;
+  endtask
+
+  // Ring reset, with a capture and an update request in the first cycle after the release. The
+  // requests are sampled on the third rising edge after ring_rst_n rises, because the first two
+  // are taken by the reset synchronizer.
+  task automatic ring_reset_pulse(bit cap, bit upd, output int t_cap);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_en = 1'b0;
+    ring_upd = 1'b0;
+    ring_cap = 1'b0;
+    shadow_model = RESET_CONFIG;
+    upd_lost_model = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (RESET_SYNC) @(negedge ring_clk);
+    ring_cap = cap;
+    ring_upd = upd;
+    @(posedge ring_clk);
+    t_cap = cycle;
+    @(negedge ring_clk);
+    ring_cap = 1'b0;
+    ring_upd = 1'b0;
+    repeat (7) @(negedge ring_clk);
+  endtask
+
+  // status decoding
+
+  function automatic logic [127:0] st_top(logic [239:0] v);
+    return v[239:112];
+  endfunction
+
+  function automatic logic [27:0] st_slice(logic [239:0] v, int s);
+    return v[111 - 28 * s -: 28];
+  endfunction
+
+  // 0 or 1 when the sticky flag is known at the capture, -1 while it may be changing
+  function automatic int sticky_expect(int ev, int t_cap);
+    if (ev < 0) return 0;
+    if (ev < t_cap - 60) return 1;
+    if (ev > t_cap + 60) return 0;
+    return -1;
+  endfunction
+
+  // 0 untouched since the reset, 1 written, -1 not known
+  function automatic int bank_expect(int b, int t_cap, int epoch);
+    bit early = 1'b0;
+    bit written = 1'b0;
+    for (int k = 0; k < n_sched; k++) begin
+      if (s_epoch[k] != epoch || !s_started[k]) continue;
+      if (s_start_t[k] < t_cap + 40) early = 1'b1;
+      if (s_start_t[k] < t_cap - 600 && int'(s_cfg[k].phase_count) > b) written = 1'b1;
+    end
+    for (int k = 0; k < n_sched; k++)
+      for (int l = 0; l < 4; l++)
+        if (!s_started[k] && first_t[k][l] >= 0 && first_t[k][l] < t_cap + 40) early = 1'b1;
+    if (written) return 1;
+    if (!early) return 0;
+    return -1;
+  endfunction
+
+  // working configuration
+
+  function automatic bit carrier_ended(int k);
+    for (int l = 0; l < 4; l++) if (end_t[k][l] < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void add_change(int earliest, int latest, int after, config_t c);
+    if (n_change >= CHANGE_MAX) fatal("too many configuration changes");
+    change_from[n_change] = earliest;
+    change_until[n_change] = latest;
+    change_after[n_change] = after;
+    change_cfg[n_change] = c;
+    n_change++;
+  endfunction
+
+  // An accepted update. The core takes it at once when idle, else when the running carrier's
+  // despread pass ends.
+  function automatic void note_update(config_t c, int t_upd);
+    int run = -1;
+    shadow_model = c;
+    last_issued = c;
+    for (int k = 0; k < n_sched; k++)
+      if (s_started[k] && !s_lost[k] && !carrier_ended(k)) run = k;
+    if (run < 0) add_change(t_upd, t_upd + TAKE_CYCLES, -1, c);
+    else add_change(t_upd, -1, run, c);
+  endfunction
+
+  // the configuration that the core runs on at cycle t, 0 when it may be changing then
+  function automatic bit working_at(int t, output config_t c);
+    int latest;
+    int k;
+    c = RESET_CONFIG;
+    for (int i = 0; i < n_change; i++) begin
+      latest = change_until[i];
+      k = change_after[i];
+      if (latest < 0) begin
+        if (!carrier_ended(k)) return 1'b1;
+        latest = max_of(end_t[k]);
+        if (latest < change_from[i]) latest = change_from[i];
+        latest += TAKE_CYCLES;
+      end
+      if (change_from[i] > t + 16) return 1'b1;
+      if (latest >= t - 16) return 1'b0;
+      c = change_cfg[i];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_status(logic [239:0] v, int t_cap, int epoch, string tag);
+    logic [127:0] top = st_top(v);
+    int bad = 0;
+    int e;
+    config_t work;
+    string got;
+    last_status = v;
+
+    if (!check_quiet(top[63:62] == 2'b00, $sformatf("%s: status bits 63:62 %b", tag, top[63:62])))
+      bad++;
+    if (!check_quiet(top[58] == 1'b0, $sformatf("%s: xbar_conflict set", tag))) bad++;
+    if (!check_quiet(top[60] == upd_lost_model,
+                     $sformatf("%s: upd_lost %b, expected %b", tag, top[60], upd_lost_model)))
+      bad++;
+    for (int s = 0; s < 4; s++) begin
+      logic [27:0] node = st_slice(v, s);
+      logic [27:0] want = {2'(s), shadow_model.code_seed, shadow_model.doppler[s]};
+      if (!check_quiet(node == want,
+                       $sformatf("%s: slice %0d node %h, expected id %0d seed %h step %h", tag, s,
+                                 node, s, shadow_model.code_seed, shadow_model.doppler[s])))
+        bad++;
+    end
+
+    if (epoch == reset_count) begin
+      e = sticky_expect(ev_link_err, t_cap);
+      if (e >= 0 && !check_quiet(top[56] == e[0],
+                                 $sformatf("%s: link_err %b, expected %0d", tag, top[56], e)))
+        bad++;
+      e = frame_unknown ? -1 : sticky_expect(ev_frame_err, t_cap);
+      if (e >= 0 && !check_quiet(top[57] == e[0],
+                                 $sformatf("%s: frame_err %b, expected %0d", tag, top[57], e)))
+        bad++;
+      if (ovf_model >= 0 && !check_quiet(top[59] == ovf_model[0],
+                                         $sformatf("%s: res_overflow %b, expected %0d", tag,
+                                                   top[59], ovf_model)))
+        bad++;
+      for (int b = 0; b < 8; b++) begin
+        int lo = int'(top[64 + 8 * b +: 4]);
+        int hi = int'(top[68 + 8 * b +: 4]);
+        e = bank_expect(b, t_cap, epoch);
+        if (e == 0 && !check_quiet(lo == 15 && hi == 0,
+                                   $sformatf("%s: bank %0d latency min %0d max %0d before any write",
+                                             tag, b, lo, hi)))
+          bad++;
+        if (e == 1 && !check_quiet(lo == UPDATE_LATENCY && hi == UPDATE_LATENCY,
+                                   $sformatf("%s: bank %0d latency min %0d max %0d, expected %0d",
+                                             tag, b, lo, hi, UPDATE_LATENCY)))
+          bad++;
+      end
+      if (working_at(t_cap, work)
+          && !check_quiet(top[21:0] == working_image(work),
+                          $sformatf("%s: working configuration %h, expected %h", tag, top[21:0],
+                                    working_image(work))))
+        bad++;
+    end
+
+    got = $sformatf("winner_h %0d ctx %0d switch %0d count %0d last_fail %0d link_err %0d frame_err %0d overflow %0d upd_lost %0d upd_busy %0d",
+                    top[31:22], top[32], top[40:33], top[54:41], top[55], top[56], top[57],
+                    top[59], top[60], top[61]);
+    if (bad == 0) $display("[%0d] ok: %s: status as expected (%s)", cycle, tag, got);
+    else $display("[%0d] %s: status %s", cycle, tag, got);
+  endfunction
+
+  task automatic status_read(string tag, output logic [239:0] v);
+    int t_cap;
+    int epoch;
+    ring_acquire();
+    ring_capture(t_cap);
+    epoch = reset_count;
+    ring_shift_out(v);
+    ring_release();
+    check_status(v, t_cap, epoch, tag);
+  endtask
+
+  // background threads
+
+  // writes each carrier's configuration once the carrier ahead of it has started
+  task automatic config_thread();
+    int t_upd;
+    for (int k = 1; k < n_sched; k++) begin
+      while (!s_started[k - 1]) @(posedge clk);
+      repeat (4) @(negedge ring_clk);
+      if (s_custom_cfg[k]) continue;
+      if (s_cfg[k] != last_issued) begin
+        ring_acquire();
+        ring_write(s_cfg[k], $sformatf("configuration of carrier %0d", k), t_upd);
+        note_update(s_cfg[k], t_upd);
+        ring_release();
+        repeat (RELOAD_RING_CYCLES) @(negedge ring_clk);
+      end
+      cfg_done[k] = 1'b1;
+    end
+  endtask
+
+  // reads the status after each result for the winner of that carrier
+  task automatic winner_thread();
+    int k;
+    int t_cap;
+    int epoch;
+    int count;
+    logic [239:0] v;
+    logic [127:0] top;
+    forever begin
+      while (winner_q.size() == 0) @(posedge clk);
+      k = winner_q[0];
+      ring_acquire();
+      ring_capture(t_cap);
+      epoch = reset_count;
+      winner_done[k] = 1'b1;
+      ring_shift_out(v);
+      ring_release();
+      void'(winner_q.pop_front());
+      check_status(v, t_cap, epoch, $sformatf("after result %0d", k));
+      top = st_top(v);
+      count = 0;
+      for (int j = 0; j <= k; j++) if (s_epoch[j] == s_epoch[k] && !s_lost[j]) count++;
+      check(top[31:22] == 10'(s_winner[k]) && top[32] == s_ctx[k][0],
+            $sformatf("carrier %0d winner_h %0d ctx %0d (expected %0d ctx %0d)", k, top[31:22],
+                      top[32], s_winner[k], s_ctx[k]));
+      check(top[54:41] == 14'(count) && top[55] == res_fail_got[k],
+            $sformatf("carrier %0d carrier_count %0d last_fail %b (expected %0d and %b)", k,
+                      top[54:41], top[55], count, res_fail_got[k]));
+      $display("[%0d] carrier %0d switch_cycles status %0d, measured at the links %0d", cycle, k,
+               top[40:33], switch_of(k));
+    end
+  endtask
+
+  // measurements
+
+  function automatic int max_of(int t [4]);
+    int m = t[0];
+    for (int l = 1; l < 4; l++) if (t[l] > m) m = t[l];
+    return m;
+  endfunction
+
+  function automatic int switch_of(int k);
+    int a = -1;
+    int d = -1;
+    bit done = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      if (last_acq_t[k][l] < 0 || desp_t[k][l] < 0) done = 1'b0;
+      if (last_acq_t[k][l] > a) a = last_acq_t[k][l];
+      if (desp_t[k][l] > d) d = desp_t[k][l];
+    end
+    return done ? d - a : -1;
+  endfunction
+
+  // The despread pass waits until the decoders have returned the previous carrier's result. This
+  // gives the cycles from the last acquisition beat until that result was taken at the port, 0
+  // when there is no such wait, and -1 when the result was dropped.
+  function automatic int decoder_wait(int k);
+    int j = -1;
+    int wait_cycles;
+    for (int i = 0; i < k; i++)
+      if (s_started[i] && !s_lost[i] && s_epoch[i] == s_epoch[k]) j = i;
+    if (j < 0) return 0;
+    if (!res_got[j]) return -1;
+    wait_cycles = res_t[j] - max_of(last_acq_t[k]);
+    return wait_cycles > 0 ? wait_cycles : 0;
+  endfunction
+
+  // run control
+
+  // asserted just after a rising edge, so the negedge sampling stays exact
+  task automatic core_reset_assert(string why);
+    @(posedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    reset_cycle = cycle;
+    reset_event = 1'b1;
+    $display("[%0d] core reset asserted: %s", cycle, why);
+  endtask
+
+  task automatic core_reset_release(int low_cycles);
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    clear_end = -1;
+    clear_watch = 4'hF;
+    add_change(reset_cycle,
+               release_cycle + RESET_SYNC + CLEAR_CYCLES + core_cycles(RELOAD_RING_CYCLES), -1,
+               shadow_model);
+    $display("[%0d] core reset released", cycle);
+  endtask
+
+  function automatic bit link_past(int l, int k, int p, int n);
+    if (cur_k[l] != k) return cur_k[l] > k;
+    if (cur_p[l] != p) return cur_p[l] > p;
+    return cur_n[l] >= n;
+  endfunction
+
+  function automatic bit all_links_past(int k, int p, int n);
+    for (int l = 0; l < 4; l++) if (!link_past(l, k, p, n)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit run_finished();
+    int next = res_next;
+    while (next < n_sched && (s_lost[next] || s_dropped[next])) next++;
+    for (int l = 0; l < 4; l++) if (cur_k[l] < n_sched) return 1'b0;
+    return next >= n_sched && winner_q.size() == 0;
+  endfunction
+
+  // Both resets have been low since time 0. The first carrier's settings are written once the
+  // clear and the reload are over.
+  task automatic startup();
+    logic [239:0] v;
+    int t_upd;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (RESET_SYNC) @(negedge ring_clk);
+    core_reset_release(1);
+
+    wait_reload();
+    ring_acquire();
+    ring_write(s_cfg[0], "configuration of carrier 0", t_upd);
+    note_update(s_cfg[0], t_upd);
+    ring_release();
+
+    // An idle core takes the update at once. The status read runs beside the first carrier.
+    repeat (RELOAD_RING_CYCLES) @(negedge ring_clk);
+    cfg_done[0] = 1'b1;
+    status_read("after the first reset", v);
+    check(st_top(v)[61] == 1'b0 && st_top(v)[54:41] == 0,
+          $sformatf("upd_busy %b %0d ring cycles after an update to the idle core, carrier_count %0d",
+                    st_top(v)[61], RELOAD_RING_CYCLES, st_top(v)[54:41]));
+  endtask
+
+  // Status after the clear that follows a core reset, with the ring already held. The core
+  // answers no capture before its clear is done.
+  task automatic clear_read(string tag);
+    logic [239:0] v;
+    int t_cap;
+    int epoch;
+    wait_reload();
+    ring_capture(t_cap);
+    epoch = reset_count;
+    ring_shift_out(v);
+    ring_release();
+    check_status(v, t_cap, epoch, tag);
+    check(st_top(v)[54:41] == 0 && st_top(v)[59:58] == 2'b00 && st_top(v)[56] == 1'b0,
+          $sformatf("%s: carrier_count, res_overflow, xbar_conflict and link_err clear", tag));
+    check(st_top(v)[61] == 1'b0,
+          $sformatf("%s: reload answered %0d ring cycles after the clear (upd_busy low)", tag,
+                    RELOAD_RING_CYCLES));
+  endtask
+
+  // test actions
+
+  task automatic run_stalls();
+    logic [239:0] v;
+    bit seen = 1'b0;
+
+    // two results in the buffer, nothing dropped yet
+    while (!all_links_past(2, 0, 0)) @(posedge clk);
+    for (int i = 0; i < 40 && !seen; i++) begin
+      status_read($sformatf("poll %0d for two completed carriers", i), v);
+      seen = st_top(v)[54:41] == 2;
+    end
+    check(seen && st_top(v)[59] == 1'b0, "two results wait with res_ready low, none dropped");
+    check(res_valid === 1'b1 && res_data === s_id[0] && res_fail === s_fail[0],
+          "the first result waits at the port");
+    s_start_hold[2] = 1'b0;
+
+    // the third finds the buffer full
+    while (!all_links_past(3, 0, 0)) @(posedge clk);
+    ovf_model = -1;
+    seen = 1'b0;
+    for (int i = 0; i < 40 && !seen; i++) begin
+      status_read($sformatf("poll %0d for the dropped result", i), v);
+      seen = st_top(v)[59];
+    end
+    check(seen && st_top(v)[54:41] == 3,
+          "res_overflow set once the third result found the buffer full");
+    check(res_valid === 1'b1 && res_data === s_id[0] && res_fail === s_fail[0],
+          "the first result still waits at the port");
+    s_dropped[2] = 1'b1;
+    ovf_model = 1;
+    $display("[%0d] result of carrier 2 dropped, res_ready released", cycle);
+    res_hold = 1'b0;
+    res_stall_pct = 30;
+    s_start_hold[3] = 1'b0;
+  endtask
+
+  task automatic run_flags();
+    logic [239:0] v;
+    while (!(winner_done[1] && cfg_done[2])) @(posedge clk);
+    ring_acquire();
+    core_reset_assert("between carriers 1 and 2, to clear the sticky flags");
+    s_start_hold[2] = 1'b0;
+    core_reset_release(4);
+    clear_read("after the clear that follows the core reset");
+    check(st_top(last_status)[57] == 1'b0, "frame_err cleared by the core reset");
+  endtask
+
+  task automatic run_core_reset();
+    int k;
+    int t_upd;
+    exact_clear = 1'b1;
+
+    // Mid-pass, with the links apart and their skids at different fill. The next carrier's
+    // update goes in before the reset, so the links can offer that carrier from the first
+    // ready cycle after the clear.
+    k = 0;
+    while (!(cfg_done[k + 1] && cur_k[0] == k && cur_p[0] < s_passes[k] - 1
+             && cur_n[0] >= s_len[k] / 4 && cur_n[0] <= 3 * s_len[k] / 4))
+      @(posedge clk);
+    ring_acquire();
+    link_hold[0] = 1'b1;
+    repeat (12) @(posedge clk);
+    $display("[%0d] links at beats %0d %0d %0d %0d of pass %0d", cycle, cur_n[0], cur_n[1],
+             cur_n[2], cur_n[3], cur_p[0]);
+    core_reset_assert("mid-pass in carrier 0");
+    pending_junk = '{0, 1, 3, 6};
+    redirect_to = 1;
+    redirect_pending = 1'b1;
+    for (int l = 0; l < 4; l++) stall_pct[l] = 0;
+    link_hold[0] = 1'b0;
+    core_reset_release(5);
+    clear_read("after the clear that follows core reset 1");
+
+    // After the last acquisition beat, while the banks drain. There is no status read here,
+    // because the winner read of carrier 1 still holds the ring.
+    k = 2;
+    while (!(all_links_past(k, s_passes[k] - 1, 0) && cfg_done[k + 1])) @(posedge clk);
+    repeat (30) @(posedge clk);
+    $display("[%0d] links at pass %0d beat %0d", cycle, cur_p[0], cur_n[0]);
+    core_reset_assert("during the context switch of carrier 2");
+    pending_junk = '{2, 0, 1, 3};
+    redirect_to = 3;
+    redirect_pending = 1'b1;
+    core_reset_release(3);
+
+    // A core reset with no carrier, and the shift registers holding the shadows' own image. The
+    // core answers no update before its clear is done, so the second of two update requests
+    // inside the clear finds upd_busy high and is lost, whether or not the first was taken.
+    while (!run_finished()) @(posedge clk);
+    ring_acquire();
+    ring_shift_in(ring_image(shadow_model), 1'b0);
+    core_reset_assert("idle, for update requests inside the clear");
+    core_reset_release(4);
+    repeat (12) @(negedge ring_clk);
+    ring_update(t_upd);
+    $display("[%0d] ring_upd inside the clear", t_upd);
+    repeat (20) @(negedge ring_clk);
+    ring_update(t_upd);
+    $display("[%0d] ring_upd inside the clear", t_upd);
+    check(clear_watch == 4'hF && t_upd < release_cycle + RESET_SYNC + CLEAR_CYCLES,
+          "both update requests fall inside the clear");
+    upd_lost_model = 1'b1;
+    clear_read("after update requests inside the clear");
+  endtask
+
+  task automatic run_ring_reset();
+    logic [239:0] v;
+    int t_cap;
+    int epoch;
+
+    // carrier 0 running, no update pending
+    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 8))) @(posedge clk);
+    ring_acquire();
+    $display("[%0d] ring reset with ring_cap in the first cycle after the release", cycle);
+    ring_reset_pulse(1'b1, 1'b0, t_cap);
+    epoch = reset_count;
+    ring_shift_out(v);
+    ring_release();
+    check_status(v, t_cap, epoch, "capture right after ring reset 1");
+    check(st_top(v)[61:60] == 2'b00 && st_top(v)[21:0] == working_image(s_cfg[0]),
+          "core keeps the configuration of carrier 0 through the ring reset, upd_busy clear");
+
+    repeat (10) @(negedge ring_clk);
+    ring_acquire();
+    $display("[%0d] ring reset with ring_upd and ring_cap in the first cycle after the release",
+             cycle);
+    ring_reset_pulse(1'b1, 1'b1, t_cap);
+    note_update(RESET_CONFIG, t_cap);
+    epoch = reset_count;
+    ring_shift_out(v);
+    check_status(v, t_cap, epoch, "capture right after ring reset 2");
+    check(st_top(v)[61] == 1'b1, "update in the first cycle after the ring reset taken (upd_busy)");
+    cfg_done[1] = 1'b1;
+
+    // The ring stays held, so the next carrier's update cannot make upd_busy high again
+    // before this read. Carrier 1 is still in its acquisition passes at the capture.
+    while (!s_started[1]) @(posedge clk);
+    repeat (30) @(negedge ring_clk);
+    ring_capture(t_cap);
+    epoch = reset_count;
+    ring_shift_out(v);
+    ring_release();
+    check_status(v, t_cap, epoch, "carrier 1 on the reset settings");
+    check(st_top(v)[61] == 1'b0 && st_top(v)[21:0] == working_image(RESET_CONFIG),
+          "carrier 1 runs on the ring's reset settings, handshake done");
+  endtask
+
+  task automatic run_config();
+    logic [239:0] v;
+    config_t changed;
+    int t_upd;
+
+    // update in mid-carrier
+    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 4))) @(posedge clk);
+    ring_acquire();
+    ring_write(s_cfg[1], "configuration of carrier 1, in the middle of carrier 0", t_upd);
+    note_update(s_cfg[1], t_upd);
+    ring_release();
+    status_read("update pending in carrier 0", v);
+    check(st_top(v)[61:60] == 2'b10 && st_top(v)[21:0] == working_image(s_cfg[0]),
+          "carrier 0 keeps its settings while the update waits (upd_busy high)");
+
+    // a second update while the first waits
+    changed = s_cfg[1];
+    changed.phase_count = (s_cfg[1].phase_count == 9'd256) ? 9'd128 : 9'd256;
+    changed.code_seed = s_cfg[1].code_seed ^ 10'h155;
+    for (int s = 0; s < 4; s++) changed.doppler[s] = s_cfg[1].doppler[s] + 16'h0400;
+    ring_acquire();
+    ring_write(changed, "another configuration while upd_busy", t_upd);
+    upd_lost_model = 1'b1;
+    ring_release();
+    status_read("update while busy", v);
+    check(st_top(v)[61:60] == 2'b11 && st_top(v)[21:0] == working_image(s_cfg[0]),
+          "upd_lost set by an update while upd_busy, shadows unchanged");
+    cfg_done[1] = 1'b1;
+
+    while (!s_started[1]) @(posedge clk);
+    repeat (50) @(negedge ring_clk);
+    status_read("carrier 1 running", v);
+    check(st_top(v)[61] == 1'b0 && st_top(v)[21:0] == working_image(s_cfg[1]),
+          "carrier 1 runs on the accepted update, not the lost one");
+
+    // ring_upd together with ring_en is a shift, not an update
+    ring_acquire();
+    $display("[%0d] ring write with ring_upd on the last shift", cycle);
+    ring_shift_in(ring_image(changed), 1'b1);
+    ring_release();
+    status_read("update raised with ring_en", v);
+    check(st_top(v)[61] == 1'b0, "ring_upd with ring_en high ignored");
+  endtask
+
+  // schedule of each run
+
+  function automatic void add_list(int list [$]);
+    foreach (list[i]) void'(add_carrier(list[i] % file_carriers));
+  endfunction
+
+  // Runs that test the ports rather than the decoders use the short carriers where they can,
+  // and cut carriers early, to keep the simulation time down.
+  function automatic void build_schedule();
+    for (int l = 0; l < 4; l++) stall_pct[l] = 0;
+    case (test_name)
+      "stalls": begin
+        add_list('{0, 1, 2, 3, 4});
+        for (int k = 0; k < n_sched; k++) s_check_winner[k] = 1'b0;
+        s_start_hold[2] = 1'b1;
+        s_start_hold[3] = 1'b1;
+        stall_pct = '{10, 25, 5, 15};
+        res_hold = 1'b1;
+      end
+      "flags": begin
+        add_list('{1, 2, 0, 3});
+        s_junk[1] = '{2, 3, 1, 4};
+        s_start_hold[2] = 1'b1;
+        add_override(2, 'b0100, 0, s_len[2] / 2, -1, 1, EV_LINK);
+        add_override(2, 'b1000, 0, s_len[2] - 1, -1, 0, EV_LINK);
+        add_override(3, 'b1111, 0, s_len[3] / 2, 1, -1, EV_FRAME);
+      end
+      "core_reset": begin
+        add_list('{0, 1, 0, 1});
+        stall_pct = '{0, 10, 20, 30};
+      end
+      "ring_reset": begin
+        void'(add_carrier(0));
+        void'(add_filler(0, 64));
+        void'(add_carrier(1 % file_carriers));
+        s_custom_cfg[1] = 1'b1;
+      end
+      "config": begin
+        add_list('{0, 1});
+        s_custom_cfg[1] = 1'b1;
+      end
+      "errors": begin
+        // the corrected and the failing frames; clean frames decode in every other run
+        for (int i = 1; i < file_carriers; i++) void'(add_carrier(i));
+      end
+      default: begin
+        for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
+      end
+    endcase
+  endfunction
+
+  function automatic string default_case(string t);
+    case (t)
+      "core_reset", "ring_reset": return "reset";
+      "stalls", "flags": return "short_passes";
+      default: return t;
+    endcase
+  endfunction
+
+  // final checks and figures
+
+  task automatic final_checks();
+    logic [239:0] v;
+    logic [127:0] top;
+    int lat_min = 15;
+    int lat_max = 0;
+    bit all_written = 1'b1;
+    int sw;
+    int sw_max = -1;
+    int wait_cycles;
+    longint hyp = 0;
+    longint acq = 0;
+
+    status_read("after the last carrier", v);
+    top = st_top(v);
+    check(top[61] == 1'b0, "no update handshake left at the end");
+    for (int b = 0; b < 8; b++) begin
+      int lo = int'(top[64 + 8 * b +: 4]);
+      int hi = int'(top[68 + 8 * b +: 4]);
+      $display("bank %0d latency min %0d max %0d", b, lo, hi);
+      if (lo > hi) all_written = 1'b0;
+      if (lo < lat_min) lat_min = lo;
+      if (hi > lat_max) lat_max = hi;
+    end
+
+    // a bank still at 15 and 0 has no measurement since the last core reset
+    if (all_written) begin
+      $display("FIGURE update_latency_min %0d", lat_min);
+      $display("FIGURE update_latency_max %0d", lat_max);
+    end else begin
+      $display("no update latency figures: a bank has not been written since the last core reset");
+    end
+
+    for (int k = 0; k < n_sched; k++) begin
+      if (s_lost[k] || !s_started[k]) continue;
+      sw = switch_of(k);
+      if (sw < 0) continue;
+      if (s_gap[k]) begin
+        $display("carrier %0d switch %0d cycles (links not offering throughout, not counted)", k, sw);
+        continue;
+      end
+      wait_cycles = decoder_wait(k);
+      if (wait_cycles < 0) begin
+        $display("carrier %0d switch %0d cycles (result ahead dropped, not counted)", k, sw);
+        continue;
+      end
+      check(sw <= SWITCH_LIMIT + wait_cycles && sw > CODE_SETUP,
+            $sformatf("carrier %0d switch_cycles %0d within %0d and above CODE_SETUP", k, sw,
+                      SWITCH_LIMIT + wait_cycles));
+      if (wait_cycles > 0) begin
+        $display("carrier %0d switch %0d cycles, the result ahead came %0d cycles after the last acquisition beat (not counted)",
+                 k, sw, wait_cycles);
+        continue;
+      end
+      if (sw > sw_max) sw_max = sw;
+      hyp += longint'(4) * s_cfg[k].phase_count * s_len[k];
+      acq += longint'(max_of(last_acq_t[k])) - longint'(max_of(first_t[k])) + 1;
+    end
+    if (test_name == "switch_worst") check(sw_max >= 0, "switch_cycles measured");
+    if ((test_name == "workload" || test_name == "switch_worst") && sw_max >= 0)
+      $display("FIGURE switch_cycles %0d", sw_max);
+    if (test_name == "workload" && acq > 0)
+      $display("FIGURE hypotheses_per_cycle %0d", hyp / acq);
+  endtask
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      cur_k[i] = 0;
+      cur_p[i] = 0;
+      cur_n[i] = 0;
+      cur_j[i] = 0;
+      redirect_junk[i] = -1;
+      pending_junk[i] = 0;
+      link_hold[i] = 1'b0;
+      stall_pct[i] = 0;
+    end
+    for (int k = 0; k < SCHED_MAX; k++) clear_entry(k);
+    for (int i = 0; i < OVR_MAX; i++) begin
+      ovr_k[i] = -1;
+      ovr_links[i] = 0;
+      ovr_pass[i] = 0;
+      ovr_beat[i] = 0;
+      ovr_first[i] = -1;
+      ovr_last[i] = -1;
+      ovr_kind[i] = 0;
+    end
+    winner_q.delete();
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("case=%s", case_name)) case_name = default_case(test_name);
+    for (int i = 0; i < 5; i++) rng_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (i + 1);
+    $display("test %s, case %s, seed %0d, LANES %0d", test_name, case_name, seed, LANES);
+    if (!(test_name inside {"workload", "switch_worst", "core_reset", "ring_reset", "stalls",
+                            "flags", "short_passes", "full_scale", "config", "errors", "inverted"}))
+      fatal($sformatf("unknown test %s", test_name));
+
+    load_case(case_name);
+    build_schedule();
+    cycle_limit = 200000;
+    for (int k = 0; k < n_sched; k++) cycle_limit += 3 * s_passes[k] * (s_len[k] + 300) + 20000;
+    $display("%0d carriers in the run, cycle limit %0d", n_sched, cycle_limit);
+
+    startup();
+    fork
+      config_thread();
+      winner_thread();
+    join_none
+
+    case (test_name)
+      "stalls": run_stalls();
+      "flags": run_flags();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "config": run_config();
+      default: ;
+    endcase
+
+    while (!run_finished()) @(posedge clk);
+    while (ring_busy) @(posedge clk);
+    final_checks();
+
+    $display("%0d checks, %0d failed, %0d results, %0d cycles", checks, errors, results, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
