@@ -48,3 +48,8 @@ bench-four-state:
 	  echo "$$run: $$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench_four_state/$$run.log | tail -n 1)"; \
 	  if [ $$status -ne 0 ] || ! tail -n 5 $(BUILD)/bench_four_state/$$run.log | grep -q '^BENCH PASS'; then exit 1; fi; \
 	done
+
+# Equivalence of the placed netlist to the RTL, under a tool-neutral name
+.PHONY: equivalence-cid_slice equivalence-cid_top
+equivalence-cid_slice: eqcheck-cid_slice
+equivalence-cid_top: eqcheck-cid_top
