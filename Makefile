@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/tests.mk
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
@@ -20,6 +21,9 @@ help:
 	@echo "make model              protocol models (needs the rumur package)"
 	@echo "make signoff-function   sign-off lock, design and bench checks of both levels"
 	@echo "make place-cid_slice    synthesis, floorplan and placement of the slice"
+	@echo "make latency-log        dump-to-write latency of every bank, from the RTL"
+	@echo "make reset-x-check      no control output unknown after reset, four-state"
+	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
 
 # Reference model
 model-test:
@@ -45,4 +49,4 @@ signoff-early:
 	$(SIGNOFF) run signoff/cid_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.early
 
 ci: model-test signoff-function slice-placed
-	$(MAKE) placed-check-cid_slice check-cid_slice eqcheck-cid_slice signoff-early
+	$(MAKE) placed-check-cid_slice check-cid_slice equivalence-cid_slice signoff-early
