@@ -42,7 +42,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -79,7 +79,8 @@
       "+test=full_scale",
       "+test=config",
       "+test=errors",
-      "+test=inverted"
+      "+test=inverted",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -118,10 +118,15 @@ def build_cases():
     short = dict(amplitude=60.0, sigma=20.0, host=150.0, check="winner")
     short_passes = Case("short_passes", "Passes of 32m+1 and 32m+23 beats (m = 266) that "
                         "decode, and of 98, 168, 24 and 16 beats (32m+2, 32m+8, 32m+24 and a "
-                        "16-beat pass). All end on a short window. The four short ones check the "
-                        "winner only and decode to ID 0.", [
-        carrier(ident(), 301, code_seed=0x155, tau=9, first_bin=-2000, winner_slice=0,
-                phase_count=16, theta=20.0, length=32 * 266 + 1),
+                        "16-beat pass), all ending on a short window. The first winner lies in "
+                        "bank 0 with its sum almost all on Q (carrier phase 134 degrees), and the "
+                        "third carrier runs in the same context. Two carriers of 64 and 128 beats "
+                        "follow: a silent one, with x equal to e so that every sum is zero and the "
+                        "tie rule gives winner 0, and one whose winner is slice 3 at phase 15 with "
+                        "its sum on I. The six short ones check the winner only and decode to "
+                        "ID 0.", [
+        carrier(ident(), 301, code_seed=0x155, tau=8, first_bin=-2000, winner_slice=0,
+                phase_count=16, theta=134.0, length=32 * 266 + 1),
         carrier(ident(), 302, code_seed=0x2AA, tau=17, first_bin=700, winner_slice=1,
                 phase_count=24, theta=50.0, length=32 * 3 + 2, **short),
         carrier(ident(), 303, code_seed=0x0C9, tau=39, first_bin=-7000, winner_slice=2,
@@ -150,8 +155,8 @@ def build_cases():
                 phase_count=16, theta=65.0, flips=pick_flips(rng, 5)),
         carrier(base, 503, code_seed=0x17B, tau=19, first_bin=-3000, winner_slice=2,
                 phase_count=24, theta=105.0, flips=pick_flips(rng, 10), window_offset=3),
-        carrier(base, 504, code_seed=0x17B, tau=47, first_bin=-3000, winner_slice=3,
-                phase_count=48, theta=140.0, flips=failing_flips(rng, base, 14), check="fail"),
+        carrier(base, 504, code_seed=0x17B, tau=31, first_bin=-3000, winner_slice=3,
+                phase_count=32, theta=140.0, flips=failing_flips(rng, base, 14), check="fail"),
     ])
 
     inverted = Case("inverted", "Carrier phase 250 degrees, so the winner phase is 180 degrees "
@@ -161,11 +166,12 @@ def build_cases():
                 winner_slice=1, phase_count=24, theta=250.0, end_state=63),
     ])
 
-    reset = Case("reset", "Two carriers for the reset runs.", [
+    reset = Case("reset", "Two carriers that decode and a short one (96 beats, winner only) for "
+                 "the reset and test clock runs.", [
         carrier(ident(), 701, code_seed=0x0A6, tau=11, first_bin=-4000, winner_slice=3,
                 phase_count=16, theta=55.0),
-        carrier(ident(), 702, code_seed=0x39C, tau=39, first_bin=2500, winner_slice=0,
-                phase_count=40, theta=115.0, window_offset=2),
+        carrier(ident(), 702, code_seed=0x39C, tau=28, first_bin=2500, winner_slice=0,
+                phase_count=32, theta=115.0, window_offset=2),
     ])
 
     config = Case("config", "Two carriers with different configurations for the update run. "
@@ -173,9 +179,21 @@ def build_cases():
                   "zero.", [
         carrier(ident(), 801, code_seed=0x3A1, tau=7, first_bin=-1500, winner_slice=1,
                 phase_count=16, theta=80.0),
-        carrier(ident(), 802, code_seed=0, tau=37, first_bin=4200, winner_slice=2,
-                phase_count=40, theta=130.0, sym_windows=2, window_offset=6),
+        carrier(ident(), 802, code_seed=0, tau=29, first_bin=4200, winner_slice=2,
+                phase_count=32, theta=130.0, sym_windows=2, window_offset=6),
     ])
+
+    # drawn last, so the cases above keep their IDs
+    short_passes.carriers += [
+        carrier(ident(), 307, code_seed=0x2B1, tau=0, first_bin=-3000, winner_slice=0,
+                phase_count=8, theta=0.0, amplitude=0.0, sigma=0.0, host=150.0, length=64,
+                check="winner"),
+        carrier(ident(), 308, code_seed=0x1C3, tau=15, first_bin=-6500, winner_slice=3,
+                phase_count=16, theta=5.0, length=128, **short),
+    ]
+    reset.carriers.append(
+        carrier(ident(), 703, code_seed=0x14D, tau=21, first_bin=-1200, winner_slice=2,
+                phase_count=24, theta=70.0, length=96, **short))
 
     return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config]
 

@@ -18,6 +18,15 @@ module cid_tb;
   localparam int CHANGE_MAX = 64;
   localparam int TAKE_CYCLES = 80;
   localparam int RELOAD_RING_CYCLES = 20;
+  localparam real SCAN_PERIOD = 50.0;
+  localparam int WINDOW = 32;
+
+  // A window's dumps are in the update path from about 14 to 21 cycles after its last beat is
+  // taken at the links. A reset this many cycles after the bench sees that beat lands among them.
+  localparam int DUMP_DELAY = 15;
+
+  // ring cycles from a ring_cap to a second one that falls after the load but inside the handshake
+  localparam int CAP_AGAIN = 4;
 
   typedef struct packed {
     logic [8:0]       phase_count;
@@ -44,18 +53,53 @@ module cid_tb;
   logic scan_clk = 1'b0;
   int   cycle = 0;
 
+  // The test_clock run stops clk and ring_clk and clocks both domains from scan_clk. The bench
+  // times its core side from core_clock and its ring side from ring_clock, which follow the
+  // clocks that the two domains run on.
+  logic core_clock = 1'b0;
+  logic ring_clock = 1'b0;
+  bit   test_clock = 1'b0;
+  real  core_period = 7.41;
+  real  ring_period = 40.0;
+  int   reset_sync = RESET_SYNC;
+
   initial begin
+    string t;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.41;
-    forever #(period_ns / 2.0) clk = ~clk;
+    test_clock = $value$plusargs("test=%s", t) && t == "test_clock";
+    if (test_clock) begin
+      core_period = SCAN_PERIOD;
+      ring_period = SCAN_PERIOD;
+      reset_sync = 0;
+      forever begin
+        #(SCAN_PERIOD / 2.0);
+        scan_clk = ~scan_clk;
+        core_clock = scan_clk;
+        ring_clock = scan_clk;
+      end
+    end else begin
+      core_period = period_ns;
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+        core_clock = clk;
+      end
+    end
   end
 
   // 25 MHz, started off the core clock's edges
   initial begin
     #13.3;
-    forever #20.0 ring_clk = ~ring_clk;
+    if (!test_clock) begin
+      forever begin
+        #20.0;
+        ring_clk = ~ring_clk;
+        ring_clock = ring_clk;
+      end
+    end
   end
 
-  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge core_clock) cycle <= cycle + 1;
 
   // design under test
   logic             rst_n = 1'b1;
@@ -594,13 +638,13 @@ module cid_tb;
       if (clear_watch[l] && smp_ready[l] === 1'b1) begin
         clear_watch[l] = 1'b0;
         first_ready[l] = 1'b1;
-        check(cycle - release_cycle >= RESET_SYNC + CLEAR_CYCLES,
+        check(cycle - release_cycle >= reset_sync + CLEAR_CYCLES,
               $sformatf("link %0d ready %0d cycles after rst_n rose (clear ends after %0d)", l,
-                        cycle - release_cycle, RESET_SYNC + CLEAR_CYCLES));
+                        cycle - release_cycle, reset_sync + CLEAR_CYCLES));
         if (exact_clear)
-          check(cycle - release_cycle == RESET_SYNC + CLEAR_CYCLES + READY_REGISTER,
+          check(cycle - release_cycle == reset_sync + CLEAR_CYCLES + READY_REGISTER,
                 $sformatf("link %0d ready %0d cycles after rst_n rose, in the first cycle after the clear (%0d)",
-                          l, cycle - release_cycle, RESET_SYNC + CLEAR_CYCLES + READY_REGISTER));
+                          l, cycle - release_cycle, reset_sync + CLEAR_CYCLES + READY_REGISTER));
         if (clear_watch == '0) clear_end = cycle;
       end
     end
@@ -618,7 +662,7 @@ module cid_tb;
   endfunction
 
   // everything on the core side happens here, half a cycle from the edges
-  always @(negedge clk) begin
+  always @(negedge core_clock) begin
     bit reset_now;
     bit offered;
     logic [3:0] first_ready;
@@ -653,7 +697,7 @@ module cid_tb;
   // ring access, launched on the falling edge like a neighbour node
 
   task automatic ring_acquire();
-    while (ring_busy) @(negedge ring_clk);
+    while (ring_busy) @(negedge ring_clock);
     ring_busy = 1'b1;
   endtask
 
@@ -675,12 +719,12 @@ module cid_tb;
 
   task automatic ring_shift_in(logic [239:0] v, bit upd_on_last);
     for (int i = 0; i < RING_BITS; i++) begin
-      @(negedge ring_clk);
+      @(negedge ring_clock);
       ring_si = v[i];
       ring_en = 1'b1;
       if (i == RING_BITS - 1) ring_upd = upd_on_last;
     end
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_en = 1'b0;
     ring_si = 1'b0;
     ring_upd = 1'b0;
@@ -689,9 +733,9 @@ module cid_tb;
   // called on a falling edge, right after a shift
   task automatic ring_update(output int t_upd);
     ring_upd = 1'b1;
-    @(posedge ring_clk);
+    @(posedge ring_clock);
     t_upd = cycle;
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_upd = 1'b0;
   endtask
 
@@ -702,35 +746,35 @@ module cid_tb;
   endtask
 
   function automatic int core_cycles(int ring_cycles);
-    return int'($ceil(ring_cycles * 40.0 / period_ns));
+    return int'($ceil(ring_cycles * ring_period / core_period));
   endfunction
 
   // the clear after the last core reset is over, and the reload has had time to finish
   task automatic wait_reload();
     while (clear_end < 0 || cycle < clear_end + core_cycles(RELOAD_RING_CYCLES))
-      @(negedge ring_clk);
+      @(negedge ring_clock);
   endtask
 
   task automatic ring_capture(output int t_cap);
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_cap = 1'b1;
-    @(posedge ring_clk);
+    @(posedge ring_clock);
     t_cap = cycle;
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_cap = 1'b0;
-    repeat (7) @(negedge ring_clk);
+    repeat (7) @(negedge ring_clock);
   endtask
 
   task automatic ring_shift_out(output logic [239:0] v);
     v = '0;
     for (int i = 0; i < RING_BITS; i++) begin
-      @(negedge ring_clk);
+      @(negedge ring_clock);
       ring_en = 1'b1;
       ring_si = 1'b0;
-      @(posedge ring_clk);
+      @(posedge ring_clock);
       v[i] = ring_so;
     end
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_en = 1'b0;
   endtask
 
@@ -738,24 +782,24 @@ module cid_tb;
   // requests are sampled on the third rising edge after ring_rst_n rises, because the first two
   // are taken by the reset synchronizer.
   task automatic ring_reset_pulse(bit cap, bit upd, output int t_cap);
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_rst_n = 1'b0;
     ring_en = 1'b0;
     ring_upd = 1'b0;
     ring_cap = 1'b0;
     shadow_model = RESET_CONFIG;
     upd_lost_model = 1'b0;
-    repeat (3) @(negedge ring_clk);
+    repeat (3) @(negedge ring_clock);
     ring_rst_n = 1'b1;
-    repeat (RESET_SYNC) @(negedge ring_clk);
+    repeat (reset_sync) @(negedge ring_clock);
     ring_cap = cap;
     ring_upd = upd;
-    @(posedge ring_clk);
+    @(posedge ring_clock);
     t_cap = cycle;
-    @(negedge ring_clk);
+    @(negedge ring_clock);
     ring_cap = 1'b0;
     ring_upd = 1'b0;
-    repeat (7) @(negedge ring_clk);
+    repeat (7) @(negedge ring_clock);
   endtask
 
   // status decoding
@@ -922,15 +966,15 @@ module cid_tb;
   task automatic config_thread();
     int t_upd;
     for (int k = 1; k < n_sched; k++) begin
-      while (!s_started[k - 1]) @(posedge clk);
-      repeat (4) @(negedge ring_clk);
+      while (!s_started[k - 1]) @(posedge core_clock);
+      repeat (4) @(negedge ring_clock);
       if (s_custom_cfg[k]) continue;
       if (s_cfg[k] != last_issued) begin
         ring_acquire();
         ring_write(s_cfg[k], $sformatf("configuration of carrier %0d", k), t_upd);
         note_update(s_cfg[k], t_upd);
         ring_release();
-        repeat (RELOAD_RING_CYCLES) @(negedge ring_clk);
+        repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
       end
       cfg_done[k] = 1'b1;
     end
@@ -945,7 +989,7 @@ module cid_tb;
     logic [239:0] v;
     logic [127:0] top;
     forever begin
-      while (winner_q.size() == 0) @(posedge clk);
+      while (winner_q.size() == 0) @(posedge core_clock);
       k = winner_q[0];
       ring_acquire();
       ring_capture(t_cap);
@@ -1007,8 +1051,8 @@ module cid_tb;
 
   // asserted just after a rising edge, so the negedge sampling stays exact
   task automatic core_reset_assert(string why);
-    @(posedge clk);
-    #(period_ns * 0.1);
+    @(posedge core_clock);
+    #(core_period * 0.1);
     rst_n = 1'b0;
     reset_cycle = cycle;
     reset_event = 1'b1;
@@ -1016,17 +1060,29 @@ module cid_tb;
   endtask
 
   task automatic core_reset_release(int low_cycles);
-    repeat (low_cycles) @(posedge clk);
-    #(period_ns * 0.1);
+    repeat (low_cycles) @(posedge core_clock);
+    #(core_period * 0.1);
+    core_reset_end();
+  endtask
+
+  // In test mode the core sees rst_n directly, so a pulse between two edges resets it with no
+  // edge while it is low.
+  task automatic core_reset_pulse(string why);
+    core_reset_assert(why);
+    #(core_period * 0.2);
+    core_reset_end();
+  endtask
+
+  function automatic void core_reset_end();
     rst_n = 1'b1;
     release_cycle = cycle;
     clear_end = -1;
     clear_watch = 4'hF;
     add_change(reset_cycle,
-               release_cycle + RESET_SYNC + CLEAR_CYCLES + core_cycles(RELOAD_RING_CYCLES), -1,
+               release_cycle + reset_sync + CLEAR_CYCLES + core_cycles(RELOAD_RING_CYCLES), -1,
                shadow_model);
     $display("[%0d] core reset released", cycle);
-  endtask
+  endfunction
 
   function automatic bit link_past(int l, int k, int p, int n);
     if (cur_k[l] != k) return cur_k[l] > k;
@@ -1051,9 +1107,9 @@ module cid_tb;
   task automatic startup();
     logic [239:0] v;
     int t_upd;
-    repeat (3) @(negedge ring_clk);
+    repeat (3) @(negedge ring_clock);
     ring_rst_n = 1'b1;
-    repeat (RESET_SYNC) @(negedge ring_clk);
+    repeat (reset_sync) @(negedge ring_clock);
     core_reset_release(1);
 
     wait_reload();
@@ -1063,7 +1119,7 @@ module cid_tb;
     ring_release();
 
     // An idle core takes the update at once. The status read runs beside the first carrier.
-    repeat (RELOAD_RING_CYCLES) @(negedge ring_clk);
+    repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
     cfg_done[0] = 1'b1;
     status_read("after the first reset", v);
     check(st_top(v)[61] == 1'b0 && st_top(v)[54:41] == 0,
@@ -1097,7 +1153,7 @@ module cid_tb;
     bit seen = 1'b0;
 
     // two results in the buffer, nothing dropped yet
-    while (!all_links_past(2, 0, 0)) @(posedge clk);
+    while (!all_links_past(2, 0, 0)) @(posedge core_clock);
     for (int i = 0; i < 40 && !seen; i++) begin
       status_read($sformatf("poll %0d for two completed carriers", i), v);
       seen = st_top(v)[54:41] == 2;
@@ -1108,7 +1164,7 @@ module cid_tb;
     s_start_hold[2] = 1'b0;
 
     // the third finds the buffer full
-    while (!all_links_past(3, 0, 0)) @(posedge clk);
+    while (!all_links_past(3, 0, 0)) @(posedge core_clock);
     ovf_model = -1;
     seen = 1'b0;
     for (int i = 0; i < 40 && !seen; i++) begin
@@ -1129,7 +1185,7 @@ module cid_tb;
 
   task automatic run_flags();
     logic [239:0] v;
-    while (!(winner_done[1] && cfg_done[2])) @(posedge clk);
+    while (!(winner_done[1] && cfg_done[2])) @(posedge core_clock);
     ring_acquire();
     core_reset_assert("between carriers 1 and 2, to clear the sticky flags");
     s_start_hold[2] = 1'b0;
@@ -1149,10 +1205,10 @@ module cid_tb;
     k = 0;
     while (!(cfg_done[k + 1] && cur_k[0] == k && cur_p[0] < s_passes[k] - 1
              && cur_n[0] >= s_len[k] / 4 && cur_n[0] <= 3 * s_len[k] / 4))
-      @(posedge clk);
+      @(posedge core_clock);
     ring_acquire();
     link_hold[0] = 1'b1;
-    repeat (12) @(posedge clk);
+    repeat (12) @(posedge core_clock);
     $display("[%0d] links at beats %0d %0d %0d %0d of pass %0d", cycle, cur_n[0], cur_n[1],
              cur_n[2], cur_n[3], cur_p[0]);
     core_reset_assert("mid-pass in carrier 0");
@@ -1164,11 +1220,12 @@ module cid_tb;
     core_reset_release(5);
     clear_read("after the clear that follows core reset 1");
 
-    // After the last acquisition beat, while the banks drain. There is no status read here,
-    // because the winner read of carrier 1 still holds the ring.
+    // After the last acquisition beat, while its window's dumps travel to the banks and the
+    // drain runs. There is no status read here, because the winner read of carrier 1 still holds
+    // the ring.
     k = 2;
-    while (!(all_links_past(k, s_passes[k] - 1, 0) && cfg_done[k + 1])) @(posedge clk);
-    repeat (30) @(posedge clk);
+    while (!(all_links_past(k, s_passes[k] - 1, 0) && cfg_done[k + 1])) @(posedge core_clock);
+    repeat (DUMP_DELAY) @(posedge core_clock);
     $display("[%0d] links at pass %0d beat %0d", cycle, cur_p[0], cur_n[0]);
     core_reset_assert("during the context switch of carrier 2");
     pending_junk = '{2, 0, 1, 3};
@@ -1179,18 +1236,18 @@ module cid_tb;
     // A core reset with no carrier, and the shift registers holding the shadows' own image. The
     // core answers no update before its clear is done, so the second of two update requests
     // inside the clear finds upd_busy high and is lost, whether or not the first was taken.
-    while (!run_finished()) @(posedge clk);
+    while (!run_finished()) @(posedge core_clock);
     ring_acquire();
     ring_shift_in(ring_image(shadow_model), 1'b0);
     core_reset_assert("idle, for update requests inside the clear");
     core_reset_release(4);
-    repeat (12) @(negedge ring_clk);
+    repeat (12) @(negedge ring_clock);
     ring_update(t_upd);
     $display("[%0d] ring_upd inside the clear", t_upd);
-    repeat (20) @(negedge ring_clk);
+    repeat (20) @(negedge ring_clock);
     ring_update(t_upd);
     $display("[%0d] ring_upd inside the clear", t_upd);
-    check(clear_watch == 4'hF && t_upd < release_cycle + RESET_SYNC + CLEAR_CYCLES,
+    check(clear_watch == 4'hF && t_upd < release_cycle + reset_sync + CLEAR_CYCLES,
           "both update requests fall inside the clear");
     upd_lost_model = 1'b1;
     clear_read("after update requests inside the clear");
@@ -1202,7 +1259,7 @@ module cid_tb;
     int epoch;
 
     // carrier 0 running, no update pending
-    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 8))) @(posedge clk);
+    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 8))) @(posedge core_clock);
     ring_acquire();
     $display("[%0d] ring reset with ring_cap in the first cycle after the release", cycle);
     ring_reset_pulse(1'b1, 1'b0, t_cap);
@@ -1213,7 +1270,7 @@ module cid_tb;
     check(st_top(v)[61:60] == 2'b00 && st_top(v)[21:0] == working_image(s_cfg[0]),
           "core keeps the configuration of carrier 0 through the ring reset, upd_busy clear");
 
-    repeat (10) @(negedge ring_clk);
+    repeat (10) @(negedge ring_clock);
     ring_acquire();
     $display("[%0d] ring reset with ring_upd and ring_cap in the first cycle after the release",
              cycle);
@@ -1227,8 +1284,8 @@ module cid_tb;
 
     // The ring stays held, so the next carrier's update cannot make upd_busy high again
     // before this read. Carrier 1 is still in its acquisition passes at the capture.
-    while (!s_started[1]) @(posedge clk);
-    repeat (30) @(negedge ring_clk);
+    while (!s_started[1]) @(posedge core_clock);
+    repeat (30) @(negedge ring_clock);
     ring_capture(t_cap);
     epoch = reset_count;
     ring_shift_out(v);
@@ -1242,9 +1299,11 @@ module cid_tb;
     logic [239:0] v;
     config_t changed;
     int t_upd;
+    int t_cap;
+    int epoch;
 
     // update in mid-carrier
-    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 4))) @(posedge clk);
+    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 4))) @(posedge core_clock);
     ring_acquire();
     ring_write(s_cfg[1], "configuration of carrier 1, in the middle of carrier 0", t_upd);
     note_update(s_cfg[1], t_upd);
@@ -1267,8 +1326,8 @@ module cid_tb;
           "upd_lost set by an update while upd_busy, shadows unchanged");
     cfg_done[1] = 1'b1;
 
-    while (!s_started[1]) @(posedge clk);
-    repeat (50) @(negedge ring_clk);
+    while (!s_started[1]) @(posedge core_clock);
+    repeat (50) @(negedge ring_clock);
     status_read("carrier 1 running", v);
     check(st_top(v)[61] == 1'b0 && st_top(v)[21:0] == working_image(s_cfg[1]),
           "carrier 1 runs on the accepted update, not the lost one");
@@ -1280,6 +1339,54 @@ module cid_tb;
     ring_release();
     status_read("update raised with ring_en", v);
     check(st_top(v)[61] == 1'b0, "ring_upd with ring_en high ignored");
+
+    // A ring_cap inside a running capture is ignored. The second one comes after the first has
+    // loaded the shift registers but before its handshake ends, together with an update of the
+    // image that the load left there, which raises upd_busy. A second load would show that bit.
+    ring_acquire();
+    $display("[%0d] capture with a second ring_cap and ring_upd inside it", cycle);
+    @(negedge ring_clock);
+    ring_cap = 1'b1;
+    @(posedge ring_clock);
+    t_cap = cycle;
+    @(negedge ring_clock);
+    ring_cap = 1'b0;
+    repeat (CAP_AGAIN - 1) @(negedge ring_clock);
+    ring_cap = 1'b1;
+    ring_upd = 1'b1;
+    @(posedge ring_clock);
+    t_upd = cycle;
+    @(negedge ring_clock);
+    ring_cap = 1'b0;
+    ring_upd = 1'b0;
+    note_update(shadow_model, t_upd);
+    repeat (7) @(negedge ring_clock);
+    epoch = reset_count;
+    ring_shift_out(v);
+    ring_release();
+    check_status(v, t_cap, epoch, "capture with a second ring_cap inside it");
+    check(st_top(v)[61] == 1'b0 && st_top(v)[21:0] == working_image(s_cfg[1]),
+          "second ring_cap ignored: the read is the first capture, upd_busy low");
+    status_read("after the update sent with the ignored ring_cap", v);
+    check(st_top(v)[61] == 1'b1, "the update sent with the ignored ring_cap waits (upd_busy)");
+  endtask
+
+  // Both domains on scan_clk. A reset pulse between two edges cuts carrier 0 while its dumps of a
+  // window travel to the banks, and every bank must read as unwritten after the clear. The copy
+  // of carrier 0 behind it then decodes.
+  task automatic run_test_clock();
+    int target;
+    ring_acquire();
+    target = (cur_n[0] / WINDOW + 2) * WINDOW - int'(s_cfg[0].window_offset);
+    while (!all_links_past(0, 0, target)) @(posedge core_clock);
+    repeat (DUMP_DELAY) @(posedge core_clock);
+    core_reset_pulse($sformatf("pulse between two edges, the dumps of beat %0d in the update path",
+                               target - 1));
+    pending_junk = '{0, 2, 1, 3};
+    redirect_to = 1;
+    redirect_pending = 1'b1;
+    clear_read("after the clear that follows the reset pulse");
+    s_start_hold[1] = 1'b0;
   endtask
 
   // schedule of each run
@@ -1294,7 +1401,7 @@ module cid_tb;
     for (int l = 0; l < 4; l++) stall_pct[l] = 0;
     case (test_name)
       "stalls": begin
-        add_list('{0, 1, 2, 3, 4});
+        add_list('{0, 1, 2, 4, 5});
         for (int k = 0; k < n_sched; k++) s_check_winner[k] = 1'b0;
         s_start_hold[2] = 1'b1;
         s_start_hold[3] = 1'b1;
@@ -1302,7 +1409,7 @@ module cid_tb;
         res_hold = 1'b1;
       end
       "flags": begin
-        add_list('{1, 2, 0, 3});
+        add_list('{1, 2, 0, 4});
         s_junk[1] = '{2, 3, 1, 4};
         s_start_hold[2] = 1'b1;
         add_override(2, 'b0100, 0, s_len[2] / 2, -1, 1, EV_LINK);
@@ -1316,12 +1423,17 @@ module cid_tb;
       "ring_reset": begin
         void'(add_carrier(0));
         void'(add_filler(0, 64));
-        void'(add_carrier(1 % file_carriers));
+        void'(add_carrier(2 % file_carriers));
         s_custom_cfg[1] = 1'b1;
       end
       "config": begin
         add_list('{0, 1});
         s_custom_cfg[1] = 1'b1;
+      end
+      "test_clock": begin
+        add_list('{0, 0});
+        s_start_hold[1] = 1'b1;
+        exact_clear = 1'b1;
       end
       "errors": begin
         // the corrected and the failing frames; clean frames decode in every other run
@@ -1335,7 +1447,7 @@ module cid_tb;
 
   function automatic string default_case(string t);
     case (t)
-      "core_reset", "ring_reset": return "reset";
+      "core_reset", "ring_reset", "test_clock": return "reset";
       "stalls", "flags": return "short_passes";
       default: return t;
     endcase
@@ -1437,8 +1549,10 @@ module cid_tb;
     for (int i = 0; i < 5; i++) rng_state[i] = 32'h9E3779B9 * (seed + 1) + 32'h7F4A7C15 * (i + 1);
     $display("test %s, case %s, seed %0d, LANES %0d", test_name, case_name, seed, LANES);
     if (!(test_name inside {"workload", "switch_worst", "core_reset", "ring_reset", "stalls",
-                            "flags", "short_passes", "full_scale", "config", "errors", "inverted"}))
+                            "flags", "short_passes", "full_scale", "config", "errors", "inverted",
+                            "test_clock"}))
       fatal($sformatf("unknown test %s", test_name));
+    test_mode = test_name == "test_clock";
 
     load_case(case_name);
     build_schedule();
@@ -1458,11 +1572,12 @@ module cid_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "config": run_config();
+      "test_clock": run_test_clock();
       default: ;
     endcase
 
-    while (!run_finished()) @(posedge clk);
-    while (ring_busy) @(posedge clk);
+    while (!run_finished()) @(posedge core_clock);
+    while (ring_busy) @(posedge core_clock);
     final_checks();
 
     $display("%0d checks, %0d failed, %0d results, %0d cycles", checks, errors, results, cycle);
