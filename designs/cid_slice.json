@@ -65,7 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=switch_worst",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=stalls",
+      "+test=flags",
+      "+test=short_passes",
+      "+test=full_scale",
+      "+test=config",
+      "+test=errors",
+      "+test=inverted",
+      "+test=test_clock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,7 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - high
      - Entries are drained in idle bank cycles as soon as their pass is final;
        dumps take precedence; only the rest is drained at the switch.
-     - ``test=switch_worst``, ``FIGURE switch_cycles``
+     - ``test=switch_worst``, ``FIGURE switch_cycles`` (73 cycles, run 05)
    * - 4
      - At 48 lanes six full passes reach h = 1,151, and h = 1,024 aliases onto
        the entry of h = 0.
@@ -66,8 +66,8 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - medium-high
      - These inputs and ``slice_id`` are not registered at the slice
        boundary.
-     - scan shift simulation through every chain of the final netlist (not
-       run yet)
+     - scan shift simulation through every chain (``make scan-shift-cid_top``),
+       passing on the placed netlists of both levels (run 05)
    * - 7
      - A ring reset 10 ns after ``ring_upd`` returns the shadow to defaults
        while the core copies it.
@@ -97,13 +97,14 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - medium
      - 75 um channels, 349 um tiles, operand delay registers in the spine,
        explicit halos.
-     - the floorplan check's channel density; global route overflow
+     - the floorplan check's channel density, 43% to 54% (run 02); global
+       route overflow
    * - 11
      - At 58% and 52% the sketched die cannot hold the slices and the top.
      - medium
      - The floorplan script derives the slice and die sizes from the
        synthesized areas and the utilization definitions.
-     - first synthesis and floorplan (``runs/``)
+     - first synthesis and floorplan (runs 01 and 02)
    * - 12
      - After the clock tree the result registers see about 2.9 ns of clock
        latency on their output path.
@@ -167,4 +168,4 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - medium
      - A window-ending beat is released at least 32 cycles after the
        previous one, which restores the idle cycles the drain needs.
-     - ``test=switch_worst``, ``test=short_passes``
+     - ``test=switch_worst`` (24-beat passes at 256 phases), ``test=short_passes``
