@@ -25,6 +25,29 @@ class Carrier:
     winner_slice: int
     check: str = "decode"
     end_state: int = 0
+    soft_shift: int = None
+    gap: tuple = None
+
+
+@dataclass
+class Tie:
+    """Two carriers in slice 0's bin whose hypotheses end within a few LSB of each other.
+
+    The I carrier sits at phase lead with every y_i at 513 or -511. With the step of 0 the
+    derotated value is 255 or -256, one LSB from the next step of the shift, so any error in
+    the products moves it. The Q carrier sits at phase other, and its amplitude is tuned until
+    the magnitude of lead minus that of other lies in gap.
+    """
+    seed: int
+    code_seed: int
+    steps: tuple
+    phase_count: int
+    length: int
+    lead: int
+    other: int
+    gap: tuple
+    sigma: float = 30.0
+    check: str = "tie"
 
 
 @dataclass
@@ -42,12 +65,24 @@ def bins(first, winner_slice, offset=0.0):
 
 def carrier(ident, seed, *, code_seed, tau, first_bin, winner_slice, phase_count, theta,
             amplitude=40.0, sigma=40.0, host=200.0, doppler_offset=0.0, check="decode",
-            end_state=0, **extra):
-    steps, doppler = bins(first_bin, winner_slice, doppler_offset)
+            end_state=0, steps=None, soft_shift=None, **extra):
+    if steps is None:
+        steps, doppler = bins(first_bin, winner_slice, doppler_offset)
+    else:
+        doppler = steps[winner_slice] + doppler_offset
     signal = sig.CarrierSignal(ident=ident, code_seed=code_seed, tau=tau, doppler=doppler,
                                theta=theta, amplitude=amplitude, sigma=sigma, host=host,
                                seed=seed, **extra)
-    return Carrier(signal, phase_count, steps, winner_slice, check, end_state)
+    return Carrier(signal, phase_count, steps, winner_slice, check, end_state, soft_shift)
+
+
+def noise(seed, *, code_seed, steps, phase_count, length, window_offset, gap, sigma=120.0,
+          host=150.0):
+    """Noise alone; the seed search stops at the first snapshot whose two best differ by gap."""
+    signal = sig.CarrierSignal(ident=0, code_seed=code_seed, tau=0, doppler=0.0, theta=0.0,
+                               amplitude=0.0, sigma=sigma, host=host, seed=seed, length=length,
+                               window_offset=window_offset)
+    return Carrier(signal, phase_count, steps, None, "near", gap=gap)
 
 
 def frame_balance(ident):
@@ -123,8 +158,13 @@ def build_cases():
                         "third carrier runs in the same context. Two carriers of 64 and 128 beats "
                         "follow: a silent one, with x equal to e so that every sum is zero and the "
                         "tie rule gives winner 0, and one whose winner is slice 3 at phase 15 with "
-                        "its sum on I. The six short ones check the winner only and decode to "
-                        "ID 0.", [
+                        "its sum on I. Four near ties of 64 beats close the case. In three, slice "
+                        "0 (step 0) sees a carrier on I at phase 17, 0 or 47, whose samples put "
+                        "every derotated I value one LSB from the next step of the shift, and one "
+                        "on Q at phase 11, 16 or 5, whose amplitude is tuned until the two "
+                        "magnitudes differ by 1, -1 to -3 or 1 to 3. The fourth is noise alone at "
+                        "phase_count 128, whose two best hypotheses differ by at most 2. The ten "
+                        "short ones check the winner only and decode to ID 0.", [
         carrier(ident(), 301, code_seed=0x155, tau=8, first_bin=-2000, winner_slice=0,
                 phase_count=16, theta=134.0, length=32 * 266 + 1),
         carrier(ident(), 302, code_seed=0x2AA, tau=17, first_bin=700, winner_slice=1,
@@ -167,7 +207,9 @@ def build_cases():
     ])
 
     reset = Case("reset", "Two carriers that decode and a short one (96 beats, winner only) for "
-                 "the reset and test clock runs.", [
+                 "the reset and test clock runs. A fourth runs on the ring's reset settings "
+                 "(phase_count 256, code seed 1023, steps 0) in 64-beat passes, and its winner is "
+                 "slice 0 at phase 37 by the tie rule, since the four bins are alike.", [
         carrier(ident(), 701, code_seed=0x0A6, tau=11, first_bin=-4000, winner_slice=3,
                 phase_count=16, theta=55.0),
         carrier(ident(), 702, code_seed=0x39C, tau=28, first_bin=2500, winner_slice=0,
@@ -195,6 +237,23 @@ def build_cases():
         carrier(ident(), 703, code_seed=0x14D, tau=21, first_bin=-1200, winner_slice=2,
                 phase_count=24, theta=70.0, length=96, **short))
 
+    reset.carriers.append(
+        carrier(ident(), 704, code_seed=1023, tau=37, first_bin=None, winner_slice=0,
+                phase_count=256, theta=30.0, length=64, steps=(0, 0, 0, 0), soft_shift=8,
+                **short))
+
+    tie_steps = (0, 3000, -9000, 20000)
+    short_passes.carriers += [
+        Tie(seed=34, code_seed=0x2B1, steps=tie_steps, phase_count=32, length=64, lead=17,
+            other=11, gap=(1, 1)),
+        Tie(seed=1, code_seed=0x2B1, steps=tie_steps, phase_count=32, length=64, lead=0,
+            other=16, gap=(-3, -1)),
+        Tie(seed=51, code_seed=0x2B1, steps=tie_steps, phase_count=64, length=64, lead=47,
+            other=5, gap=(1, 3)),
+        noise(853204263, code_seed=0x155, steps=(-18907, -15343, 14132, 22943),
+              phase_count=128, length=64, window_offset=29, gap=(0, 2)),
+    ]
+
     return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config]
 
 
@@ -214,27 +273,116 @@ def choose_soft_shift(config, transmission, lanes):
     return best[1]
 
 
-def evaluate(entry, lanes):
+def ranking(acquisition, phase_count):
+    return sorted(((cid.magnitude(acquisition.bank_i[h], acquisition.bank_q[h]), h)
+                   for s in range(cid.SLICES) for h in range(256 * s, 256 * s + phase_count)),
+                  key=lambda entry: (-entry[0], entry[1]))
+
+
+def host_within(rng, y):
+    """Host estimates drawn evenly from the values that keep x = y + e inside 10 bits."""
+    low = np.maximum(-512, -512 - y)
+    high = np.minimum(511, 511 - y)
+    return low + (rng.random(len(y)) * (high - low + 1)).astype(np.int64)
+
+
+def tie_snapshot(tie, amplitude, seed):
+    rng = np.random.default_rng(seed)
+    chips = cid.gold_code(tie.code_seed)
+    beats = np.arange(tie.length, dtype=np.int64)
+    lead = 1 - 2 * chips[(beats + tie.lead) % cid.CHIPS]
+    other = 1 - 2 * chips[(beats + tie.other) % cid.CHIPS]
+    y_i = 512 * lead + 1
+    jitter = tie.sigma * rng.standard_normal(tie.length)
+    y_q = np.clip(np.round(amplitude * other + jitter), -1023, 1023).astype(np.int64)
+    e_i = host_within(rng, y_i)
+    e_q = host_within(rng, y_q)
+    return cid.Snapshot(y_i + e_i, y_q + e_q, e_i, e_q)
+
+
+def tie_gap(tie, config, snapshot):
+    acquisition = cid.acquire(config, snapshot)
+    lead = cid.magnitude(acquisition.bank_i[tie.lead], acquisition.bank_q[tie.lead])
+    other = cid.magnitude(acquisition.bank_i[tie.other], acquisition.bank_q[tie.other])
+    return lead - other
+
+
+def tie_transmission(tie, config):
+    """First seed from tie.seed on whose Q amplitude can be set for a gap inside tie.gap."""
+    low_gap, high_gap = tie.gap
+    for seed in range(tie.seed, tie.seed + 200):
+        low, high = 100.0, 1000.0
+        for _ in range(50):
+            amplitude = (low + high) / 2
+            snapshot = tie_snapshot(tie, amplitude, seed)
+            gap = tie_gap(tie, config, snapshot)
+            if low_gap <= gap <= high_gap:
+                return sig.Transmission(snapshot, None, None)
+            if gap > high_gap:
+                low = amplitude
+            else:
+                high = amplitude
+    raise RuntimeError(f"no tie between phases {tie.lead} and {tie.other}")
+
+
+def near_transmission(entry, config):
+    """First seed from the signal's own on whose two best hypotheses differ by entry.gap."""
     signal = entry.signal
-    transmission = sig.generate(signal)
-    config = cid.CarrierConfig(pass_length=len(transmission.snapshot),
-                               phase_count=entry.phase_count,
-                               sym_windows=signal.sym_windows, soft_shift=0,
-                               window_offset=signal.window_offset,
-                               code_seed=signal.code_seed, doppler_steps=entry.steps)
-    config = replace(config, soft_shift=choose_soft_shift(config, transmission, lanes))
+    for seed in range(signal.seed, signal.seed + 2000):
+        transmission = sig.generate(replace(signal, seed=seed))
+        best = ranking(cid.acquire(config, transmission.snapshot), config.phase_count)
+        if entry.gap[0] <= best[0][0] - best[1][0] <= entry.gap[1]:
+            return transmission
+    raise RuntimeError("no near tie in the noise")
+
+
+def evaluate(entry, lanes):
+    if isinstance(entry, Tie):
+        assert entry.steps[0] == 0
+        config = cid.CarrierConfig(pass_length=entry.length, phase_count=entry.phase_count,
+                                   sym_windows=1, soft_shift=0, window_offset=0,
+                                   code_seed=entry.code_seed, doppler_steps=entry.steps)
+        transmission = tie_transmission(entry, config)
+    else:
+        signal = entry.signal
+        config = cid.CarrierConfig(pass_length=signal.beats(),
+                                   phase_count=entry.phase_count,
+                                   sym_windows=signal.sym_windows, soft_shift=0,
+                                   window_offset=signal.window_offset,
+                                   code_seed=signal.code_seed, doppler_steps=entry.steps)
+        if entry.check == "near":
+            transmission = near_transmission(entry, config)
+        else:
+            transmission = sig.generate(signal)
+    if getattr(entry, "soft_shift", None) is not None:
+        config = replace(config, soft_shift=entry.soft_shift)
+    else:
+        config = replace(config, soft_shift=choose_soft_shift(config, transmission, lanes))
     result = cid.run_carrier(config, transmission.snapshot, lanes)
     return config, transmission, result
 
 
 def check(entry, config, transmission, result):
-    signal = entry.signal
-    true_h = 256 * entry.winner_slice + signal.tau
     problems = []
-    if result.winner_h != true_h:
-        problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
     if result.acquisition.lane_saturations or result.acquisition.dump_saturations:
         problems.append("saturation in a lane or a dump")
+    if isinstance(entry, Tie):
+        gap = tie_gap(entry, config, transmission.snapshot)
+        if not entry.gap[0] <= gap <= entry.gap[1]:
+            problems.append(f"gap {gap} between phases {entry.lead} and {entry.other}")
+        if {result.winner_h, result.runner_h} != {entry.lead, entry.other}:
+            problems.append(f"the best two are {result.winner_h} and {result.runner_h}")
+        return problems
+    if entry.check == "near":
+        gap = result.winner_mag - result.runner_mag
+        if not entry.gap[0] <= gap <= entry.gap[1]:
+            problems.append(f"gap {gap} between the best two")
+        return problems
+
+    signal = entry.signal
+    true_h = 256 * entry.winner_slice + signal.tau
+    if result.winner_h != true_h:
+        problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
     if entry.check in ("decode", "fail"):
         if result.winner_mag < 3 * result.runner_mag:
             problems.append(f"margin {result.winner_mag}/{result.runner_mag} under 3")
@@ -378,6 +526,7 @@ def main():
             print(f"{case.name}[{index}] beats {config.pass_length}"
                   f" phase_count {config.phase_count} passes {result.passes}"
                   f" winner_h {result.winner_h} margin {ratio:.1f}"
+                  f" gap {result.winner_mag - result.runner_mag}"
                   f" soft_shift {config.soft_shift} end {result.end_state}"
                   f" fail {int(result.fail)} id {result.ident:016x} corrected {corrected}"
                   f" lane_peak {acquisition.lane_peak} dump_peak {acquisition.dump_peak}")

@@ -123,9 +123,10 @@ module cid_tb;
   wire  [63:0]      res_data;
   wire              res_fail;
 
-  // Both resets fall at time 0, so the reset synchronizers clear the design before the first
-  // clock edge and no register is sampled as X.
+  // Both resets fall 1 ns after time 0, before the first clock edge, so every register sees
+  // an asynchronous reset edge whatever its start value, and none is sampled as X.
   initial begin
+    #1ns;
     rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
   end
@@ -1293,6 +1294,29 @@ module cid_tb;
     check_status(v, t_cap, epoch, "carrier 1 on the reset settings");
     check(st_top(v)[61] == 1'b0 && st_top(v)[21:0] == working_image(RESET_CONFIG),
           "carrier 1 runs on the ring's reset settings, handshake done");
+
+    // A core reset while the ring is held in reset. The core waits for no reload and sends no
+    // ctl_load, so the last carrier runs on the reset settings of the core and the slices,
+    // which must not keep anything of carrier 2. The winner read follows the ring's release.
+    if (s_cfg[3] != RESET_CONFIG)
+      fatal("carrier 3 of the ring_reset run is not on the reset settings");
+    while (!winner_done[2]) @(posedge core_clock);
+    ring_acquire();
+    @(negedge ring_clock);
+    ring_rst_n = 1'b0;
+    shadow_model = RESET_CONFIG;
+    upd_lost_model = 1'b0;
+    repeat (4) @(negedge ring_clock);
+    core_reset_assert("with the ring held in reset");
+    core_reset_release(4);
+    while (clear_end < 0) @(posedge core_clock);
+    cfg_done[3] = 1'b1;
+    s_start_hold[3] = 1'b0;
+    while (!res_got[3]) @(posedge core_clock);
+    @(negedge ring_clock);
+    ring_rst_n = 1'b1;
+    repeat (reset_sync + RELOAD_RING_CYCLES) @(negedge ring_clock);
+    ring_release();
   endtask
 
   task automatic run_config();
@@ -1424,7 +1448,15 @@ module cid_tb;
         void'(add_carrier(0));
         void'(add_filler(0, 64));
         void'(add_carrier(2 % file_carriers));
+        void'(add_carrier(3 % file_carriers));
         s_custom_cfg[1] = 1'b1;
+        s_custom_cfg[3] = 1'b1;
+        s_start_hold[3] = 1'b1;
+      end
+      "short_passes": begin
+        // the tie at lane 17 first, while the lane registers still hold their power-on values
+        if (case_name == "short_passes") add_list('{8, 0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11});
+        else for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
       end
       "config": begin
         add_list('{0, 1});
