@@ -8,7 +8,7 @@ include tools/tests.mk
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 12
 SIGNOFF_OUT := build/signoff
 LEVELS := cid_slice cid_top
 
@@ -19,7 +19,7 @@ help:
 	@echo "make model-test         reference model self-checks"
 	@echo "make cases              regenerate tests/cases from the reference model"
 	@echo "make model              protocol models (needs the rumur package)"
-	@echo "make signoff-function   sign-off lock, design and bench checks of both levels"
+	@echo "make signoff-function   sign-off lock, design, bench and mutant checks of both levels"
 	@echo "make place-cid_slice    synthesis, floorplan and placement of the slice"
 	@echo "make latency-log        dump-to-write latency of every bank, from the RTL"
 	@echo "make reset-x-check      no control output unknown after reset, four-state"
@@ -33,9 +33,11 @@ cases:
 	python3 model/gen_cases.py
 
 # Sign-off checks that need only the sources
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
 signoff-function:
-	$(SIGNOFF) run signoff/cid_slice.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_slice.function
-	$(SIGNOFF) run signoff/cid_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.function
+	$(SIGNOFF) run signoff/cid_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_slice.function
+	$(SIGNOFF) run signoff/cid_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.function
 
 # Slice through placement, with the outline that both netlists decide
 slice-placed:
