@@ -38,7 +38,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize -stages $out/stages
+# Effort per level from the make include: the top's compare trees and adders come out as ripple chains at
+# the default effort.
+set effort medium
+if {[info exists ::env(CID_SYNTH_EFFORT)] && $::env(CID_SYNTH_EFFORT) ne ""} {
+    set effort $::env(CID_SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 
 write_netlist $out/$top.v
 report_cell_usage -flat > $out/cells.rpt

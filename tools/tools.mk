@@ -27,22 +27,35 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it: at the top it clocked the SRAMs
+# 0.4 to 0.9 ns ahead of the registers, and with 0.15 ns they sit within 0.1 ns of them. It also copied the
+# test clock muxes, whose scan_clk inputs the functional constraints time as data: in shift mode the copies
+# then split the core tree by 0.8 ns, so -no_gate_clones keeps one mux a domain. CTS_ARGS replaces the
+# config's CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they are repeated here.
+CTS_ARGS_cid_top := -sink_clustering_size 8 -distance_between_buffers 900 -max_skew 0.15 -no_gate_clones
+
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+# make matches -o by the name of the target as the flow's Makefile writes it, relative to WORK_HOME
 orfs_make = cd $(BUILD)/$(1)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CID_ROOT)/flow/$(1)/config.mk CID_BUILD=$(BUILD) WORK_HOME=. \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(2) \
-  -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc
+  $(if $(CTS_ARGS_$(1)),CTS_ARGS="$(CTS_ARGS_$(1))") \
+  -o results/ihp-sg13g2/$(1)/base/1_2_yosys.v -o results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
 
 .PHONY: synth-cid_slice synth-cid_top plan place-cid_slice views-cid_slice place-cid_top cts-cid_slice cts-cid_top \
-  check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top
+  check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top grt-cid_slice grt-cid_top route-cid_slice \
+  route-cid_top gds-cid_slice gds-cid_top merge pictures
 
 # Synthesis of each level
 synth-cid_slice: $(BUILD)/cid_slice/synth/cid_slice.v
 synth-cid_top: $(BUILD)/cid_top/synth/cid_top.v
 
+SYNTH_EFFORT_cid_slice ?= medium
+SYNTH_EFFORT_cid_top ?= high
+
 define synthesis
 	mkdir -p $(@D)
-	$(GATESYN) --run-record $(@D)/run.json $(CID_ROOT)/tools/synth.tcl $(1) \
+	CID_SYNTH_EFFORT=$(SYNTH_EFFORT_$(1)) $(GATESYN) --run-record $(@D)/run.json $(CID_ROOT)/tools/synth.tcl $(1) \
 	  $(CID_ROOT)/constraints/$(1).func.sdc $(@D) $(THREADS) $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 	  || (tail -n 40 $(@D)/synth.log; exit 1)
 endef
@@ -68,7 +81,12 @@ define placement
 	cp $(CID_ROOT)/constraints/$(1).func.sdc $(call orfs_results,$(1))/1_2_yosys.sdc
 	$(call orfs_make,$(1),$(2)) place
 	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place run
-	for stage in 2_1_floorplan 2_floorplan 3_3_place_gp 3_place; do \
+	$(call stage_defs,$(1),$(2),2_1_floorplan 2_floorplan 3_3_place_gp 3_place)
+endef
+
+# DEF of saved stages: stage_defs LEVEL NETLIST STAGES
+define stage_defs
+	for stage in $(3); do \
 	  $(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/write_def.tcl CID_DEF_STAGE=$$stage \
 	    RUN_LOG_NAME_STEM=def_$$stage run || exit 1; \
 	done
@@ -80,19 +98,101 @@ place-cid_slice: $(BUILD)/plan/plan.json
 place-cid_top: $(BUILD)/plan/plan.json
 	$(call placement,cid_top,$(TOP_NETLIST))
 
+# Each later stage runs anew from the saved database of the one before, and drops what followed it.
+FROM_CTS := 4_* 5_* 6_* route.guide
+FROM_GRT := 5_* 6_* route.guide
+FROM_ROUTE := 5_2_* 5_3_* 5_route.* 6_*
+FROM_FINAL := 6_*
+drop_results = cd $(call orfs_results,$(1)) && rm -rf $(2)
+
 # Clock tree and timing repair on the placed database
+define clock_tree
+	$(call drop_results,$(1),$(FROM_CTS))
+	$(call orfs_make,$(1),$(2)) cts
+	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/report_stage.tcl CID_REPORT_STAGE=4_cts \
+	  RUN_LOG_NAME_STEM=report_4_cts run
+	$(call stage_defs,$(1),$(2),4_cts)
+endef
+
 cts-cid_slice:
-	$(call orfs_make,cid_slice,$(SLICE_NETLIST)) cts
+	$(call clock_tree,cid_slice,$(SLICE_NETLIST))
 
 cts-cid_top:
-	$(call orfs_make,cid_top,$(TOP_NETLIST)) cts
+	$(call clock_tree,cid_top,$(TOP_NETLIST))
 
-# Abstract and timing views of the placed slice, one corner a session
+# Global route with its repairs; detailed route with antenna repair, then filler cells
+define routing
+	$(call drop_results,$(1),$(5))
+	$(call orfs_make,$(1),$(2)) $(3)
+	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/report_stage.tcl CID_REPORT_STAGE=$(4) \
+	  RUN_LOG_NAME_STEM=report_$(4) run
+	$(call stage_defs,$(1),$(2),$(4))
+endef
+
+grt-cid_slice:
+	$(call routing,cid_slice,$(SLICE_NETLIST),grt,5_1_grt,$(FROM_GRT))
+
+grt-cid_top:
+	$(call routing,cid_top,$(TOP_NETLIST),grt,5_1_grt,$(FROM_GRT))
+
+route-cid_slice:
+	$(call routing,cid_slice,$(SLICE_NETLIST),route,5_route,$(FROM_ROUTE))
+
+route-cid_top:
+	$(call routing,cid_top,$(TOP_NETLIST),route,5_route,$(FROM_ROUTE))
+
+# Final database, its DEF, netlist and GDS (the flow streams the GDS with KLayout), copied to LEVEL/final
+define final
+	$(call drop_results,$(1),$(FROM_FINAL))
+	$(call orfs_make,$(1),$(2)) finish
+	rm -rf $(BUILD)/$(1)/final
+	mkdir -p $(BUILD)/$(1)/final
+	for kind in odb def v sdc gds; do \
+	  cp $(call orfs_results,$(1))/6_final.$$kind $(BUILD)/$(1)/final/$(1).$$kind || exit 1; \
+	done
+endef
+
+gds-cid_slice:
+	$(call final,cid_slice,$(SLICE_NETLIST))
+
+gds-cid_top:
+	$(call final,cid_top,$(TOP_NETLIST))
+
+# The top's GDS holds the slices' own GDS as cells; the flat copy merges the four slices into the top cell.
+KLAYOUT ?= klayout
+
+merge:
+	$(KLAYOUT) -b -r $(CID_ROOT)/flow/flatten_gds.py -rd input=$(BUILD)/cid_top/final/cid_top.gds \
+	  -rd output=$(BUILD)/cid_top/final/cid_top_flat.gds -rd block=cid_slice
+
+# Pictures of each level placed and routed, drawn by OpenROAD from the DEF
+OPENROAD ?= openroad
+PICTURES := $(BUILD)/pictures
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLAN_LEFS)
+
+define picture
+	mkdir -p $(PICTURES)
+	QT_QPA_PLATFORM=offscreen CID_PICTURE_DEF=$(2) CID_PICTURE_PNG=$(PICTURES)/$(1).png \
+	  CID_PICTURE_LEFS="$(PICTURE_LEFS) $(3)" $(OPENROAD) -no_init -exit $(CID_ROOT)/flow/picture.tcl \
+	  > $(PICTURES)/$(1).log 2>&1 || (tail -n 20 $(PICTURES)/$(1).log; exit 1)
+	test -s $(PICTURES)/$(1).png || (tail -n 5 $(PICTURES)/$(1).log; exit 1)
+endef
+
+pictures:
+	$(call picture,cid_slice_placed,$(call orfs_results,cid_slice)/3_place.def)
+	$(call picture,cid_slice_routed,$(BUILD)/cid_slice/final/cid_slice.def)
+	$(call picture,cid_top_placed,$(call orfs_results,cid_top)/3_place.def,$(SLICE_VIEWS)/cid_slice.lef)
+	$(call picture,cid_top_routed,$(BUILD)/cid_top/final/cid_top.def,$(SLICE_VIEWS)/cid_slice.lef)
+
+# Abstract and timing views of the slice, one corner a session, from the final database (VIEW_STAGE=4_cts
+# lets the top start before the slice is routed)
+VIEW_STAGE ?= 6_final
+
 views-cid_slice:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow fast typ; do \
 	  $(call orfs_make,cid_slice,$(SLICE_NETLIST)) RUN_SCRIPT=$(CID_ROOT)/flow/views.tcl CORNERS=$$corner \
-	    CID_VIEW_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    CID_VIEW_STAGE=$(VIEW_STAGE) CID_VIEW_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 
 # Floorplan and scan targets on the placed DEF
