@@ -34,6 +34,9 @@ set ring_clock [at_mean_arrival ring_clk]
 if {[info exists ::env(CID_FLOW_SCAN_EN_FREE)]} {
     set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]
     set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+    # The ring domain's scan flops take scan_en too, as a control that holds still while they shift; that
+    # crossing carries no bound.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Sample links
@@ -84,7 +87,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 7.41 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # As above, ring to core.
 set_max_delay 7.41 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Asynchronous crossings have no hold relation.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# As above, ring to core.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The layout flow keeps hold on the crossings: in shift mode scan_clk drives both domains, and the flow times
+# this mode alone.
+if {![info exists ::env(CID_FLOW_SCAN_EN_FREE)]} {
+    # Asynchronous crossings have no hold relation.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+    # As above, ring to core.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+}

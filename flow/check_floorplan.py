@@ -303,27 +303,32 @@ class Netlist:
                 self.loads.setdefault(net, []).append((inst, pin))
 
     def sinks(self, net, wanted):
-        """Terms in wanted reached from net through buffers alone."""
+        """Terms in wanted reached from net through buffers, delay cells and pairs of inverters, which timing
+        repair puts on the scan nets too. A term behind an odd number of inverters is reported as inverted."""
         found = []
-        pending = [net]
+        pending = [(net, False)]
         seen = set()
         while pending:
-            current = pending.pop()
-            if current in seen:
+            current, inverted = pending.pop()
+            if (current, inverted) in seen:
                 continue
-            seen.add(current)
+            seen.add((current, inverted))
             for inst, pin in self.loads.get(current, []):
                 if inst == "PIN":
                     if wanted(inst, pin):
-                        found.append((inst, pin))
+                        found.append((inst, pin + " (inverted)" if inverted else pin))
                     continue
                 master = self.components[inst]["master"]
-                if master.startswith("sg13g2_buf_") and pin == "A":
+                if master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) and pin == "A":
                     output = self.net_of.get((inst, "X"))
                     if output:
-                        pending.append(output)
+                        pending.append((output, inverted))
+                elif master.startswith("sg13g2_inv_") and pin == "A":
+                    output = self.net_of.get((inst, "Y"))
+                    if output:
+                        pending.append((output, not inverted))
                 elif wanted(inst, pin):
-                    found.append((inst, pin))
+                    found.append((inst, pin + " (inverted)" if inverted else pin))
         return found
 
 

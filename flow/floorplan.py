@@ -32,7 +32,7 @@ SPINE_MIN_WIDTH = 150.0
 SOUTH_STRIP_MIN_HEIGHT = 250.0
 BANK_CHANNEL = 75.0
 TILE_GAP = 10.08
-COLUMN_GAP = 20.16
+COLUMN_GAP = 40.32
 KEEPOUT_GAP = 20.16
 MACRO_HALO = 7.56
 SLICE_HALO = 1.92
@@ -41,6 +41,8 @@ SLICE_HALO = 1.92
 PIN_PITCH_Y = 2.52
 PIN_PITCH_X = 1.92
 CLOCK_PIN_FROM_KEEPOUT = 10.08
+
+SPINE_UNITS = ["u_xbar", "u_peak", "u_despread", "u_seq", "u_ring"]
 
 BANK_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 VITERBI_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -218,6 +220,7 @@ def layout(height, slice_core, top_area, sizes):
         "slices": slices,
         "slice": {"width": slice_width, "height": slice_height, "channel": channel},
         "tiles": tiles,
+        "bank_size": [bank_width, bank_height],
         "viterbi": viterbi,
         "spine": spine,
         "south_strip": strip,
@@ -390,6 +393,26 @@ def write_top(out, layout_plan, ports):
             x, y, orient = tile[side]
             lines.append(f"    {{{tile['bank']} {side}}} {{{x:.2f} {y:.2f} {orient}}}")
     lines.append(f"}} {MACRO_HALO}")
+    bank_width, bank_height = layout_plan["bank_size"]
+    column_a = min(tile["i"][0] for tile in layout_plan["tiles"])
+    column_b = max(tile["i"][0] for tile in layout_plan["tiles"])
+    bottom = min(tile["i"][1] for tile in layout_plan["tiles"])
+    top = max(tile["q"][1] for tile in layout_plan["tiles"]) + bank_height
+    lines.append("# The gap between the columns carries the vertical wires of column B, since the SRAMs block most")
+    lines.append("# vertical tracks. It holds no cells: those that the placer spread into it were legalized far away.")
+    lines.append(f"create_blockage -region {tcl_box([column_a + bank_width, bottom, column_b, top])}")
+    lines.append("")
+
+    lines.append("# Bank pipelines in their channels. Placed by wire alone, their registers and adders spread over")
+    lines.append("# the spine, and the channel mouths overflowed with wires that left a channel and came back.")
+    for tile in layout_plan["tiles"]:
+        lines.append(f"cid_guide_region bank{tile['bank']} {tcl_box(tile['channel'])} {{{{^u_bank{tile['bank']}[./]}}}}")
+    lines.append("")
+
+    lines.append("# Spine logic. Left free, the peak search and the ring node went north and south of the bank")
+    lines.append("# columns, and their buses then crossed the bank rows in the column gap and at the die edge.")
+    spine_units = " ".join(f"{{^{unit}[./]}}" for unit in SPINE_UNITS)
+    lines.append(f"cid_guide_region spine {tcl_box(layout_plan['spine'])} {{{spine_units}}}")
     lines.append("")
 
     lines.append("# Viterbi decisions, south strip, pins up")

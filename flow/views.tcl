@@ -1,8 +1,8 @@
-# Abstract and timing view of the placed slice at the one corner of this session
+# Abstract and timing view of the slice at the one corner of this session
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(CORNERS)
-set stage 3_place
+set stage $::env(CID_VIEW_STAGE)
 
 # The model must not hold the outside driver's delay in every arc, so the views come from an SDC without it.
 set source [open $::env(RESULTS_DIR)/$stage.sdc]
@@ -16,7 +16,17 @@ close $source
 close $target
 
 load_design $stage.odb ${stage}_views.sdc
-estimate_parasitics -placement
+if {[design_is_routed]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+    read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+} else {
+    if {[string index $stage 0] >= 4} {
+        set_propagated_clock [all_clocks]
+    }
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner -library_name cid_slice_$corner $::env(CID_VIEW_DIR)/cid_slice_$corner.lib
 if {$corner eq "slow"} {

@@ -72,7 +72,6 @@ module cid_peak (
     logic [31:0] mag_i;
     logic [31:0] mag_q;
     logic        better;
-    logic        best_clk;
     logic        keep_valid;
     logic [32:0] keep_mag;
     logic [6:0]  keep_entry;
@@ -133,20 +132,16 @@ module cid_peak (
       end
     end
 
-    cid_clkgate u_best_gate (
-      .clk         (clk),
-      .enable      (better),
-      .test_enable (scan_en),
-      .clk_gated   (best_clk)
-    );
-
-    always_ff @(posedge best_clk or negedge rst_n) begin
+    // A plain enable rather than a clock gate: the compare ends late in the
+    // cycle, and a gate would have to settle before its own clock, which runs
+    // ahead of the registers by the gated branch's insertion delay.
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         keep_mag <= '0;
         keep_entry <= '0;
         keep_i <= '0;
         keep_q <= '0;
-      end else begin
+      end else if (better) begin
         keep_mag <= mag;
         keep_entry <= mag_entry;
         keep_i <= mag_i;

@@ -8,6 +8,13 @@ synth = "build/flow/cid_slice/synth/cid_slice.v"
 def = "build/flow/cid_slice/final/cid_slice.def"
 gds = "build/flow/cid_slice/final/cid_slice.gds"
 
+# The memories of the top, which the slice's bench instantiates around it
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cid_slice.func.sdc"]

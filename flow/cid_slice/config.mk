@@ -12,7 +12,8 @@ export SYNTH_NETLIST_FILES ?= $(CID_BUILD)/cid_slice/synth/cid_slice.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(CID_ROOT)/constraints/cid_slice.func.sdc
 export CID_SDC_FILE = $(SDC_FILE)
-# scan_en stays free in the flow, so that the shift paths get hold repair; sign-off holds it by case analysis.
+# Layout mode of the SDC: scan_en stays free and the crossings keep their hold checks, so that the shift
+# paths get hold repair; sign-off holds scan_en by case analysis.
 export CID_FLOW_SCAN_EN_FREE = 1
 
 # Corners
@@ -20,11 +21,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
-# Floorplan
+# Floorplan. Synthesis buffers come out at the floorplan, in place of a repair there: without placement it only
+# put pairs of inverters on the reset nets, which the buffer trees then took for their one load.
+export REMOVE_ABC_BUFFERS = 1
 export CID_PLAN_DIR = $(CID_BUILD)/plan/cid_slice
 include $(CID_PLAN_DIR)/floorplan.mk
 export MAKE_TRACKS = $(CID_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(CID_ROOT)/flow/cid_slice/fastroute.tcl
+# The floorplan step alone reads FASTROUTE_TCL, and its settings stay in the database; reading it again
+# before global routing lets a changed setting take effect from that stage on.
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 export POST_FLOORPLAN_TCL = $(CID_ROOT)/flow/hooks/post_floorplan.tcl
 export PDN_TCL = $(CID_ROOT)/flow/cid_slice/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -34,10 +40,16 @@ export MAX_ROUTING_LAYER = Metal4
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL = $(CID_ROOT)/flow/hooks/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_detail_place.tcl
+export CID_TREE_PORTS = scan_en rst_n ring_rst_n
+export CID_TREE_DISTANCE = 800
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# With the tree's cells 150 um apart the tree was 17 levels deep with 1.6 ns of latency, and the slice
+# missed by 0.25 ns; 500 um gave 10 levels, 1.2 ns and no miss.
+export CTS_BUF_DISTANCE = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CID_ROOT)/flow/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

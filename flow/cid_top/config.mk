@@ -15,12 +15,14 @@ export SYNTH_NETLIST_FILES ?= $(CID_BUILD)/cid_top/synth/cid_top.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(CID_ROOT)/constraints/cid_top.func.sdc
 export CID_SDC_FILE = $(SDC_FILE)
-# scan_en stays free in the flow, so that the shift paths get hold repair; sign-off holds it by case analysis.
+# Layout mode of the SDC: scan_en stays free and the crossings keep their hold checks, so that the shift
+# paths get hold repair; sign-off holds scan_en by case analysis.
 export CID_FLOW_SCAN_EN_FREE = 1
 
 # Macros: SRAMs and the slice's views from its placed database
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) $(CID_SLICE_VIEWS)/cid_slice.lef
-export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) \
+  $(CID_BUILD)/cid_slice/final/cid_slice.gds
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) $(CID_SLICE_VIEWS)/cid_slice_typ.lib
 
@@ -31,11 +33,17 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CID_SLICE_VIEWS)/cid_slice_fast.lib
 
-# Floorplan
+# Floorplan. Synthesis buffers come out at the floorplan, in place of a repair there: without placement it only
+# put pairs of inverters on the reset nets, which the buffer trees then took for their one load.
+export REMOVE_ABC_BUFFERS = 1
 export CID_PLAN_DIR = $(CID_BUILD)/plan/cid_top
 include $(CID_PLAN_DIR)/floorplan.mk
 export MAKE_TRACKS = $(CID_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(CID_ROOT)/flow/cid_top/fastroute.tcl
+# The floorplan step alone reads FASTROUTE_TCL, and its settings stay in the database; the global route
+# hook reads it again, so that a changed setting takes effect from that stage on.
+export PRE_GLOBAL_ROUTE_TCL = $(CID_ROOT)/flow/hooks/pre_global_route.tcl
+export CID_DIODE_BLOCKS = cid_slice
 export POST_FLOORPLAN_TCL = $(CID_ROOT)/flow/hooks/post_floorplan.tcl
 export PDN_TCL = $(CID_ROOT)/flow/cid_top/pdn.tcl
 # The floorplan hook places the macros with their own halos; the stock halo of 40 um would close the bank channels.
@@ -47,10 +55,16 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_global_place.tcl
+export PRE_RESIZE_TCL = $(CID_ROOT)/flow/hooks/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_detail_place.tcl
+export CID_TREE_PORTS = scan_en
+export CID_TREE_DISTANCE = 800
 
 # Clock tree
+# Leaves of at most eight pins, the fanout limit. With the tree's cells 150 um apart the tree was 38 levels
+# deep with 3.1 to 4.3 ns of latency.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 900
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CID_ROOT)/flow/hooks/post_cts.tcl
 # Hold into the SRAMs' data and address inputs is tight at the fast corner, so repair keeps 0.1 ns in hand.

@@ -92,3 +92,64 @@ proc cid_check_all_pins_placed {} {
         error "floorplan: ports without a place: [lrange $missing 0 9]"
     }
 }
+
+# A region for global placement only: the cells whose names match one of the patterns, and the logic that
+# feeds nothing but them, are placed inside box; macros among them only draw their logic in. The global
+# placement hook removes the region again.
+proc cid_guide_region {name box patterns} {
+    set block [ord::get_db_block]
+    set members {}
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[regexp -- $pattern [$inst getName]]} {
+                dict set members $inst 1
+                break
+            }
+        }
+    }
+    set registers [dict size $members]
+    if {$registers == 0} {
+        error "floorplan: no instance matches $patterns for $name"
+    }
+
+    # Logic whose every load is a member joins, until no more do.
+    set added 1
+    while {$added} {
+        set added 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $members $inst] || [[$inst getMaster] isBlock]
+                    || [[$inst getMaster] isSequential]} continue
+            set loads 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]]} {
+                    set inside 0
+                }
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    if {![dict exists $members [$load getInst]]} {
+                        set inside 0
+                    }
+                }
+            }
+            if {$inside && $loads} {
+                dict set members $inst 1
+                set added 1
+            }
+        }
+    }
+
+    lassign [lmap value $box { cid_microns_to_dbu $value }] x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach inst [dict keys $members] {
+        if {![[$inst getMaster] isBlock]} {
+            $region addInst $inst
+        }
+    }
+    puts "floorplan: $name holds $registers named instances and [expr {[dict size $members] - $registers}] more"
+}

@@ -160,6 +160,16 @@ proc cid_new_cell {master name near} {
     return $inst
 }
 
+# A port's buffer stands at its pin, so that the wire to the pin stays short; the chain's own net reaches it.
+proc cid_port_buffer {name bterm} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-8s %-13s %-14s %7s %8s %-18s %s" chain scan_in scan_out flops lockups domains last]
 set count [llength $flops]
@@ -200,7 +210,7 @@ foreach chain $chains number [lsearch -all $chains *] {
         $in connect $port_net
     }
     if {$in_buffer eq "NULL"} {
-        set in_buffer [cid_new_cell sg13g2_buf_1 "scan_in_buffer_$index" [lindex $order 0 2]]
+        set in_buffer [cid_port_buffer "scan_in_buffer_$index" $in]
         [$in_buffer findITerm A] connect $port_net
     }
     set net [cid_net_of $in_buffer X "scan_in_buffered_$index"]
@@ -238,7 +248,7 @@ foreach chain $chains number [lsearch -all $chains *] {
         if {$tied ne "NULL"} {
             $out disconnect
         }
-        set out_buffer [cid_new_cell sg13g2_buf_1 "scan_out_buffer_$index" [lindex $order end 2]]
+        set out_buffer [cid_port_buffer "scan_out_buffer_$index" $out]
         set out_net [odb::dbNet_create $block "scan_out_port_$index"]
         [$out_buffer findITerm X] connect $out_net
         $out connect $out_net
@@ -256,6 +266,10 @@ foreach chain $chains number [lsearch -all $chains *] {
         }
     }
     [$out_buffer findITerm A] connect $net
+
+    # Setup repair would take out a port buffer that feeds a single scan input; every switching port keeps one.
+    $in_buffer setDoNotTouch 1
+    $out_buffer setDoNotTouch 1
     puts $report [format "%-8s %-13s %-14s %7d %8d %-18s %s" $index "scan_in\[$index\]" "scan_out\[$index\]" \
         [llength $order] $lockups [join $domains ,] [[lindex $order end 2] getName]]
 }
