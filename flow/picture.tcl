@@ -6,5 +6,9 @@ foreach lef $::env(CID_PICTURE_LEFS) {
 read_def $::env(CID_PICTURE_DEF)
 
 # Filler cells hide the placement, and the power straps hide the signal wires.
-save_image -width 1000 -display_option {Instances/Physical/* false} -display_option {Nets/Power false} \
+set width 1000
+if {[info exists ::env(CID_PICTURE_WIDTH)]} {
+    set width $::env(CID_PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Instances/Physical/* false} -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} $::env(CID_PICTURE_PNG)

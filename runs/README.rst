@@ -84,3 +84,30 @@ fixes.
      - -
      - -
      - -
+   * - 06
+     - slice
+     - routed, extracted, sign-off timing
+     - +0.258
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 384,312
+   * - 06
+     - top
+     - routed, extracted, sign-off timing
+     - +0.074
+     - 0
+     - +0.038
+     - 24 (50 after repair)
+     - 0
+     - 1,006,313 (cells), 4,043,783 (macros)
+   * - 07
+     - both
+     - mutants (top 26 of 30, slice 28 of 30)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
