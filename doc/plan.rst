@@ -595,6 +595,20 @@ since their sample pins must face the west edge, and their pin plan is
 symmetric about the slice's horizontal centre line, so one abstract serves
 every placement.
 
+Two placement rules came out of the first global routes (runs 02 and 06).
+The bank pipelines are held in their channels and the spine logic (crossbar,
+peak, despreader, sequencer and top ring node) in the spine by
+placement-only regions, which are lifted after global placement. And the gap
+between the two bank columns is 40 um wide and kept free of cells, because
+vertical tracks across the bank rows are few: the SRAMs block Metal1 to
+Metal4 and Metal5 runs east and west.
+
+.. image:: pictures/cid_top.png
+   :width: 560
+
+.. image:: pictures/cid_slice.png
+   :width: 560
+
 Utilization
 -----------
 
