@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include tools/tests.mk
+include tools/flat.mk
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
@@ -24,6 +25,7 @@ help:
 	@echo "make latency-log        dump-to-write latency of every bank, from the RTL"
 	@echo "make reset-x-check      no control output unknown after reset, four-state"
 	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
+	@echo "make flat-timing        both levels timed flat with extracted parasitics"
 
 # Reference model
 model-test:

@@ -111,3 +111,12 @@ fixes.
      - -
      - -
      - -
+   * - 08
+     - flat
+     - flat timing, func and shift, slow and fast
+     - +0.075
+     - 0
+     - -0.029 (shift, fast)
+     - -
+     - -
+     - -
