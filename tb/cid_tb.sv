@@ -109,7 +109,8 @@ module cid_tb;
   logic             ring_upd = 1'b0;
   logic             ring_cap = 1'b0;
   wire              ring_so;
-  logic             test_mode = 1'b0;
+  logic             test_mode = 1'b1;
+  logic             run_test_mode = 1'b0;
   logic             scan_en = 1'b0;
   logic [11:0]      scan_in = '0;
   wire  [11:0]      scan_out;
@@ -124,11 +125,15 @@ module cid_tb;
   wire              res_fail;
 
   // Both resets fall 1 ns after time 0, before the first clock edge, so every register sees
-  // an asynchronous reset edge whatever its start value, and none is sampled as X.
+  // an asynchronous reset edge whatever its start value, and none is sampled as X. test_mode
+  // is high until then, so the reset synchronizers pass the edge straight through even when
+  // their own flops start low; it takes the run's value 1 ns later, while the clocks are low.
   initial begin
     #1ns;
     rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
+    #1ns;
+    test_mode <= run_test_mode;
   end
 
   cid_top dut (
@@ -1584,7 +1589,7 @@ module cid_tb;
                             "flags", "short_passes", "full_scale", "config", "errors", "inverted",
                             "test_clock"}))
       fatal($sformatf("unknown test %s", test_name));
-    test_mode = test_name == "test_clock";
+    run_test_mode = test_name == "test_clock";
 
     load_case(case_name);
     build_schedule();
