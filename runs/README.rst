@@ -120,3 +120,12 @@ fixes.
      - -
      - -
      - -
+   * - 09
+     - slice
+     - whole sign-off run: 24 passed; structure, crossings (configuration), gatesim (bench), record failed
+     - +0.258
+     - 0
+     - +0.066
+     - -
+     - 0 (kit deck)
+     - 384,311

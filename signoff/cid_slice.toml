@@ -70,3 +70,38 @@ input_ns = [0.0, 16.0]
 name = "ring_cap"
 modes = ["func"]
 input_ns = [0.0, 16.0]
+
+# Lockup latches that the scan stitching puts where a chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the core and ring domains of a chain"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the test clock muxes and reset bypasses sit at the top; the slice keeps the port so its abstract matches the top's wiring"
+
+# Crossings into the slice
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is released synchronously to core_clk by the top's reset synchronizer and reaches the slice as a timed signal"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset is released synchronously to ring_clk by the top's reset synchronizer and reaches the slice as a timed signal"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "strapped by tie cells at the top and never changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.shadow"]
+to = ["u_input.work_seed", "u_input.work_step"]
+reason = "the update handshake holds the ring shadow stable from before the top's synchronizer sees the request until after this copy, which ctl_load enables; the ring handshake model checks the order"
