@@ -43,8 +43,12 @@ starts low never falls, so registers behind clock gates see no reset edge in
 an event-driven simulation and keep their random start values (the top's
 ``carrier_count`` read 14281). The bench now holds ``test_mode`` high for the
 first 2 ns, so the synchronizers pass the port's reset edge straight
-through; every run then passes from random starts on the RTL. The
-gate-level rerun had not finished at this record's commit.
+through. The rerun on the bench of commit 127c22e passes:
+
+.. code-block:: text
+
+   signoff run signoff/cid_slice.toml --only gatesim
+   PASS  gatesim      24 of 24 items passed, 140 s
 
 ``record`` needs a whole run with ``--record`` on the final state; it is
 listed as open.

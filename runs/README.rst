@@ -122,7 +122,7 @@ fixes.
      - -
    * - 09
      - slice
-     - whole sign-off run: 24 passed; structure, crossings (configuration), gatesim (bench), record failed
+     - whole sign-off run: 24 passed; structure, crossings (configuration), gatesim (bench) failed and pass on rerun; record open
      - +0.258
      - 0
      - +0.066
