@@ -88,6 +88,14 @@ set_max_delay 7.41 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 7.41 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The layout flow keeps hold on the crossings: in shift mode scan_clk drives both domains, and the flow times
 # this mode alone.
+# In shift mode the top's core and ring trees deliver scan_clk to the two clock ports up to 0.3 ns apart
+# (block specification, Slice port budgets): the flow holds the crossings with 0.35 ns, the 0.05 ns hold
+# uncertainty plus that skew.
+if {[info exists ::env(CID_FLOW_SCAN_EN_FREE)]} {
+    set_clock_uncertainty -hold 0.35 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    # As above, core to ring.
+    set_clock_uncertainty -hold 0.35 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
 if {![info exists ::env(CID_FLOW_SCAN_EN_FREE)]} {
     # Asynchronous crossings have no hold relation.
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -668,6 +668,15 @@ slice 2.69 ns from pin to register. The ring ports run on the 40 ns
 four placements because the pin plan is symmetric, and flat timing with
 extracted parasitics across both levels confirms them.
 
+In shift mode the top's two test clock muxes pass ``scan_clk`` to both clock
+ports, through the top's core tree and its ring tree, which are not balanced
+against each other. The slice takes up to 0.3 ns between its two clock ports,
+either way: its layout flow holds the paths between the core and ring domains
+(the configuration copy from the ring shadow, the status snapshot) with
+0.35 ns of hold uncertainty, the 0.05 ns of the clocks plus that skew. The
+top keeps the two arrivals at each slice within 0.3 ns in shift mode; flat
+timing shows both sides.
+
 Units
 =====
 
