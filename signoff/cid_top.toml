@@ -65,3 +65,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
+
+# Lockup latches that the scan stitching puts where a chain changes clock domain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the core and ring domains of a chain"
+
+# Crossings between core_clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rstsync.meta", "u_core_rstsync.stable"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage reset synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rstsync.meta", "u_ring_rstsync.stable"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.cap_request", "u_ring.ring_live", "u_ring.ack", "u_ring.cap_ack", "u_ring.reload"]
+reason = "the ring handshake: request, capture request and ring-alive levels into core_clk, acknowledges and the reload level into ring_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_seq.config_q", "u_seq.ctl_hyp_limit", "u_seq.ctl_offset"]
+reason = "the ring shadow is held from the request until the acknowledge returns; the core copies it only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_low", "u_ring.snapshot_latency"]
+to = ["u_ring.shift_reg"]
+reason = "the status snapshot is held from the capture acknowledge on; the ring loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan chain inputs: scan_en holds every flop on its functional input in func mode, so the path carries no data"
