@@ -1,4 +1,5 @@
-# Abstract and timing view of the slice at the one corner of this session
+# Abstract and timing view of a level (the slice for the top, the top for chip integration) at the one
+# corner of this session, with the extracted parasitics of that corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(CORNERS)
@@ -28,7 +29,8 @@ if {[design_is_routed]} {
     estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner -library_name cid_slice_$corner $::env(CID_VIEW_DIR)/cid_slice_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -corner $corner -library_name ${design}_$corner $::env(CID_VIEW_DIR)/${design}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(CID_VIEW_DIR)/cid_slice.lef
+    write_abstract_lef -bloat_occupied_layers $::env(CID_VIEW_DIR)/$design.lef
 }

@@ -28,6 +28,8 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # Corners
 export CORNERS = slow fast
+# The typical corner serves the top's own timing view, written one corner a session
+export TYP_LIB_FILES = $(LIB_FILES)
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) $(CID_SLICE_VIEWS)/cid_slice_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
