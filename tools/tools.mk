@@ -42,7 +42,7 @@ orfs_make = cd $(BUILD)/$(1)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile \
   $(if $(CTS_ARGS_$(1)),CTS_ARGS="$(CTS_ARGS_$(1))") \
   -o results/ihp-sg13g2/$(1)/base/1_2_yosys.v -o results/ihp-sg13g2/$(1)/base/1_2_yosys.sdc
 
-.PHONY: synth-cid_slice synth-cid_top plan place-cid_slice views-cid_slice place-cid_top cts-cid_slice cts-cid_top \
+.PHONY: synth-cid_slice synth-cid_top plan place-cid_slice views-cid_slice views-cid_top place-cid_top cts-cid_slice cts-cid_top \
   check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top grt-cid_slice grt-cid_top route-cid_slice \
   route-cid_top gds-cid_slice gds-cid_top merge pictures
 
@@ -184,21 +184,32 @@ pictures:
 	$(call picture,cid_top_placed,$(call orfs_results,cid_top)/3_place.def,$(SLICE_VIEWS)/cid_slice.lef)
 	$(call picture,cid_top_routed,$(BUILD)/cid_top/final/cid_top.def,$(SLICE_VIEWS)/cid_slice.lef)
 
-# Abstract and timing views of the slice, one corner a session, from the final database (VIEW_STAGE=4_cts
-# lets the top start before the slice is routed)
+# Abstract and timing views of a level, one corner a session, from the final database (VIEW_STAGE=4_cts
+# lets the top start before the slice is routed): the slice's for the top, the top's for chip integration
 VIEW_STAGE ?= 6_final
+TOP_VIEWS := $(BUILD)/cid_top/views
+
+# views LEVEL FOLDER NETLIST
+define views
+	mkdir -p $(2)
+	for corner in slow fast typ; do \
+	  $(call orfs_make,$(1),$(3)) RUN_SCRIPT=$(CID_ROOT)/flow/views.tcl CORNERS=$$corner \
+	    CID_VIEW_STAGE=$(VIEW_STAGE) CID_VIEW_DIR=$(2) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+endef
 
 views-cid_slice:
-	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast typ; do \
-	  $(call orfs_make,cid_slice,$(SLICE_NETLIST)) RUN_SCRIPT=$(CID_ROOT)/flow/views.tcl CORNERS=$$corner \
-	    CID_VIEW_STAGE=$(VIEW_STAGE) CID_VIEW_DIR=$(SLICE_VIEWS) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	done
+	$(call views,cid_slice,$(SLICE_VIEWS),$(SLICE_NETLIST))
 
-# Floorplan and scan targets on the placed DEF
+views-cid_top:
+	$(call views,cid_top,$(TOP_VIEWS),$(TOP_NETLIST))
+
+# Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final
+FLOORPLAN_STAGE ?= 3_place
+
 define floorplan_check
 	$(PYTHON) $(CID_ROOT)/flow/check_floorplan.py --level $(1) --plan $(BUILD)/plan/plan.json \
-	  --def $(call orfs_results,$(1))/3_place.def --config $(CID_ROOT)/flow/$(1)/config.mk \
+	  --def $(call orfs_results,$(1))/$(FLOORPLAN_STAGE).def --config $(CID_ROOT)/flow/$(1)/config.mk \
 	  $(foreach lef,$(PLAN_LEFS) $(wildcard $(SLICE_VIEWS)/cid_slice.lef),--lef $(lef))
 endef
 
