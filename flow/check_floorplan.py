@@ -61,6 +61,7 @@ def read_def(path):
                       "y": int(place.group(3)) / units if place else None}
 
     nets = {}
+    wires = []
     for entry in section("NETS").split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
         if not match:
@@ -70,6 +71,17 @@ def read_def(path):
         terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest))
         nets[name] = {"terms": terms, "layers": layers}
+        # Center lines of the routed wiring, one polyline for each ROUTED or NEW part; patches (RECT) and via
+        # names add no extent beyond their points.
+        for part in re.split(r"\b(?:ROUTED|NEW)\s+", rest)[1:]:
+            part = re.sub(r"RECT\s*\([^)]*\)", " ", part)
+            previous = None
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", part):
+                x = previous[0] if x == "*" else int(x) / units
+                y = previous[1] if y == "*" else int(y) / units
+                point = (x, y)
+                wires.append((name, previous or point, point))
+                previous = point
 
     special = []
     for entry in section("SPECIALNETS").split(";"):
@@ -98,7 +110,7 @@ def read_def(path):
             elif placement and not soft:
                 blockages.append(("placement", None, box))
     return {"die": die, "components": components, "pins": pins, "nets": nets, "special": special,
-            "blockages": blockages}
+            "blockages": blockages, "wires": wires}
 
 
 def read_config(path):
@@ -167,6 +179,12 @@ def check_utilization(check, level, design, plan, sizes):
                  f"to {100 * (target + UTILIZATION_ABOVE):.0f}%")
 
 
+def segment_enters(a, b, box):
+    """True if the axis-parallel segment from a to b reaches inside box (its edge excluded)."""
+    return (max(a[0], b[0]) > box[0] and min(a[0], b[0]) < box[2] and
+            max(a[1], b[1]) > box[1] and min(a[1], b[1]) < box[3])
+
+
 def check_keepout(check, design, plan, sizes):
     keepout = plan["keepout"]
     inside = [name for name, c in design["components"].items() if c["placed"] and overlap(bbox(c, sizes), keepout) > 0]
@@ -177,10 +195,17 @@ def check_keepout(check, design, plan, sizes):
     check.expect(not pins, f"pins in the keep-out: {pins[:5]}")
     check.expect(any(kind == "placement" and covers(box, keepout) for kind, _, box in design["blockages"]),
                  "no placement blockage over the keep-out")
-    for layer in ROUTING_LAYERS:
-        check.expect(any(kind == "routing" and name == layer and covers(box, keepout)
-                         for kind, name, box in design["blockages"]),
-                     f"no {layer} routing blockage over the keep-out")
+    if design["wires"]:
+        # A routed DEF: the flow's final step deletes the routing blockages before it writes the database, so
+        # the wiring itself is held out of the keep-out, signal and supply alike.
+        crossing = sorted({name for name, a, b in design["wires"] if segment_enters(a, b, keepout)})
+        check.report("signal nets wired in the keep-out", len(crossing))
+        check.expect(not crossing, f"signal wiring in the keep-out: {crossing[:5]}")
+    else:
+        for layer in ROUTING_LAYERS:
+            check.expect(any(kind == "routing" and name == layer and covers(box, keepout)
+                             for kind, name, box in design["blockages"]),
+                         f"no {layer} routing blockage over the keep-out")
     wires = [shape for shape in design["special"] if overlap(shape[1:], keepout) > 0]
     check.report("supply shapes in the keep-out", len(wires))
     check.expect(not wires, f"supply wiring in the keep-out, such as {wires[:2]}")
