@@ -127,11 +127,17 @@ module latency_probe;
   // Sampled mid-cycle: the dumps left at the last rising edge, and port A takes its inputs at
   // the next one. A dump owns every write to its bank and address within WINDOW edges, because
   // a hypothesis takes at most one dump per 32-cycle window.
+  // The log starts at the first core reset: before it the bench holds test_mode high, which passes the
+  // reset port around the synchronizer, and the registers are still unknown.
+  bit reset_seen = 0;
+
   always @(negedge cid_tb.dut.core_clk) begin
     int write_edge;
     write_edge = edge_count + 1;
 
-    if (cid_tb.dut.core_rst_n === 1'b1) begin
+    if (cid_tb.dut.core_rst_n === 1'b0) reset_seen = 1;
+
+    if (reset_seen && cid_tb.dut.core_rst_n === 1'b1) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         if (write_i[bank] !== write_q[bank] || (write_i[bank] === 1'b1 && write_addr_i[bank] !== write_addr_q[bank])) begin
           mismatch($sformatf("bank %0d: I and Q macros disagree at edge %0d (write %b %b, addr %h %h)",
