@@ -13,19 +13,22 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_OUT := build/signoff
 LEVELS := cid_slice cid_top
 
-.PHONY: help ci model-test cases signoff-function signoff-early slice-placed
+.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout signoff handoff
 
 help:
 	@echo "make ci                 the checks that continuous integration runs"
 	@echo "make model-test         reference model self-checks"
 	@echo "make cases              regenerate tests/cases from the reference model"
 	@echo "make model              protocol models (needs the rumur package)"
-	@echo "make signoff-function   sign-off lock, design, bench and mutant checks of both levels"
+	@echo "make signoff-function   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make place-cid_slice    synthesis, floorplan and placement of the slice"
 	@echo "make latency-log        dump-to-write latency of every bank, from the RTL"
 	@echo "make reset-x-check      no control output unknown after reset, four-state"
 	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
+	@echo "make layout             both levels from the RTL to GDS, the slice's views, the merged GDS, pictures"
+	@echo "make signoff            make layout, then the sign-off command and the project's checks on it"
+	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff"
 
 # Reference model
 model-test:
@@ -35,7 +38,7 @@ cases:
 	python3 model/gen_cases.py
 
 # Sign-off checks that need only the sources
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
 	$(SIGNOFF) run signoff/cid_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_slice.function
@@ -54,3 +57,55 @@ signoff-early:
 
 ci: model-test signoff-function slice-placed
 	$(MAKE) placed-check-cid_slice check-cid_slice equivalence-cid_slice signoff-early
+
+# Every level from the RTL to GDS: synthesis and outlines, the slice and its views, then the top, which
+# places the slice by those views, and the GDS with the slices merged
+layout:
+	$(MAKE) synth-cid_slice synth-cid_top plan
+	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
+	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures
+
+# The sign-off command on both levels, the slice first (the top's levels check reads the slice's run), then
+# the project's own checks on the final databases: flat timing, scan shift through every chain, the
+# four-state reset check, the latency log, utilization and channel density. Every step runs; the target
+# fails if any step failed, and names them.
+SIGNOFF_CHECKS := flat-timing scan-shift-cid_top reset-x-check latency-log check-cid_slice check-cid_top
+
+signoff: layout
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check SCAN_STAGE=6_final FLOORPLAN_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# Hand-off views for chip integration, from the final databases and the sign-off runs' exports and
+# extractions (netlists with the antenna diodes, parasitics at each sign-off corner). The top's abstract
+# leaves the PLL keep-out open. Nothing here is rebuilt: a missing file fails the target.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff: views-cid_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(BUILD)/cid_top/final/cid_top_flat.gds $(BUILD)/cid_top/final/cid_top.gds \
+	  $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
+	$(PYTHON) flow/abstract_keepout.py --lef $(TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
+	  --out $(HANDOFF)/lef/cid_top.lef
+	cp $(SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
+	cp $(TOP_VIEWS)/cid_top_slow.lib $(TOP_VIEWS)/cid_top_typ.lib $(TOP_VIEWS)/cid_top_fast.lib \
+	  $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib \
+	  $(HANDOFF)/lib/
+	for level in $(LEVELS); do \
+	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	  cp $(SIGNOFF_OUT)/$$level/layout/final.pg.v $(HANDOFF)/netlist/$$level.pg.v || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level.$$corner.spef || exit 1; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort

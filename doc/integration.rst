@@ -11,29 +11,43 @@ block specification.
 Hand-off views
 ==============
 
-``make handoff`` collects the views of the last build into
-``build/handoff``:
+``make handoff`` collects the views of the last build and of its sign-off
+runs into ``build/handoff``, with a ``SHA256SUMS`` list. It rebuilds
+nothing: it fails if a view is missing, so ``make signoff`` comes first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-   * - Layout, flat, slices merged
-     - ``cid_top.gds``
-   * - Abstract of the top
-     - ``cid_top.lef``
-   * - Timing views, one per corner
-     - ``cid_top_slow.lib``, ``cid_top_typ.lib``, ``cid_top_fast.lib``
-   * - Netlist and parasitics
-     - ``cid_top.v``, ``cid_top.spef`` per corner
+     - Files
+     - Source
+   * - Layout
+     - ``gds/cid_top_flat.gds`` (slices merged into the top cell),
+       ``gds/cid_top.gds`` (slices as cells), ``gds/cid_slice.gds``
+     - final databases
+   * - Abstracts
+     - ``lef/cid_top.lef``, ``lef/cid_slice.lef``
+     - final databases, slow-corner session; the top's obstructions leave
+       the PLL keep-out open on every layer
+   * - Timing views, one per corner, each written in a session of its own
+     - ``lib/cid_top_{slow,typ,fast}.lib``, ``lib/cid_slice_{slow,typ,fast}.lib``
+     - final databases, with their own extraction
+   * - Netlists, without and with supply pins
+     - ``netlist/LEVEL.v``, ``netlist/LEVEL.pg.v``
+     - the sign-off runs' exports, antenna diodes included
+   * - Parasitics at each sign-off corner
+     - ``spef/LEVEL.CORNER.spef``
+     - the sign-off runs' extractions
    * - Constraints by mode
-     - ``cid_top.func.sdc``, ``cid_top.shift.sdc``
-   * - Slice abstract with its port budgets
-     - ``cid_slice.lef``, ``cid_slice_{slow,typ,fast}.lib``, ``cid_slice.sdc``
+     - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
+     - the repository
 
-None of these files is kept in the repository. They are rebuilt from the
-RTL and the scripts.
+The constraints count port budgets from the mean clock arrival through a
+helper of the sign-off command (``at_mean_arrival``); a chip flow without it
+replaces those lines by its own clock references. The timing views leave out
+path exceptions with ``-through`` or ``-to``, so they may be slightly too
+tight. None of these files is kept in the repository. They are rebuilt from
+the RTL and the scripts.
 
 Placement in the chip
 =====================
