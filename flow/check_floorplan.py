@@ -166,6 +166,8 @@ def check_utilization(check, level, design, plan, sizes):
         core = plan["slice"]["core"]
         target = plan["targets"]["slice_utilization"]
         utilization = cells / area(core)
+        check.report("cell area", f"{cells:,.0f} um2 over a core of {area(core):,.0f} um2")
+        check.report("core at the target", f"{cells / target:,.0f} um2")
     else:
         core = plan["core"]
         target = plan["targets"]["top_utilization"]
@@ -173,6 +175,9 @@ def check_utilization(check, level, design, plan, sizes):
         slices = sum(area(bbox(c, sizes)) for c in components.values() if c["master"] == SLICE_CELL)
         free = area(core) - overlap(core, plan["keepout"]) - slices
         utilization = (cells + srams) / free
+        check.report("cell area", f"{cells:,.0f} um2 of the top's own cells and {srams:,.0f} um2 of SRAMs, over "
+                     f"{free:,.0f} um2 (the core less the keep-out and the slices)")
+        check.report("free core at the target", f"{(cells + srams) / target:,.0f} um2")
     check.report("utilization", f"{100 * utilization:.1f}% (target {100 * target:.0f}%)")
     check.expect(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
                  f"utilization {100 * utilization:.1f}% is outside {100 * (target - UTILIZATION_BELOW):.0f}% "
