@@ -618,6 +618,42 @@ over the core less the keep-out and the slice footprints, with a target of
 52%. Fill, decap and tap cells are not counted. At RTL freeze these targets
 fix the outline.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 7bc64e7, its last change; the freeze
+is declared with the first full pass (runs 10 and 11). Those runs called for
+no RTL change: both levels pass the bench, coverage, mutants, gate-level
+simulation, equivalence and the RTL comparison. A later RTL change needs a
+reason from a report, a review or a failing test, recorded under ``runs/``.
+
+Areas measured at freeze, by the definitions above (run 10, the layout of
+commit 28a90ae):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Final cell area
+     - Utilization now
+     - Core at the target
+   * - ``cid_slice``
+     - 18,673 cells, 342,205 um2
+     - 384,105 um2 (scan, trees and repair add 12%)
+     - 65.1% of 590,203 um2
+     - 662,250 um2 at 58%
+   * - ``cid_top``, own logic
+     - 36,341 cells, 818,523 um2
+     - 1,010,858 um2, plus 1,633,447 um2 of SRAMs
+     - 56.1% of the 4,715,357 um2 free core
+     - 5,085,202 um2 free core at 52%
+
+The outline of the first pass was sized from the synthesized areas, and the
+layout keeps it. The final areas need a slice core 12% larger and a top free
+core 8% larger to meet the targets; moving the outline to them is the first
+step of the next layout pass.
+
 Layers and power
 ----------------
 
