@@ -67,7 +67,8 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - These inputs and ``slice_id`` are not registered at the slice
        boundary.
      - scan shift simulation through every chain (``make scan-shift-cid_top``),
-       passing on the placed netlists of both levels (run 05)
+       passing on the placed netlists of both levels (run 05) and on the
+       final ones (run 10)
    * - 7
      - A ring reset 10 ns after ``ring_upd`` returns the shadow to defaults
        while the core copies it.
@@ -97,14 +98,16 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - medium
      - 75 um channels, 349 um tiles, operand delay registers in the spine,
        explicit halos.
-     - the floorplan check's channel density, 43% to 54% (run 02); global
-       route overflow
+     - the floorplan check's channel density, 43% to 54% (run 02), 57% to
+       60% on the final layout (run 10); global route overflow
    * - 11
      - At 58% and 52% the sketched die cannot hold the slices and the top.
      - medium
      - The floorplan script derives the slice and die sizes from the
        synthesized areas and the utilization definitions.
-     - first synthesis and floorplan (runs 01 and 02)
+     - first synthesis and floorplan (runs 01 and 02); the final areas at
+       RTL freeze need a slice core 12% and a top free core 8% larger
+       (run 10)
    * - 12
      - After the clock tree the result registers see about 2.9 ns of clock
        latency on their output path.
