@@ -129,3 +129,21 @@ fixes.
      - -
      - 0 (kit deck)
      - 384,311
+   * - 10
+     - both
+     - shift skew budget, rebuilt from the tree (slice) and placement (top); slice whole sign-off run: SIGNOFF PASS; flat timing passes
+     - +0.296 slice, +0.193 flat
+     - 0
+     - +0.065 slice, +0.058 flat
+     - -
+     - 0 (kit deck, slice)
+     - 384,105 (slice)
+   * - 11
+     - top
+     - whole sign-off run: first LVS error (slice not yet signed off), stopped in DRC; recorded run: SIGNOFF PASS
+     - +0.194
+     - 0
+     - +0.050
+     - -
+     - 0 (kit deck)
+     - 1,010,858 (cells)
