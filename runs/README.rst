@@ -147,3 +147,12 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,010,858 (cells)
+   * - 12
+     - both
+     - make signoff from a clean checkout: both SIGNOFF PASS, record within 2%, every project check passes
+     - +0.124 top, +0.294 slice
+     - 0
+     - +0.060 top, +0.067 slice
+     - -
+     - 0 (kit deck)
+     - 1,012,983 (top cells), 385,047 (slice)
