@@ -1,7 +1,7 @@
 # cid_slice: correlator slice, hardened partition placed four times in cid_top
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                  # ceiling: twice the planned 17,000 cells per slice
+cells = 34000                  # twice the planned 17,000 cells of one slice
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of the 3% per rail; the top takes 2%
@@ -27,3 +27,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
+
+# outline at the slice's utilization target of 58% for the area measured at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 655000
+max = 696000

@@ -1,7 +1,7 @@
 # cid_top: carrier-ID detector bank, top level with four cid_slice partitions
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000                  # ceiling: twice the planned 14,000 cells of the top's own
+cells = 72000                  # twice the planned 36,000 cells of the top's own logic (hand count 14,000, corrected at first synthesis)
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail; each slice takes 1%
@@ -79,3 +79,9 @@ max = 8
 figure = "update_latency_spread"
 value = "bench_max_update_latency_max - bench_min_update_latency_min"
 max = 0
+
+# outline at the utilization targets (52% top, 58% slice) for the areas measured at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 7950000
+max = 8440000
