@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slice and die outlines from the synthesized areas, and the floorplan Tcl of both levels."""
+"""Slice and die outlines from the synthesized areas grown to their final size, and the floorplan Tcl of both levels."""
 
 import argparse
 import json
@@ -14,6 +14,13 @@ TOP_UTILIZATION = 0.52
 DIE_ASPECT = 1.3
 KEEPOUT_WIDTH = 0.15
 KEEPOUT_HEIGHT = 0.20
+
+# Growth of the counted cell area from synthesis to the routed database (scan flops, clock trees, repair
+# buffers, antenna cells), measured on the layout of run 10: slice 342,205 to 384,105 um2, the top's own
+# logic 818,523 to 1,010,858 um2. The outline is sized for the final area, so that the routed design
+# lands on the utilization targets.
+SLICE_GROWTH = 1.1224
+TOP_GROWTH = 1.2350
 
 # Grid of the kit (um)
 SITE_WIDTH = 0.48
@@ -498,7 +505,7 @@ def main():
         sys.exit(f"floorplan: expected 4 slices, 16 bank and 1 Viterbi macros, found {top_counts.get(SLICE_CELL)}, "
                  f"{top_counts.get(BANK_MACRO)} and {top_counts.get(VITERBI_MACRO)}")
 
-    result = plan(slice_area, top_cells + sram_area, sizes)
+    result = plan(slice_area * SLICE_GROWTH, top_cells * TOP_GROWTH + sram_area, sizes)
     result["areas"] = {
         "slice_cells": slice_area,
         "slice_cell_count": sum(count for master, count in slice_counts.items() if not NOT_COUNTED.match(master)),
@@ -507,6 +514,7 @@ def main():
                               if master not in (BANK_MACRO, VITERBI_MACRO, SLICE_CELL) and not NOT_COUNTED.match(master)),
         "sram": sram_area,
     }
+    result["growth"] = {"slice": SLICE_GROWTH, "top": TOP_GROWTH}
     result["targets"] = {"slice_utilization": SLICE_UTILIZATION, "top_utilization": TOP_UTILIZATION,
                          "keepout_width": KEEPOUT_WIDTH, "keepout_height": KEEPOUT_HEIGHT,
                          "slice_channel_max": SLICE_CHANNEL, "aspect": DIE_ASPECT}
@@ -520,8 +528,9 @@ def main():
 
     die = result["die"]
     print(f"slice: {result['slice']['width']:.2f} x {result['slice']['height']:.2f} um, "
-          f"utilization {100 * result['slice']['utilization']:.1f}% of {slice_area:.0f} um2")
-    print(f"die: {die[2]:.2f} x {die[3]:.2f} um, top utilization {100 * result['top_utilization']:.1f}%, "
+          f"final utilization {100 * result['slice']['utilization']:.1f}% for {slice_area:.0f} um2 synthesized "
+          f"grown by {SLICE_GROWTH} to {slice_area * SLICE_GROWTH:.0f} um2")
+    print(f"die: {die[2]:.2f} x {die[3]:.2f} um, final top utilization {100 * result['top_utilization']:.1f}%, "
           f"spine {result['spine'][2] - result['spine'][0]:.0f} um, "
           f"south strip {result['south_strip'][3] - result['south_strip'][1]:.0f} um")
 
