@@ -46,6 +46,9 @@ SLICE_HALO = 1.92
 
 # Pins
 PIN_PITCH_Y = 2.52
+# At 2.52 um the slice's 130 east pins filled 330 um of its edge, and global routing ran out of vertical
+# tracks just east of it (run 11). Nine tracks spread them over most of the edge.
+SLICE_PIN_PITCH_Y = 3.78
 PIN_PITCH_X = 1.92
 CLOCK_PIN_FROM_KEEPOUT = 10.08
 
@@ -302,7 +305,7 @@ def symmetric_slots(count, centre, pitch):
 def slice_pin_plan(ports, slice_height):
     west, east = slice_pins(ports)
     centre = slice_height / 2
-    pitch = PIN_PITCH_Y
+    pitch = SLICE_PIN_PITCH_Y
     while max(len(west), len(east)) * pitch > 0.9 * slice_height and pitch > 2 * TRACK_Y:
         pitch -= TRACK_Y * 2
     plan_west = list(zip(sorted(west, key=natural), sorted(symmetric_slots(len(west), centre, pitch))))
