@@ -46,6 +46,21 @@ orfs_make = cd $(BUILD)/$(1)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile \
   check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top grt-cid_slice grt-cid_top route-cid_slice \
   route-cid_top gds-cid_slice gds-cid_top merge pictures
 
+# A stamp holds the hashes of a step's inputs and is rewritten only when their content changes, so a step
+# is redone on new content and never on a newer date alone: content_stamp NAME FILES
+define content_stamp
+$(BUILD)/stamps/$(1).sha256: FORCE
+	mkdir -p $$(@D)
+	cd $(CID_ROOT) && sha256sum $(patsubst $(CID_ROOT)/%,%,$(2)) > $$@.new
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+FORCE:
+
+$(eval $(call content_stamp,synth-cid_slice,$(RTL_FILES) $(CID_ROOT)/constraints/cid_slice.func.sdc $(CID_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,synth-cid_top,$(RTL_FILES) $(CID_ROOT)/constraints/cid_top.func.sdc $(CID_ROOT)/tools/synth.tcl))
+$(eval $(call content_stamp,plan,$(CID_ROOT)/flow/floorplan.py))
+
 # Synthesis of each level
 synth-cid_slice: $(BUILD)/cid_slice/synth/cid_slice.v
 synth-cid_top: $(BUILD)/cid_top/synth/cid_top.v
@@ -60,16 +75,16 @@ define synthesis
 	  || (tail -n 40 $(@D)/synth.log; exit 1)
 endef
 
-$(BUILD)/cid_slice/synth/cid_slice.v: $(RTL_FILES) $(CID_ROOT)/constraints/cid_slice.func.sdc $(CID_ROOT)/tools/synth.tcl
+$(BUILD)/cid_slice/synth/cid_slice.v: $(BUILD)/stamps/synth-cid_slice.sha256
 	$(call synthesis,cid_slice)
 
-$(BUILD)/cid_top/synth/cid_top.v: $(RTL_FILES) $(CID_ROOT)/constraints/cid_top.func.sdc $(CID_ROOT)/tools/synth.tcl
+$(BUILD)/cid_top/synth/cid_top.v: $(BUILD)/stamps/synth-cid_top.sha256
 	$(call synthesis,cid_top)
 
 # Outlines of both levels from the two netlists
 plan: $(BUILD)/plan/plan.json
 
-$(BUILD)/plan/plan.json: $(SLICE_NETLIST) $(TOP_NETLIST) $(CID_ROOT)/flow/floorplan.py
+$(BUILD)/plan/plan.json: $(SLICE_NETLIST) $(TOP_NETLIST) $(BUILD)/stamps/plan.sha256
 	$(PYTHON) $(CID_ROOT)/flow/floorplan.py --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  $(foreach lef,$(PLAN_LEFS),--lef $(lef)) --out $(BUILD)/plan
 
