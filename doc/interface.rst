@@ -243,8 +243,8 @@ configuration that the core is running on.
      - ``upd_busy``
      - ring domain: an update or reload handshake is in progress
    * - 63:62
-     - (zero)
-     -
+     - ``apply_count``
+     - core domain, cleared by a core reset: configurations applied, modulo 4
    * - 127:64
      - ``latency``
      - per bank ``b``, bits ``64+8b+3 : 64+8b`` the minimum and
@@ -287,20 +287,32 @@ Update handshake
    low, if ``upd_busy`` is low, every node's shadow loads from its shift
    register and the top raises its request level. If ``upd_busy`` is high the
    update is ignored and ``upd_lost`` is set.
-#. The core synchronizes the request and marks the configuration pending.
+#. The core synchronizes the request. A configuration is pending while the
+   synchronized request is high and the core has not acknowledged it.
 #. As soon as no carrier runs (at once if the core is idle, else when the
-   running carrier's despread pass ends), the sequencer copies the top's
-   shadow and sends a ``ctl_load`` pulse; each slice copies its own shadow on
-   that bit. The core then raises its acknowledge, and the next carrier starts
-   no earlier than the cycle after.
+   running carrier's despread pass ends), the sequencer stages the update.
+   It copies the top's shadow into a staging register and sends a
+   ``ctl_load`` pulse, on which each slice copies its own shadow into a
+   staging register of its own. The working configuration does not change.
+#. The sequencer then waits ``CONFIG_SETTLE = 16`` cycles, and no
+   ``ctl_start`` goes out from ``ctl_load`` until the cycle after the
+   decision. If its synchronized views of the request and of the ring reset
+   stayed high in every one of them, it applies the update: the top's working
+   configuration takes its staging register, a ``ctl_apply`` pulse makes
+   each slice do the same, the apply count in the status goes up by one, and
+   the core raises its acknowledge. If either view went low, a ring reset met
+   the copy, and the sequencer discards the staged values and raises no
+   acknowledge. Every node then keeps the configuration it had.
 #. The ring drops the request when it sees the acknowledge, and the core
    drops the acknowledge when it sees the request low. ``upd_busy`` is the
    request or the synchronized acknowledge.
 
 So a carrier always runs on one configuration, in the top and all slices
 alike, and a configuration change takes effect between carriers. The
-handshake takes about 5 ``ring_clk`` cycles when the core is idle. The
-shadows stay frozen from the accepted update until the handshake ends.
+handshake takes at most 10 ``ring_clk`` cycles when the core is idle
+(``upd_busy`` tells when it has ended). The shadows stay frozen from the
+accepted update until the handshake ends, unless the ring is reset. A capture
+is served while an update settles.
 
 Capture handshake
 -----------------
@@ -360,15 +372,36 @@ Ring reset alone
 
 ``ring_rst_n`` low returns every node's shift register and shadow to the reset
 values, clears the request and ``upd_lost``, and aborts a capture. The core
-keeps running on the configuration it last took. The core does not copy a
-shadow while its synchronized view of the ring reset is active. The ring reset
-reaches the core through a synchronizer, so the host must not assert
-``ring_rst_n`` while ``upd_busy`` is high, because the core could copy a shadow
-that the reset is changing. ``ring_upd`` and ``ring_cap`` in the first cycle
-after the release are accepted. The ring's reset synchronizer holds a ring
-reset for at least one ``ring_clk`` period (more than 5 core cycles), which
-the capture handshake needs so that a stale acknowledge cannot complete a new
-request.
+keeps running on the configuration it last took, and offers no copy while
+its synchronized view of the ring reset is active. The host may assert
+``ring_rst_n`` at any time, during an update too. A ring reset that meets an
+update leaves the core and every slice on either the whole old or the whole
+new configuration, never a mix:
+
+* asserted before the slices copy their shadows (two core cycles after the
+  top stages its own), the reset is seen by the sequencer's synchronizers
+  within the settle time, or the request is already low and nothing is
+  staged. The old configuration stays;
+* asserted after the slices' copy and before the decision, the copies are
+  whole, and the sequencer either applies them or discards them, depending on
+  when its synchronizers see the reset. Either outcome is a whole
+  configuration;
+* asserted after the decision to apply, the new configuration is applied.
+  The acknowledge is then lost with the ring's request, and the host sees
+  ``upd_busy`` low after the reset.
+
+The staging edge cannot be seen at the ports, so the host learns the outcome
+from the apply count (status bits 63:62), which goes up by one at every
+apply and is cleared only by a core reset. A ring reset that discards the
+reload after a core reset leaves the core and the slices on the defaults,
+which are then also the shadows' values, so the reload counts as answered.
+
+``ring_upd`` and ``ring_cap`` in the first cycle after the release are
+accepted. The ring's reset synchronizer holds a ring reset for at least one
+``ring_clk`` period
+(more than 5 core cycles), which the capture handshake needs so that a stale
+acknowledge cannot complete a new request, and which the synchronizers of
+the update check need to see the reset at all.
 
 Collisions and order
 ====================
@@ -466,9 +499,15 @@ outputs leave from registers. Resets, ``scan_en``, ``test_mode`` and
      - in
      - 1
      - east
-     - one-cycle pulse between carriers, at least one cycle before the next
-       ``ctl_start``: copy the slice's ring shadow into its working
-       configuration
+     - one-cycle pulse between carriers: copy the slice's ring shadow into
+       its staging register
+   * - ``ctl_apply``
+     - in
+     - 1
+     - east
+     - one-cycle pulse, ``CONFIG_SETTLE`` cycles after ``ctl_load`` and at
+       least one cycle before the next ``ctl_start``; the working
+       configuration takes the staging register
    * - ``dmpK_valid``, ``dmpK_idx``, ``dmpK_i``, ``dmpK_q``
      - out
      - 1, 11, 16, 16

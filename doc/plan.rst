@@ -400,8 +400,9 @@ Carrier sequencing
 
 The sequencer runs one carrier at a time:
 
-#. While no carrier runs it takes any pending configuration at once and
-   sends ``ctl_load`` to the slices. When all four links hold a carrier's
+#. While no carrier runs it stages any pending configuration at once
+   (``ctl_load``), checks it for ``CONFIG_SETTLE`` cycles and applies it
+   (``ctl_apply``), as the next section describes. When all four links hold a carrier's
    first beat and no configuration is pending, it toggles the context (the
    first carrier after a core reset uses context 0) and sends ``ctl_start``
    for pass 0.
@@ -547,10 +548,46 @@ Crossings
 
 All configuration and status crossings go through the ring handshakes of the
 interface specification. The only multi-bit crossings are the ring shadows
-(ring domain) into the core's working configuration and the core's status
+(ring domain) into the core's staging registers and the core's status
 snapshot into the ring's shift registers. Both are held stable by the
 handshake while the other side copies them, and their enables follow from a
 ``cid_sync`` in the same domain as the copy.
+
+Configuration copy across a ring reset
+--------------------------------------
+
+The ring reset is asserted asynchronously and clears the shadows at once, so
+a copy taken in the same cycle can hold some reset bits and some new bits.
+The core therefore copies in two steps. With the request seen and the ring
+seen out of reset, the sequencer copies the top's shadow into
+``config_stage`` and pulses ``ctl_load`` (edge ``T``). Each slice registers
+the pulse and copies its shadow into its staging register at edge ``T+2``.
+The sequencer then counts ``CONFIG_SETTLE = 16`` cycles, and a sticky flag
+records any cycle in which the synchronized request or the synchronized ring
+liveness (``ring_alive``) is low. In the last cycle it either applies (the
+working registers take the staging registers at ``T+16``, ``ctl_apply``
+reaches the slices' working registers at ``T+18``, and the apply count in
+the status goes up) or discards. No ``ctl_start`` leaves the sequencer
+before the cycle after the decision.
+
+The settle time follows from the last copy. A reset that reaches any
+slice's shadow before ``T+2`` reaches ``ring_live`` in the top node no more
+than the reset tree's skew ``d`` later. The first synchronizer stage samples
+it cleanly one edge after that (two with metastability), the second stage
+one edge later, and the sticky flag one more, so the decision must fall at
+least ``d`` plus four edges after ``T+2``. The ring reset's release is timed
+against the 40 ns ``ring_clk`` period, and its assertion runs through the
+same buffers, so ``d`` stays below 40 ns, about 5.4 core cycles. Sixteen
+cycles cover ``T+2``, six cycles of skew and the four edges, with margin,
+and need no constraint of their own. A reset that arrives after the slices'
+copy cannot have touched a copied value, so either decision gives a whole
+configuration. A ring reset is held for at least one ``ring_clk`` period, so
+no reset is short enough to pass between two samples of the synchronizer.
+
+A core reset during the settle time clears the staging state with the rest of
+the core, and the reload that follows the reset copies the shadows again by
+the same two steps. The staging registers add 22 flops at the top and 26 in
+each slice.
 
 Floorplan
 =========

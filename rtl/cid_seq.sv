@@ -1,8 +1,8 @@
 // Carrier and pass sequencer
 //
-// A carrier starts when all four links hold its first beat: the pending
-// configuration is taken, the context toggles and pass 0 is started in the
-// slices. Each acquisition pass's last beat starts the next pass, and after
+// A pending configuration is staged while no carrier runs and applied only
+// if no ring reset met the copy. A carrier starts when all four links hold
+// its first beat: the context toggles and pass 0 is started in the slices. Each acquisition pass's last beat starts the next pass, and after
 // the last one the drain runs on until the peak tree gives a winner, which
 // starts the despread pass. The drain pointer walks the entries of every pass
 // that has turned final, and status fields are kept for the ring.
@@ -14,7 +14,8 @@ module cid_seq (
   input  logic [21:0] shadow_config,
   input  logic        config_pending,
   input  logic        reload_wait,
-  output logic        config_take,
+  output logic        config_stage_now,
+  output logic        config_apply,
 
   input  logic        heads_ready,
   input  logic        pop,
@@ -29,6 +30,7 @@ module cid_seq (
   output logic [4:0]  ctl_offset,
   output logic [8:0]  ctl_hyp_limit,
   output logic        ctl_load,
+  output logic        ctl_apply,
 
   output logic        drain_ready,
   output logic [7:0]  drain_addr,
@@ -50,7 +52,8 @@ module cid_seq (
   output logic [9:0]  status_winner_h,
   output logic        status_winner_ctx,
   output logic [7:0]  switch_cycles,
-  output logic [13:0] carrier_count
+  output logic [13:0] carrier_count,
+  output logic [1:0]  apply_count
 );
 
   localparam int LANES = cid_pkg::LANES;
@@ -81,6 +84,13 @@ module cid_seq (
   localparam int DRAIN_TO_READ = 5;
 
   localparam logic [21:0] CONFIG_RESET = {5'd0, 4'd8, 5'd0, 8'd255};
+
+  // A ring reset that reaches any shadow before the slices copy theirs
+  // (edge 2 after staging) shows in the synchronized request within five
+  // edges, given a reset tree whose skew stays below the 40 ns that its
+  // release is timed to. Sixteen edges cover both.
+  localparam int CONFIG_SETTLE = 16;
+  localparam logic [3:0] SETTLE_LAST = 4'(CONFIG_SETTLE - 1);
   localparam logic [5:0]  DESPREAD_END_START = 6'(DESPREAD_END_DELAY - 1);
   localparam logic [2:0]  GROUP_STEP_LAST = 3'(GROUPS_PER_PASS - 1);
 
@@ -105,6 +115,11 @@ module cid_seq (
   state_t      state;
   logic        ctx;
   logic [21:0] config_q;
+  logic [21:0] config_stage;
+  logic        settling;
+  logic        settle_fail;
+  logic [3:0]  settle_count;
+  logic        settle_end;
   logic [4:0]  next_offset;
   logic [7:0]  next_phase_count_m1;
   logic [2:0]  pass;
@@ -142,6 +157,7 @@ module cid_seq (
   logic        desp_timer_done;
 
   logic        config_clk;
+  logic        stage_clk;
   logic        ctl_clk;
   logic        switch_count_clk;
   logic        switch_cycles_clk;
@@ -158,12 +174,14 @@ module cid_seq (
   assign working_config = config_q;
 
   // events
-  // A pending configuration is taken as soon as no carrier runs, and the
-  // slices copy theirs on ctl_load alone, so a carrier starts after it.
-  assign config_take = (state == IDLE) & config_pending;
-  assign carrier_begin = (state == IDLE) & heads_ready & ~reload_wait & ~config_pending;
-  assign next_offset = config_take ? shadow_config[21:17] : config_q[21:17];
-  assign next_phase_count_m1 = config_take ? shadow_config[7:0] : phase_count_m1;
+  // A pending configuration is staged as soon as no carrier runs. No carrier
+  // starts until the settle count has ended in an apply or a discard.
+  assign config_stage_now = (state == IDLE) & config_pending & ~settling;
+  assign settle_end = settling & (settle_count == SETTLE_LAST);
+  assign config_apply = settle_end & config_pending & ~settle_fail;
+  assign carrier_begin = (state == IDLE) & heads_ready & ~reload_wait & ~config_pending & ~settling;
+  assign next_offset = config_apply ? config_stage[21:17] : config_q[21:17];
+  assign next_phase_count_m1 = config_apply ? config_stage[7:0] : phase_count_m1;
   assign pass_end = pop & pop_last;
   assign acquire_end = (state == ACQUIRE) & pass_end;
   assign pass_reach = 10'({1'b0, pass} + 4'd1) * 10'(LANES);
@@ -236,10 +254,60 @@ module cid_seq (
     end
   end
 
+  // staging and settle check
+  // The shadow may be cleared by a ring reset in the very edge of the copy,
+  // so the copy only counts if the synchronized request stays up until the
+  // reset could no longer have been missed.
+  cid_clkgate u_stage_gate (
+    .clk         (clk),
+    .enable      (config_stage_now),
+    .test_enable (scan_en),
+    .clk_gated   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_stage <= CONFIG_RESET;
+    end else begin
+      config_stage <= shadow_config;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settling <= 1'b0;
+      settle_fail <= 1'b0;
+      settle_count <= '0;
+      apply_count <= '0;
+    end else begin
+      if (config_stage_now) begin
+        settling <= 1'b1;
+      end else if (settle_end) begin
+        settling <= 1'b0;
+      end
+
+      if (config_stage_now) begin
+        settle_fail <= 1'b0;
+      end else if (settling && !config_pending) begin
+        settle_fail <= 1'b1;
+      end
+
+      if (config_stage_now) begin
+        settle_count <= '0;
+      end else if (settling) begin
+        settle_count <= settle_count + 4'd1;
+      end
+
+      if (config_apply) begin
+        apply_count <= apply_count + 2'd1;
+      end
+    end
+  end
+
   // working configuration
   cid_clkgate u_config_gate (
     .clk         (clk),
-    .enable      (config_take),
+    .enable      (config_apply),
     .test_enable (scan_en),
     .clk_gated   (config_clk)
   );
@@ -248,7 +316,7 @@ module cid_seq (
     if (!rst_n) begin
       config_q <= CONFIG_RESET;
     end else begin
-      config_q <= shadow_config;
+      config_q <= config_stage;
     end
   end
 
@@ -257,12 +325,14 @@ module cid_seq (
     if (!rst_n) begin
       ctl_start <= 1'b0;
       ctl_load <= 1'b0;
+      ctl_apply <= 1'b0;
       carrier_start <= 1'b0;
       desp_start <= 1'b0;
       peak_clear <= 1'b0;
     end else begin
       ctl_start <= start_now;
-      ctl_load <= config_take;
+      ctl_load <= config_stage_now;
+      ctl_apply <= config_apply;
       carrier_start <= carrier_begin;
       desp_start <= despread_begin;
       peak_clear <= carrier_begin;

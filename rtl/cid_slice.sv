@@ -32,6 +32,7 @@ module cid_slice #(
   input  logic [4:0]  ctl_offset,
   input  logic [8:0]  ctl_hyp_limit,
   input  logic        ctl_load,
+  input  logic        ctl_apply,
 
   output logic        dmp0_valid,
   output logic [10:0] dmp0_idx,
@@ -118,6 +119,7 @@ module cid_slice #(
     .ctl_offset    (ctl_offset),
     .ctl_hyp_limit (ctl_hyp_limit),
     .ctl_load      (ctl_load),
+    .ctl_apply     (ctl_apply),
     .ring_step     (ring_step),
     .ring_seed     (ring_seed),
     .beat_valid    (beat_valid),

@@ -85,6 +85,7 @@ module cid_top (
   logic [4:0]      ctl_offset;
   logic [8:0]      ctl_hyp_limit;
   logic            ctl_load;
+  logic            ctl_apply;
   logic            carrier_start;
   logic            despread_pass;
 
@@ -101,7 +102,9 @@ module cid_top (
   logic [21:0]      shadow_config;
   logic             config_pending;
   logic             reload_wait;
-  logic             config_take;
+  logic             config_stage_now;
+  logic             config_apply;
+  logic [1:0]       apply_count;
 
   // update path
   logic [3:0]       stamp;
@@ -235,7 +238,8 @@ module cid_top (
     .shadow_config     (shadow_config),
     .config_pending    (config_pending),
     .reload_wait       (reload_wait),
-    .config_take       (config_take),
+    .config_stage_now  (config_stage_now),
+    .config_apply      (config_apply),
     .heads_ready       (heads_ready),
     .pop               (pop),
     .pop_last          (pop_last),
@@ -248,6 +252,7 @@ module cid_top (
     .ctl_offset        (ctl_offset),
     .ctl_hyp_limit     (ctl_hyp_limit),
     .ctl_load          (ctl_load),
+    .ctl_apply         (ctl_apply),
     .drain_ready       (drain_ready),
     .drain_addr        (drain_addr),
     .drain_exist       (drain_exist),
@@ -266,7 +271,8 @@ module cid_top (
     .status_winner_h   (status_winner_h),
     .status_winner_ctx (status_winner_ctx),
     .switch_cycles     (switch_cycles),
-    .carrier_count     (carrier_count)
+    .carrier_count     (carrier_count),
+    .apply_count       (apply_count)
   );
 
   // slices and ring order: top node, slice 0 to slice 3
@@ -291,6 +297,7 @@ module cid_top (
     .ctl_offset    (ctl_offset),
     .ctl_hyp_limit (ctl_hyp_limit),
     .ctl_load      (ctl_load),
+    .ctl_apply     (ctl_apply),
     .dmp0_valid    (dump_valid[0]),
     .dmp0_idx      (dump_idx[0]),
     .dmp0_i        (dump_i[0]),
@@ -329,6 +336,7 @@ module cid_top (
     .ctl_offset    (ctl_offset),
     .ctl_hyp_limit (ctl_hyp_limit),
     .ctl_load      (ctl_load),
+    .ctl_apply     (ctl_apply),
     .dmp0_valid    (dump_valid[2]),
     .dmp0_idx      (dump_idx[2]),
     .dmp0_i        (dump_i[2]),
@@ -367,6 +375,7 @@ module cid_top (
     .ctl_offset    (ctl_offset),
     .ctl_hyp_limit (ctl_hyp_limit),
     .ctl_load      (ctl_load),
+    .ctl_apply     (ctl_apply),
     .dmp0_valid    (dump_valid[4]),
     .dmp0_idx      (dump_idx[4]),
     .dmp0_i        (dump_i[4]),
@@ -405,6 +414,7 @@ module cid_top (
     .ctl_offset    (ctl_offset),
     .ctl_hyp_limit (ctl_hyp_limit),
     .ctl_load      (ctl_load),
+    .ctl_apply     (ctl_apply),
     .dmp0_valid    (dump_valid[6]),
     .dmp0_idx      (dump_idx[6]),
     .dmp0_i        (dump_i[6]),
@@ -440,10 +450,11 @@ module cid_top (
     .scan_en        (scan_en),
     .shadow_config  (shadow_config),
     .config_pending (config_pending),
-    .config_take    (config_take),
+    .config_apply   (config_apply),
     .core_ready     (bank_clearing == '0),
     .reload_wait    (reload_wait),
     .status_low     (status_low),
+    .status_applies (apply_count),
     .status_latency (status_latency)
   );
 

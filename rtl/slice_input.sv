@@ -2,8 +2,9 @@
 //
 // Beats and pass controls are registered at the slice edge, and the host
 // estimate is subtracted in the next stage. Every ctl_start runs a fixed
-// set-up sequence, in which the working configuration is copied from the ring
-// shadow (with ctl_load), the code generator jumps, and an arm step hands the
+// set-up sequence, in which the code generator jumps from the working
+// configuration (staged from the ring shadow on ctl_load and applied on
+// ctl_apply between carriers), and an arm step hands the
 // oscillator, the taps and the window count to the new pass. The arm step
 // falls after the previous pass's last beat has left the lanes and before the
 // new pass's first beat arrives.
@@ -26,6 +27,7 @@ module slice_input (
   input  logic [4:0]        ctl_offset,
   input  logic [8:0]        ctl_hyp_limit,
   input  logic              ctl_load,
+  input  logic              ctl_apply,
 
   input  logic [15:0]       ring_step,
   input  logic [9:0]        ring_seed,
@@ -66,6 +68,9 @@ module slice_input (
 
   logic              start_q;
   logic              load_q;
+  logic              apply_q;
+  logic [15:0]       stage_step;
+  logic [9:0]        stage_seed;
   logic              start_ctx;
   logic              start_despread;
   logic [4:0]        start_offset;
@@ -75,6 +80,7 @@ module slice_input (
 
   logic              start_clk;
   logic              work_clk;
+  logic              stage_clk;
   logic              live_clk;
 
   // beat boundary registers
@@ -129,9 +135,11 @@ module slice_input (
     if (!rst_n) begin
       start_q <= 1'b0;
       load_q <= 1'b0;
+      apply_q <= 1'b0;
     end else begin
       start_q <= ctl_start;
       load_q <= ctl_load;
+      apply_q <= ctl_apply;
     end
   end
 
@@ -178,10 +186,28 @@ module slice_input (
     !(beat_valid && (|setup_q[ARM_STEP:ARM_STEP-3]))
   );
 
-  // working configuration
-  // The ring shadow belongs to ring_clk, and the update handshake holds it
-  // stable from before ctl_start until well after this copy.
-  assign work_load = load_q;
+  // staged and working configuration
+  // The ring shadow belongs to ring_clk. The handshake holds it stable for
+  // this copy unless a ring reset clears it, and the sequencer then sends no
+  // ctl_apply, so a torn copy never reaches the working registers.
+  cid_clkgate u_stage_gate (
+    .clk         (clk),
+    .enable      (load_q),
+    .test_enable (scan_en),
+    .clk_gated   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_step <= STEP_RESET;
+      stage_seed <= SEED_RESET;
+    end else begin
+      stage_step <= ring_step;
+      stage_seed <= ring_seed;
+    end
+  end
+
+  assign work_load = apply_q;
 
   cid_clkgate u_work_gate (
     .clk         (clk),
@@ -195,8 +221,8 @@ module slice_input (
       work_step <= STEP_RESET;
       work_seed <= SEED_RESET;
     end else begin
-      work_step <= ring_step;
-      work_seed <= ring_seed;
+      work_step <= stage_step;
+      work_seed <= stage_seed;
     end
   end
 

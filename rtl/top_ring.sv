@@ -2,9 +2,9 @@
 //
 // A 128-bit shift register sits between ring_si and slice 0. An accepted
 // update copies the configuration field into the shadow and raises a request
-// level, which the core acknowledges once it has copied the shadow at a
-// carrier start, and after a core reset a reload level raises the same
-// request. A capture request is answered by a core snapshot of the status,
+// level, which the core acknowledges once it has staged the shadow and
+// applied it between carriers, and after a core reset a reload level raises
+// the same request. A capture request is answered by a core snapshot of the status,
 // which the ring loads into the shift register in the edge where the slices
 // load their own nodes.
 module top_ring (
@@ -23,10 +23,11 @@ module top_ring (
   input  logic         scan_en,
   output logic [21:0]  shadow_config,
   output logic         config_pending,
-  input  logic         config_take,
+  input  logic         config_apply,
   input  logic         core_ready,
   output logic         reload_wait,
   input  logic [59:0]  status_low,
+  input  logic [1:0]   status_applies,
   input  logic [63:0]  status_latency
 );
 
@@ -63,6 +64,7 @@ module top_ring (
   logic         snapshot_load;
   logic         snapshot_clk;
   logic [59:0]  snapshot_low;
+  logic [1:0]   snapshot_applies;
   logic [63:0]  snapshot_latency;
 
   // ring-side handshake
@@ -137,7 +139,7 @@ module top_ring (
     end else if (ring_en) begin
       shift_reg <= {ring_si, shift_reg[127:1]};
     end else begin
-      shift_reg <= {snapshot_latency, 2'b00, upd_busy, upd_lost, snapshot_low};
+      shift_reg <= {snapshot_latency, snapshot_applies, upd_busy, upd_lost, snapshot_low};
     end
   end
 
@@ -208,7 +210,7 @@ module top_ring (
     end else begin
       if (!request_seen) begin
         ack <= 1'b0;
-      end else if (config_take) begin
+      end else if (config_apply) begin
         ack <= 1'b1;
       end
 
@@ -240,6 +242,7 @@ module top_ring (
   // may be loading it.
   always_ff @(posedge snapshot_clk) begin
     snapshot_low <= status_low;
+    snapshot_applies <= status_applies;
     snapshot_latency <= status_latency;
   end
 
