@@ -172,3 +172,78 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - A window-ending beat is released at least 32 cycles after the
        previous one, which restores the idle cycles the drain needs.
      - ``test=switch_worst`` (24-beat passes at 256 phases), ``test=short_passes``
+
+Configuration copy across a ring reset
+======================================
+
+A later review of the implemented design found that a ring reset could tear
+the configuration copy (case 19). Its fix changed the architecture, so the
+changed plan got one more review by a reader who had only the requirements
+and the plan, which gave cases 20 to 24 before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 19
+     - ``ring_rst_n`` is asserted in the ring cycle in which the core copies
+       the shadows. The reset clears them asynchronously, so the core and the
+       slices can take part reset and part new values and run carriers on a
+       configuration that was never written. The host rule against a ring
+       reset during ``upd_busy`` cannot be kept by a watchdog or a power-on
+       sequence.
+     - high
+     - The core stages the copy (``config_stage`` in the top, a staging
+       register in each slice on ``ctl_load``), watches its synchronized
+       request and ring liveness for ``CONFIG_SETTLE`` cycles and then
+       applies it (``ctl_apply``) or discards it. The host rule is removed.
+     - ``test=ring_reset`` (reset swept across every ring cycle of an
+       update), ring handshake model with a reset at every step
+   * - 20
+     - After a ring reset near the decision the host cannot tell whether the
+       slices run the old or the new ``doppler_step``: the capture shows the
+       shadows' reset values and ``upd_busy`` low either way.
+     - medium
+     - Status bits 63:62 count the applies (modulo 4, cleared by a core
+       reset).
+     - ``test=ring_reset`` checks the count against the configuration that
+       the carriers show
+   * - 21
+     - After a discard the pending state and the reload are not defined. A
+       reload discarded by a ring reset could leave the links waiting for an
+       answer that never comes, and a ``ctl_start`` inside the settle time
+       is not forbidden.
+     - medium
+     - Pending is the synchronized request level. No ``ctl_start`` leaves
+       before the cycle after the decision. A discarded reload leaves the
+       defaults, which equal the reset shadows, and counts as answered.
+     - ``test=ring_reset``, ring handshake model
+   * - 22
+     - The handshake bound of about 6 ``ring_clk`` cycles no longer holds
+       with the settle time, so a host that spaces updates by it loses one.
+     - low
+     - The interface specification gives at most 10 cycles with the core
+       idle and points to ``upd_busy``.
+     - ``test=config``
+   * - 23
+     - With a settle time of 8 cycles the margin is 2 cycles, about 15 ns of
+       reset-tree skew between the top node and a slice, and nothing
+       constrains that skew.
+     - low
+     - ``CONFIG_SETTLE`` is 16, which covers any skew below the 40 ns
+       against which the reset's release is already timed.
+     - the settle derivation in the block specification, sign-off recovery
+       timing of the ring reset
+   * - 24
+     - The interface specification called a reset shortly before the
+       decision a discard, though the copies are whole and may be applied.
+     - low
+     - The outcomes are given by the slices' copy: before it the old
+       configuration, between it and the decision either whole one, after
+       the decision the new one.
+     - ``test=ring_reset`` accepts either whole outcome
