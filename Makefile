@@ -65,21 +65,38 @@ layout:
 	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
 	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures
 
-# The sign-off command on both levels, the slice first (the top's levels check reads the slice's run), then
-# the project's own checks on the final databases: flat timing, scan shift through every chain, the
-# four-state reset check, the latency log, utilization and channel density. Every step runs; the target
-# fails if any step failed, and names them.
-SIGNOFF_CHECKS := flat-timing scan-shift-cid_top reset-x-check latency-log check-cid_slice check-cid_top
+# The sign-off command on both levels, then the project's own checks on the final databases: flat timing,
+# scan shift through every chain, the four-state reset check, the latency log, utilization and channel
+# density. The slice's run goes on while the top is laid out, and the top's run starts after it, since its
+# levels check reads the slice's report. The checks that need no sign-off output run beside the top's run,
+# and flat timing, which reads its extraction, after it. Every step runs; the target fails if any step
+# failed, and names them. SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_CORES ?= 6
+SIDE_CHECKS := scan-shift-cid_top reset-x-check latency-log check-cid_slice check-cid_top
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
-signoff: layout
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check SCAN_STAGE=6_final FLOORPLAN_STAGE=6_final || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+signoff:
+	$(MAKE) synth-cid_slice synth-cid_top plan
+	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	$(SIGNOFF) run signoff/cid_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) \
+	  > $(SIGNOFF_LOGS)/cid_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
+	wait $$slice || failed="$$failed cid_slice"; \
+	tail -n 1 $(SIGNOFF_LOGS)/cid_slice.log; \
+	( for check in $(SIDE_CHECKS); do \
+	    $(MAKE) $$check SCAN_STAGE=6_final FLOORPLAN_STAGE=6_final THREADS=2 SIM_THREADS=2 \
+	      > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check; \
+	  done > $(SIGNOFF_LOGS)/side_failed.txt ) & side=$$!; \
+	$(SIGNOFF) run signoff/cid_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/cid_top.log 2>&1 \
+	  || failed="$$failed cid_top"; \
+	tail -n 1 $(SIGNOFF_LOGS)/cid_top.log; \
+	wait $$side; failed="$$failed $$(cat $(SIGNOFF_LOGS)/side_failed.txt | tr '\n' ' ')"; \
+	$(MAKE) flat-timing > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || failed="$$failed flat-timing"; \
+	tail -n 1 $(SIGNOFF_LOGS)/flat-timing.log; \
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed" >&2; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # Hand-off views for chip integration, from the final databases and the sign-off runs' exports and
