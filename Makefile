@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_OUT := build/signoff
 LEVELS := cid_slice cid_top
 
-.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout signoff handoff
+.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout supply-sources signoff handoff
 
 help:
 	@echo "make ci                 the checks that continuous integration runs"
@@ -27,6 +27,7 @@ help:
 	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
 	@echo "make layout             both levels from the RTL to GDS, the slice's views, the merged GDS, pictures"
+	@echo "make supply-sources     IR feed points of both levels from the final DEFs, into signoff/*.supply.toml"
 	@echo "make signoff            make layout, then the sign-off command and the project's checks on it"
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff"
 
@@ -65,6 +66,17 @@ layout:
 	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
 	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures
 
+# Supply feed points of the IR check: the chip's bumps on the top's TopMetal2 straps, and the top's TopMetal1
+# vias over the slice. The files are committed, and a new layout rewrites them here before sign-off.
+SUPPLY_PITCH ?= 200
+
+supply-sources:
+	mkdir -p $(BUILD)/supply
+	$(PYTHON) flow/supply_sources.py --top-def $(BUILD)/cid_top/final/cid_top.def \
+	  --slice-def $(BUILD)/cid_slice/final/cid_slice.def --plan $(BUILD)/plan/plan.json --pitch $(SUPPLY_PITCH) \
+	  --top-out signoff/cid_top.supply.toml --slice-out signoff/cid_slice.supply.toml \
+	  --summary $(BUILD)/supply/summary.json
+
 # The sign-off command on both levels, the slice first (the top's levels check reads the slice's run), then
 # the project's own checks on the final databases: flat timing, scan shift through every chain, the
 # four-state reset check, the latency log, utilization and channel density. Every step runs; the target
@@ -73,6 +85,7 @@ SIGNOFF_CHECKS := flat-timing scan-shift-cid_top reset-x-check latency-log check
 
 signoff: layout
 	@failed=""; \
+	$(MAKE) supply-sources || failed=" supply-sources"; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
 	done; \

@@ -66,9 +66,88 @@ block's straps free.
 Power
 =====
 
-``VDD`` and ``VSS`` are reached on the TopMetal2 straps. The block's static
-IR drop share is 2% at the top level plus 1% inside each slice. The chip
-grid must add no more than the chip's own budget on top of these.
+``VDD`` and ``VSS`` (1.2 V) reach the block on its TopMetal2 straps. They
+run east to west, 2.2 um wide, with a strap of each net every 75.6 um, so a
+VDD and a VSS strap lie 37.8 um apart. The TopMetal1 straps below run north
+to south at the same width and pitch, with one TopVia2 cut at each crossing
+of the same net. In the rows beside the PLL keep-out the TopMetal2 straps
+stop at its west edge. The block's static IR drop share is 2% at the top
+level plus 1% inside each slice, and the chip's own drop (package, bumps,
+redistribution) comes on top of these.
+
+Supply plan
+-----------
+
+We plan for the chip to feed the block from bumps straight above it. Each
+rail's bumps sit on a square lattice of 200 um, and the VSS lattice is offset
+from the VDD lattice by 100 um in both directions, so neighbouring bumps are
+141 um apart. The lattice is centred on the block, and every bump pad keeps
+50 um clear of the block's edge and of the PLL keep-out. A bump connects to
+the nearest TopMetal2 strap of its own rail, which is never more than
+37.8 um away. Sign-off feeds that strap at one point below the bump's
+centre, which is pessimistic, since a real pad spreads its current along
+several micrometres of strap.
+
+Inside the block, the top feeds each slice from its TopMetal1 straps. At
+every crossing with a slice Metal5 strap of the same net it places a 2 x 2
+TopVia1 array. Fourteen TopMetal1 straps of each net cross a slice, 75.6 um
+apart, and the slice has 18 VDD and 19 VSS Metal5 straps, 30.24 um apart.
+The slice's sign-off feeds its Metal5 straps at those vias alone, which are
+the same in all four placements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - VDD points
+     - VSS points
+   * - ``cid_top``
+     - bumps on TopMetal2, 200 um a rail
+     - 186
+     - 174
+   * - ``cid_slice``
+     - the top's TopVia1 arrays on Metal5, 75.6 um by 30.24 um
+     - 252
+     - 266
+
+The counts are those of the current outline (3,120.96 x 2,400.30 um, with
+12 lattice sites lost at the keep-out). ``make supply-sources`` derives the
+points from the final DEFs and the outline's keep-out and writes them to
+``signoff/cid_top.supply.toml`` and ``signoff/cid_slice.supply.toml``, which
+both sign-off configurations include. ``make signoff`` runs it after
+``make layout``, so the points follow a new outline, and the rewritten files
+are committed with that layout. ``SUPPLY_PITCH`` sets another bump pitch.
+
+Static IR drop on this plan, at the sign-off workload's power (181.4 mW for
+the top with its four slices, 26.9 mW for each slice), from the ``ir``
+checks of run 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Fed at every strap (runs 10 and 11)
+   * - ``cid_top``
+     - 0.217% (2.61 mV)
+     - 0.240% (2.88 mV)
+     - 2%
+     - 0.138% and 0.141%
+   * - ``cid_slice``
+     - 0.036% (0.43 mV)
+     - 0.030% (0.365 mV)
+     - 1%
+     - 0.032% and 0.028%
+
+From a bump to a cell inside a slice the block drops at most 0.28% of the
+supply, against its 3%. The figure depends little on the bump pitch. At
+400 um a rail (47 VDD and 44 VSS bumps) the top's worst drop is 0.212% and
+0.250% (run 16), because most of it comes from the grid below TopMetal2
+near a few clock buffers. A chip whose bump plan differs from this one
+should rerun the ``ir`` checks with its own pitch.
 
 Clocks and resets
 =================

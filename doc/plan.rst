@@ -665,7 +665,9 @@ Metal5 (short macro grids over the SRAMs' Metal4 supply pins), TopMetal1 and
 TopMetal2.
 
 Static IR drop is 3% per rail. Since the drops of the two levels add, the
-slice takes 1% and the top 2%.
+slice takes 1% and the top 2%. Sign-off feeds both levels as the supply plan
+of the integration notes describes: the top from bumps on its TopMetal2
+straps, the slice at the top's TopVia1 arrays over its Metal5 straps.
 
 Budgets
 =======

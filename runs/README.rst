@@ -156,3 +156,12 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,012,983 (top cells), 385,047 (slice)
+   * - 16
+     - both
+     - static IR drop on the bump plan (top) and the top's vias (slice): top 0.240%, slice 0.036%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,5 +1,5 @@
 # Correlator slice, hardened and placed four times in cid_top
-include = "signoff/cid_slice.limits.toml"
+include = ["signoff/cid_slice.limits.toml", "signoff/cid_slice.supply.toml"]
 design = "designs/cid_slice.json"
 patience = 3
 

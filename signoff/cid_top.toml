@@ -1,5 +1,5 @@
 # Carrier-ID detector bank, top level with four cid_slice partitions
-include = "signoff/cid_top.limits.toml"
+include = ["signoff/cid_top.limits.toml", "signoff/cid_top.supply.toml"]
 design = "designs/cid_top.json"
 patience = 4
 
