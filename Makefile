@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_OUT := build/signoff
 LEVELS := cid_slice cid_top
 
-.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout signoff handoff
+.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout supply-sources signoff handoff
 
 help:
 	@echo "make ci                 the checks that continuous integration runs"
@@ -27,6 +27,7 @@ help:
 	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
 	@echo "make layout             both levels from the RTL to GDS, the slice's views, the merged GDS, pictures"
+	@echo "make supply-sources     IR feed points of both levels from their DEFs, into signoff/*.supply.toml"
 	@echo "make signoff            make layout, then the sign-off command and the project's checks on it"
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff"
 
@@ -65,9 +66,21 @@ layout:
 	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
 	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures
 
+# Supply feed points of the IR check: the chip's bumps on the top's TopMetal2 straps, and the top's TopMetal1
+# vias over the slice. The grid is fixed at the floorplan, so the placed top serves, and the slice's run can
+# start before the top is routed. The files are committed, and a new layout rewrites them before sign-off.
+SUPPLY_PITCH ?= 200
+
+supply-sources:
+	mkdir -p $(BUILD)/supply
+	$(PYTHON) flow/supply_sources.py --top-def $(call orfs_results,cid_top)/3_place.def \
+	  --slice-def $(BUILD)/cid_slice/final/cid_slice.def --plan $(BUILD)/plan/plan.json --pitch $(SUPPLY_PITCH) \
+	  --top-out signoff/cid_top.supply.toml --slice-out signoff/cid_slice.supply.toml \
+	  --summary $(BUILD)/supply/summary.json
+
 # The sign-off command on both levels, then the project's own checks on the final databases: flat timing,
 # scan shift through every chain, the four-state reset check, the latency log, utilization and channel
-# density. The slice's run goes on while the top is laid out, and the top's run starts after it, since its
+# density. The slice's run goes on while the top is routed, and the top's run starts after it, since its
 # levels check reads the slice's report. The checks that need no sign-off output run beside the top's run,
 # and flat timing, which reads its extraction, after it. Every step runs; the target fails if any step
 # failed, and names them. SIGNOFF_FLAGS=--release holds both runs to the release bars.
@@ -79,10 +92,12 @@ SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 signoff:
 	$(MAKE) synth-cid_slice synth-cid_top plan
 	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
+	$(MAKE) place-cid_top
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	$(MAKE) supply-sources || failed="$$failed supply-sources"; \
 	$(SIGNOFF) run signoff/cid_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) \
 	  > $(SIGNOFF_LOGS)/cid_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
+	$(MAKE) cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
 	wait $$slice || failed="$$failed cid_slice"; \
 	tail -n 1 $(SIGNOFF_LOGS)/cid_slice.log; \
 	( for check in $(SIDE_CHECKS); do \
