@@ -620,6 +620,12 @@ over the core less the keep-out and the slice footprints, with a target of
 52%. Fill, decap and tap cells are not counted. At RTL freeze these targets
 fix the outline.
 
+The final database must come within one point of its target. A placed
+database still lacks the clock trees, repair buffers and antenna cells, so
+before the final stage the outline is held instead: the synthesized area,
+grown by the factor that the floorplan states, must come within one point of
+the target, and the placed figure must not be more than one point above it.
+
 RTL freeze
 ----------
 

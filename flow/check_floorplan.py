@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets; exits 1 on any miss."""
+"""Holds a placed or final DEF and the flow's settings to the floorplan and scan targets; exits 1 on any miss."""
 
 import argparse
 import json
@@ -11,10 +11,14 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 from floorplan import BANK_MACRO, SLICE_CELL, VITERBI_MACRO, read_lef_sizes
 
-# Placement, buffering and repair add cells after the outline is fixed, so the placed figure may stand above
-# the target by this much, and below it only by rounding.
-UTILIZATION_ABOVE = 0.08
-UTILIZATION_BELOW = 0.01
+# Utilization targets and the band around them. The final database must land within the band. A placed
+# database still lacks the clock trees, repair buffers and antenna cells, so before the final stage the
+# outline is held instead: the synthesized area grown by the plan's factor must land within the band, and
+# the measured figure must not stand above it.
+UTILIZATION_TARGETS = {"cid_slice": 0.58, "cid_top": 0.52}
+UTILIZATION_TOLERANCE = 0.01
+FINAL_STAGE = "6_final"
+OUTLINE_TOLERANCE = 0.005
 BANK_CHANNEL_DENSITY_MAX = 0.80
 EDGE_TOLERANCE = 1.0
 CLOCK_PIN_FROM_KEEPOUT = 20.0
@@ -158,30 +162,59 @@ class Check:
         print(f"  {label}: {value}")
 
 
-def check_utilization(check, level, design, plan, sizes):
+def check_utilization(check, level, design, plan, sizes, stage):
+    target = UTILIZATION_TARGETS[level]
+    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
+    key = "slice_utilization" if level == "cid_slice" else "top_utilization"
+    planned_target = plan.get("targets", {}).get(key)
+    check.expect(planned_target is not None and abs(planned_target - target) < 1e-9,
+                 f"the plan's {key} is {planned_target}, not the target of {100 * target:.0f}%")
+    outline = plan["slice"]["die"] if level == "cid_slice" else plan["die"]
+    check.report("outline", f"{design['die'][2] - design['die'][0]:.2f} x {design['die'][3] - design['die'][1]:.2f} um")
+    check.expect(all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(design["die"], outline)),
+                 f"the DEF's die {design['die']} is not the plan's outline {outline}")
+
     components = design["components"]
     cells = sum(area(bbox(c, sizes)) for c in components.values()
                 if not is_block(c["master"]) and not NOT_COUNTED.match(c["master"]))
+    areas = plan.get("areas", {})
+    growth = plan.get("growth", {}).get("slice" if level == "cid_slice" else "top")
     if level == "cid_slice":
-        core = plan["slice"]["core"]
-        target = plan["targets"]["slice_utilization"]
-        utilization = cells / area(core)
-        check.report("cell area", f"{cells:,.0f} um2 over a core of {area(core):,.0f} um2")
+        free = area(plan["slice"]["core"])
+        measured = cells / free
+        grown = areas["slice_cells"] * growth / free if growth else None
+        check.report("cell area", f"{cells:,.0f} um2 over a core of {free:,.0f} um2")
         check.report("core at the target", f"{cells / target:,.0f} um2")
     else:
         core = plan["core"]
-        target = plan["targets"]["top_utilization"]
         srams = sum(area(bbox(c, sizes)) for c in components.values() if c["master"] in (BANK_MACRO, VITERBI_MACRO))
         slices = sum(area(bbox(c, sizes)) for c in components.values() if c["master"] == SLICE_CELL)
         free = area(core) - overlap(core, plan["keepout"]) - slices
-        utilization = (cells + srams) / free
+        measured = (cells + srams) / free
+        grown = (areas["top_cells"] * growth + areas["sram"]) / free if growth else None
         check.report("cell area", f"{cells:,.0f} um2 of the top's own cells and {srams:,.0f} um2 of SRAMs, over "
                      f"{free:,.0f} um2 (the core less the keep-out and the slices)")
         check.report("free core at the target", f"{(cells + srams) / target:,.0f} um2")
-    check.report("utilization", f"{100 * utilization:.1f}% (target {100 * target:.0f}%)")
-    check.expect(target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
-                 f"utilization {100 * utilization:.1f}% is outside {100 * (target - UTILIZATION_BELOW):.0f}% "
-                 f"to {100 * (target + UTILIZATION_ABOVE):.0f}%")
+
+    band = f"{100 * target:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f} point"
+    if grown is None:
+        check.report("synthesized area grown", "the plan states no growth factor")
+    else:
+        check.report("synthesized area grown", f"by {growth}, {100 * grown:.1f}% (target {band})")
+    if stage == FINAL_STAGE:
+        check.report("utilization", f"{100 * measured:.1f}% on the final database (target {band})")
+        check.expect(low <= measured <= high,
+                     f"utilization {100 * measured:.1f}% is outside {100 * low:.0f}% to {100 * high:.0f}%")
+        return
+
+    check.report("utilization", f"{100 * measured:.1f}% at {stage} (at most {100 * high:.0f}% before the final stage)")
+    check.expect(measured <= high, f"utilization {100 * measured:.1f}% at {stage} is above {100 * high:.0f}%")
+    if grown is None:
+        check.failures.append("the plan states no growth factor, so the outline cannot be held to the target")
+    else:
+        check.expect(low <= grown <= high,
+                     f"the outline gives {100 * grown:.1f}% for the synthesized area grown by {growth}, "
+                     f"outside {100 * low:.0f}% to {100 * high:.0f}%")
 
 
 def segment_enters(a, b, box):
@@ -464,8 +497,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("cid_slice", "cid_top"), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--stage", help="flow stage of the DEF (default: its file name); 6_final is the final one")
     parser.add_argument("--plan", help="plan.json of flow/floorplan.py; needed by all checks but macros, scan and layers")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", help="the level's flow config.mk, for the layers check")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml of this checkout")
     parser.add_argument("--checks", default="utilization,keepout,pins,macros,scan,layers,channels",
@@ -476,36 +510,40 @@ def main():
     unknown = wanted - {"utilization", "keepout", "pins", "macros", "scan", "layers", "channels"}
     if unknown:
         sys.exit(f"check_floorplan: unknown checks {sorted(unknown)}")
-    design = read_def(args.def_file)
-    sizes = read_lef_sizes(args.lef)
+    if "layers" in wanted and not args.config:
+        sys.exit("check_floorplan: the layers check needs --config")
     if wanted & {"utilization", "keepout", "pins", "channels"}:
         if not args.plan:
             sys.exit("check_floorplan: these checks need --plan")
-        missing = {c["master"] for c in design["components"].values()} - set(sizes)
-        if missing:
-            sys.exit(f"check_floorplan: no LEF size for {sorted(missing)[:5]}")
     plan = json.loads(Path(args.plan).read_text()) if args.plan else {}
-    settings = read_config(args.config)
-    limits_path = args.limits or Path(__file__).resolve().parent.parent / "signoff" / f"{args.level}.limits.toml"
-    limits = tomllib.loads(Path(limits_path).read_text())
 
     check = Check()
-    print(f"{args.level}: {args.def_file}")
-    if "utilization" in wanted:
-        check_utilization(check, args.level, design, plan, sizes)
-    if "keepout" in wanted and args.level == "cid_top":
-        check_keepout(check, design, plan, sizes)
-        check_slice_channels(check, design, plan, sizes)
-    if "pins" in wanted:
-        check_pins(check, args.level, design, plan)
-    if "macros" in wanted:
-        check_macros(check, args.level, design, plan)
-    if "scan" in wanted:
-        check_scan(check, args.level, design)
-    if "layers" in wanted:
-        check_layers(check, args.level, design, settings, limits)
-    if "channels" in wanted and args.level == "cid_top":
-        check_bank_channels(check, design, plan, sizes)
+    if args.def_file:
+        design = read_def(args.def_file)
+        sizes = read_lef_sizes(args.lef)
+        stage = args.stage or Path(args.def_file).stem
+        if wanted & {"utilization", "keepout", "pins", "channels"}:
+            missing = {c["master"] for c in design["components"].values()} - set(sizes)
+            if missing:
+                sys.exit(f"check_floorplan: no LEF size for {sorted(missing)[:5]}")
+        print(f"{args.level}: {args.def_file} (stage {stage})")
+        if "utilization" in wanted:
+            check_utilization(check, args.level, design, plan, sizes, stage)
+        if "keepout" in wanted and args.level == "cid_top":
+            check_keepout(check, design, plan, sizes)
+            check_slice_channels(check, design, plan, sizes)
+        if "pins" in wanted:
+            check_pins(check, args.level, design, plan)
+        if "macros" in wanted:
+            check_macros(check, args.level, design, plan)
+        if "scan" in wanted:
+            check_scan(check, args.level, design)
+        if "layers" in wanted:
+            settings = read_config(args.config)
+            limits_path = args.limits or Path(__file__).resolve().parent.parent / "signoff" / f"{args.level}.limits.toml"
+            check_layers(check, args.level, design, settings, tomllib.loads(Path(limits_path).read_text()))
+        if "channels" in wanted and args.level == "cid_top":
+            check_bank_channels(check, design, plan, sizes)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
