@@ -109,3 +109,17 @@ handoff: views-cid_top
 	done
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+
+# Hand-off abstracts: pin sides of both levels and the top's open keep-out
+HANDOFF_LEF ?= build/handoff/lef
+HANDOFF_PLAN ?= $(BUILD)/plan/plan.json
+
+.PHONY: check-handoff-lef
+
+check-handoff-lef:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/check_floorplan.py --level $$level --plan $(HANDOFF_PLAN) --abstract $(HANDOFF_LEF)/$$level.lef \
+	    --checks abstract || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-handoff-lef: failed:$$failed" >&2; exit 1; fi

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds a placed or final DEF and the flow's settings to the floorplan and scan targets; exits 1 on any miss."""
+"""Holds a placed or final DEF, the flow's settings and the hand-off abstracts to the floorplan and scan targets; exits
+1 on any miss."""
 
 import argparse
 import json
@@ -9,7 +10,7 @@ import tomllib
 from pathlib import Path
 
 sys.dont_write_bytecode = True
-from floorplan import BANK_MACRO, SLICE_CELL, VITERBI_MACRO, read_lef_sizes
+from floorplan import BANK_MACRO, SLICE_CELL, VITERBI_MACRO, natural, read_lef_sizes
 
 # Utilization targets and the band around them. The final database must land within the band. A placed
 # database still lacks the clock trees, repair buffers and antenna cells, so before the final stage the
@@ -22,6 +23,8 @@ OUTLINE_TOLERANCE = 0.005
 BANK_CHANNEL_DENSITY_MAX = 0.80
 EDGE_TOLERANCE = 1.0
 CLOCK_PIN_FROM_KEEPOUT = 20.0
+KEEPOUT_WIDTH = 0.15
+KEEPOUT_HEIGHT = 0.20
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)_")
 SLICE_WEST = re.compile(r"^smp_")
@@ -262,6 +265,18 @@ def check_slice_channels(check, design, plan, sizes):
     check.expect(not crowded, f"cells in the plain channels between slices: {crowded[:5]}")
 
 
+def wanted_side(level, name):
+    if level == "cid_slice":
+        return "west" if SLICE_WEST.match(name) else "east"
+    if TOP_WEST.match(name):
+        return "west"
+    if TOP_SOUTH.match(name):
+        return "south"
+    if name == "clk":
+        return "north"
+    return None
+
+
 def check_pins(check, level, design, plan):
     die = design["die"]
     pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -284,18 +299,9 @@ def check_pins(check, level, design, plan):
         if pin["x"] is None:
             continue
         side = edge(pin)
-        if level == "cid_slice":
-            wanted = "west" if SLICE_WEST.match(name) else "east"
-        elif TOP_WEST.match(name):
-            wanted = "west"
-        elif TOP_SOUTH.match(name):
-            wanted = "south"
-        elif name == "clk":
-            wanted = "north"
-        else:
-            wanted = "any"
-        if wanted != "any" and side != wanted:
-            wrong.append(f"{name} on {side}, not {wanted}")
+        wanted = wanted_side(level, name)
+        if side != wanted:
+            wrong.append(f"{name} on {side}, not {wanted or 'a stated edge'}")
     check.report("pins on the wrong edge", len(wrong))
     check.expect(not wrong, f"pins on the wrong edge: {wrong[:5]}")
 
@@ -493,26 +499,219 @@ def check_bank_channels(check, design, plan, sizes):
                  f"a bank channel is {100 * max(densities):.0f}% full, over {100 * BANK_CHANNEL_DENSITY_MAX:.0f}%")
 
 
+def read_abstract(path):
+    """Size, pin shapes and obstructions of the one macro in a LEF abstract."""
+    text = Path(path).read_text()
+    names = re.findall(r"^\s*MACRO\s+(\S+)", text, re.M)
+    if len(names) != 1:
+        sys.exit(f"check_floorplan: {path} holds {len(names)} macros, not one")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    origin = re.search(r"^\s*ORIGIN\s+(\S+)\s+(\S+)\s*;", text, re.M)
+    if not size or (origin and (float(origin.group(1)) != 0 or float(origin.group(2)) != 0)):
+        sys.exit(f"check_floorplan: {path} has no SIZE or an origin other than 0 0")
+    abstract = {"name": names[0], "size": (float(size.group(1)), float(size.group(2))), "pins": {}, "obs": []}
+
+    pin = None
+    in_obs = False
+    layer = None
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            pin = {"use": "SIGNAL", "shapes": []}
+            abstract["pins"][words[1]] = pin
+            layer = None
+        elif words[0] == "OBS":
+            in_obs = True
+            layer = None
+        elif words[0] == "END" and len(words) == 1 and in_obs:
+            in_obs = False
+        elif words[0] == "END" and pin is not None and len(words) == 2:
+            pin = None
+        elif words[0] == "USE" and pin is not None:
+            pin["use"] = words[1].rstrip(";")
+        elif words[0] == "LAYER":
+            layer = words[1].rstrip(";")
+        elif words[0] in ("RECT", "POLYGON"):
+            values = [float(v) for v in re.findall(r"-?\d+(?:\.\d+)?", line.split(words[0], 1)[1].split(";")[0])]
+            if words[1] == "MASK":
+                values = values[1:]
+            if len(values) < 4 or len(values) % 2 or layer is None or (pin is None and not in_obs):
+                sys.exit(f"check_floorplan: {path} line {number} is not a shape that can be read: {line.strip()}")
+            xs, ys = values[0::2], values[1::2]
+            box = [min(xs), min(ys), max(xs), max(ys)]
+            if in_obs:
+                abstract["obs"].append((layer, box))
+            else:
+                pin["shapes"].append((layer, box))
+    return abstract
+
+
+def union_area(boxes):
+    xs = sorted({box[0] for box in boxes} | {box[2] for box in boxes})
+    total = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, reach = 0.0, None
+        for low, high in spans:
+            if reach is None or low > reach:
+                covered += high - low
+                reach = high
+            elif high > reach:
+                covered += high - reach
+                reach = high
+        total += (right - left) * covered
+    return total
+
+
+def reaches_into(box, keepout):
+    """True if box reaches inside keepout; touching its edge does not count."""
+    return box[2] > keepout[0] and box[0] < keepout[2] and box[3] > keepout[1] and box[1] < keepout[3]
+
+
+def check_abstract(check, level, abstract, plan):
+    width, height = abstract["size"]
+    check.report("abstract", f"{abstract['name']}, {width:.2f} x {height:.2f} um, {len(abstract['pins'])} pins")
+    check.expect(abstract["name"] == level, f"the abstract is of {abstract['name']}, not {level}")
+    if plan:
+        outline = plan["slice"]["die"] if level == "cid_slice" else plan["die"]
+        check.expect(abs(width - outline[2]) <= OUTLINE_TOLERANCE and abs(height - outline[3]) <= OUTLINE_TOLERANCE,
+                     f"the abstract's size {width:.2f} x {height:.2f} um is not the plan's outline "
+                     f"{outline[2]:.2f} x {outline[3]:.2f} um")
+
+    signal = {}
+    for name, pin in abstract["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            check.failures.append(f"pin {name} has no shape")
+            continue
+        boxes = [box for _, box in pin["shapes"]]
+        signal[name] = [min(b[0] for b in boxes), min(b[1] for b in boxes),
+                        max(b[2] for b in boxes), max(b[3] for b in boxes)]
+
+    def edge(box):
+        if box[0] <= EDGE_TOLERANCE:
+            return "west"
+        if box[2] >= width - EDGE_TOLERANCE:
+            return "east"
+        if box[1] <= EDGE_TOLERANCE:
+            return "south"
+        if box[3] >= height - EDGE_TOLERANCE:
+            return "north"
+        return "inside"
+
+    sides = {name: edge(box) for name, box in signal.items()}
+    wrong = [f"{name} on {sides[name]}, not {wanted_side(level, name) or 'a stated edge'}"
+             for name in sorted(signal, key=natural) if sides[name] != wanted_side(level, name)]
+    check.report("pins on the wrong edge", len(wrong))
+    check.expect(not wrong, f"pins on the wrong edge: {wrong[:5]}")
+
+    if level == "cid_slice":
+        check_abstract_slice(check, signal, sides, height, plan)
+    else:
+        check_abstract_top(check, abstract, signal, plan)
+
+
+def check_abstract_slice(check, signal, sides, height, plan):
+    if plan:
+        planned = {name for side in ("west", "east") for name, _ in plan["slice"]["pins"][side]}
+        missing = sorted(planned - set(signal), key=natural)
+        extra = sorted(set(signal) - planned, key=natural)
+        check.expect(not missing, f"pins of the plan missing from the abstract: {missing[:5]}")
+        check.expect(not extra, f"pins of the abstract that the plan does not hold: {extra[:5]}")
+
+    centre = height / 2
+    centres = {name: (box[1] + box[3]) / 2 for name, box in signal.items()}
+    for side in ("west", "east"):
+        offsets = sorted(round(centres[name] - centre, 3) for name in signal if sides[name] == side)
+        check.report(f"{side} pins", len(offsets))
+        check.expect(offsets, f"no pin on the {side} edge")
+        check.expect(offsets == sorted(-offset for offset in offsets),
+                     f"{side} pins are not symmetric about the centre line")
+
+    if "ring_si" not in signal or "ring_so" not in signal:
+        check.failures.append("the abstract has no ring_si or ring_so pin")
+        return
+    east = sorted((name for name in signal if sides[name] == "east"), key=lambda name: centres[name])
+    pitch = min(b - a for a, b in zip(sorted(centres[name] for name in east), sorted(centres[name] for name in east)[1:])
+                if b - a > 1e-6)
+    positions = [east.index("ring_si"), east.index("ring_so")]
+    offsets = [centres[name] - centre for name in ("ring_si", "ring_so")]
+    check.report("ring_si and ring_so", f"{offsets[0]:+.2f} and {offsets[1]:+.2f} um from the centre line, "
+                 f"east pin pitch {pitch:.2f} um")
+    check.expect(abs(positions[0] - positions[1]) == 1, "ring_si and ring_so are not side by side")
+    check.expect(all(abs(offset) <= pitch + 1e-6 for offset in offsets),
+                 "ring_si and ring_so are not at mid-height")
+
+
+def check_abstract_top(check, abstract, signal, plan):
+    width, height = abstract["size"]
+    keepout = plan["keepout"]
+    check.report("keep-out", f"x {keepout[0]:.2f} to {keepout[2]:.2f}, y {keepout[1]:.2f} to {keepout[3]:.2f} um")
+    check.expect(abs(keepout[2] - width) <= OUTLINE_TOLERANCE and abs(keepout[3] - height) <= OUTLINE_TOLERANCE,
+                 "the keep-out is not at the northeast corner of the abstract")
+    check.expect(keepout[2] - keepout[0] >= KEEPOUT_WIDTH * width - OUTLINE_TOLERANCE and
+                 keepout[3] - keepout[1] >= KEEPOUT_HEIGHT * height - OUTLINE_TOLERANCE,
+                 f"the keep-out is smaller than {100 * KEEPOUT_WIDTH:.0f}% x {100 * KEEPOUT_HEIGHT:.0f}% of the die")
+
+    shapes = [(f"OBS {layer}", box) for layer, box in abstract["obs"]]
+    shapes += [(f"pin {name} {layer}", box) for name, pin in abstract["pins"].items() for layer, box in pin["shapes"]]
+    inside = [f"{label} {' '.join(f'{v:g}' for v in box)}" for label, box in shapes if reaches_into(box, keepout)]
+    check.report("shapes in the keep-out", len(inside))
+    check.expect(not inside, f"shapes in the keep-out: {inside[:5]}")
+
+    # The rest of the die stays obstructed on every layer, so the opening is exactly the keep-out.
+    die = [0.0, 0.0, width, height]
+    wanted = area(die) - overlap(die, keepout)
+    short = []
+    for layer in ROUTING_LAYERS:
+        boxes = [[max(box[0], 0.0), max(box[1], 0.0), min(box[2], width), min(box[3], height)]
+                 for name, box in abstract["obs"] if name == layer]
+        covered = union_area([box for box in boxes if box[2] > box[0] and box[3] > box[1]])
+        if covered < wanted - 1.0:
+            short.append(f"{layer} {100 * covered / wanted:.1f}%")
+    check.report("layers obstructed outside the keep-out", f"{len(ROUTING_LAYERS) - len(short)} of {len(ROUTING_LAYERS)}")
+    check.expect(not short, f"layers not obstructed over the die outside the keep-out: {short}")
+
+    clock = signal.get("clk")
+    if clock is None:
+        check.failures.append("the abstract has no clk pin")
+        return
+    gap_x = max(keepout[0] - clock[2], clock[0] - keepout[2], 0.0)
+    gap_y = max(keepout[1] - clock[3], clock[1] - keepout[3], 0.0)
+    distance = (gap_x ** 2 + gap_y ** 2) ** 0.5
+    check.report("clk from the keep-out", f"{distance:.2f} um")
+    check.expect(distance <= CLOCK_PIN_FROM_KEEPOUT, f"clk is {distance:.2f} um from the keep-out, not within "
+                 f"{CLOCK_PIN_FROM_KEEPOUT:.0f} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("cid_slice", "cid_top"), required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", help="the level's DEF, for every check but abstract")
     parser.add_argument("--stage", help="flow stage of the DEF (default: its file name); 6_final is the final one")
+    parser.add_argument("--abstract", help="the level's hand-off LEF, for the abstract check")
     parser.add_argument("--plan", help="plan.json of flow/floorplan.py; needed by all checks but macros, scan and layers")
     parser.add_argument("--config", help="the level's flow config.mk, for the layers check")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--limits", help="default: signoff/LEVEL.limits.toml of this checkout")
     parser.add_argument("--checks", default="utilization,keepout,pins,macros,scan,layers,channels",
-                        help="comma-separated subset of the checks")
+                        help="comma-separated subset of the checks, and abstract")
     args = parser.parse_args()
 
     wanted = set(args.checks.split(","))
-    unknown = wanted - {"utilization", "keepout", "pins", "macros", "scan", "layers", "channels"}
+    unknown = wanted - {"utilization", "keepout", "pins", "macros", "scan", "layers", "channels", "abstract"}
     if unknown:
         sys.exit(f"check_floorplan: unknown checks {sorted(unknown)}")
+    if wanted - {"abstract"} and not args.def_file:
+        sys.exit("check_floorplan: these checks need --def")
+    if "abstract" in wanted and not args.abstract:
+        sys.exit("check_floorplan: the abstract check needs --abstract")
     if "layers" in wanted and not args.config:
         sys.exit("check_floorplan: the layers check needs --config")
-    if wanted & {"utilization", "keepout", "pins", "channels"}:
+    if wanted & {"utilization", "keepout", "pins", "channels"} or ("abstract" in wanted and args.level == "cid_top"):
         if not args.plan:
             sys.exit("check_floorplan: these checks need --plan")
     plan = json.loads(Path(args.plan).read_text()) if args.plan else {}
@@ -544,6 +743,9 @@ def main():
             check_layers(check, args.level, design, settings, tomllib.loads(Path(limits_path).read_text()))
         if "channels" in wanted and args.level == "cid_top":
             check_bank_channels(check, design, plan, sizes)
+    if "abstract" in wanted:
+        print(f"{args.level}: {args.abstract}")
+        check_abstract(check, args.level, read_abstract(args.abstract), plan)
 
     for failure in check.failures:
         print(f"FAIL {failure}")
