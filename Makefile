@@ -110,11 +110,19 @@ handoff: views-cid_top
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
 
-# Hand-off abstracts: pin sides of both levels and the top's open keep-out
+# Hand-off reports and the abstracts' check
+# The latency report goes to build/handoff/reports. The abstracts are checked in place: pin sides of both
+# levels and the top's open keep-out.
+HANDOFF_REPORTS := build/handoff/reports
 HANDOFF_LEF ?= build/handoff/lef
 HANDOFF_PLAN ?= $(BUILD)/plan/plan.json
+LATENCY_REPORT ?= $(HANDOFF_REPORTS)/latency.txt
 
-.PHONY: check-handoff-lef
+.PHONY: latency-report check-handoff-lef
+
+latency-report: latency-log
+	$(PYTHON) tests/latency/latency_report.py --log $(TEST_BUILD)/latency/latency.log \
+	  --files $(TEST_BUILD)/latency/files.f --out $(LATENCY_REPORT)
 
 check-handoff-lef:
 	@failed=""; \

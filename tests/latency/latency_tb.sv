@@ -18,6 +18,7 @@ module latency_probe;
   } dump_t;
 
   int    expected_edges = 8;
+  int    launch_shift = 0;
   string log_name = "latency.log";
 
   int    edge_count = 0;
@@ -26,7 +27,9 @@ module latency_probe;
   int    dumps [BANKS];
   int    latency_min [BANKS];
   int    latency_max [BANKS];
-  int    other_writes [BANKS];
+  int    latency_count [BANKS][WINDOW+1];
+  int    reset_clears [BANKS];
+  int    drain_clears [BANKS];
   int    despread_dumps = 0;
   int    mismatches = 0;
   string reports [$];
@@ -66,12 +69,17 @@ module latency_probe;
   logic [BANKS-1:0]      write_q;
   logic [BANKS-1:0][7:0] write_addr_i;
   logic [BANKS-1:0][7:0] write_addr_q;
+  logic [BANKS-1:0]      write_zero;
+  logic [BANKS-1:0]      bank_clearing;
 
 `define CID_PORT_A(bank) \
   assign write_i[bank] = cid_tb.dut.u_bank``bank.u_sram_i.u_macro.A_MEN & cid_tb.dut.u_bank``bank.u_sram_i.u_macro.A_WEN; \
   assign write_q[bank] = cid_tb.dut.u_bank``bank.u_sram_q.u_macro.A_MEN & cid_tb.dut.u_bank``bank.u_sram_q.u_macro.A_WEN; \
   assign write_addr_i[bank] = cid_tb.dut.u_bank``bank.u_sram_i.u_macro.A_ADDR; \
-  assign write_addr_q[bank] = cid_tb.dut.u_bank``bank.u_sram_q.u_macro.A_ADDR;
+  assign write_addr_q[bank] = cid_tb.dut.u_bank``bank.u_sram_q.u_macro.A_ADDR; \
+  assign write_zero[bank] = cid_tb.dut.u_bank``bank.u_sram_i.u_macro.A_DIN === '0 && \
+                            cid_tb.dut.u_bank``bank.u_sram_q.u_macro.A_DIN === '0; \
+  assign bank_clearing[bank] = cid_tb.dut.u_bank``bank.clearing;
 
   `CID_PORT_A(0)
   `CID_PORT_A(1)
@@ -107,6 +115,7 @@ module latency_probe;
     end
     if (dump.first_edge < latency_min[bank]) latency_min[bank] = dump.first_edge;
     if (dump.first_edge > latency_max[bank]) latency_max[bank] = dump.first_edge;
+    if (dump.first_edge >= 0 && dump.first_edge <= WINDOW) latency_count[bank][dump.first_edge]++;
     if (dump.writes != 1 || dump.first_edge != expected_edges) begin
       mismatch($sformatf("bank %0d addr %02h: dump of port %0d launched at edge %0d written %0d times, first after %0d edges",
                          bank, dump.addr, dump.port, dump.launch, dump.writes, dump.first_edge));
@@ -115,6 +124,7 @@ module latency_probe;
 
   initial begin
     void'($value$plusargs("latency_edges=%d", expected_edges));
+    void'($value$plusargs("latency_launch_shift=%d", launch_shift));
     void'($value$plusargs("latency_log=%s", log_name));
     for (int bank = 0; bank < BANKS; bank++) begin
       latency_min[bank] = 1 << 30;
@@ -130,6 +140,8 @@ module latency_probe;
   // The log starts at the first core reset: before it the bench holds test_mode high, which passes the
   // reset port around the synchronizer, and the registers are still unknown.
   bit reset_seen = 0;
+  int start_edge = -1;
+  realtime start_time;
 
   always @(negedge cid_tb.dut.core_clk) begin
     int write_edge;
@@ -138,6 +150,10 @@ module latency_probe;
     if (cid_tb.dut.core_rst_n === 1'b0) reset_seen = 1;
 
     if (reset_seen && cid_tb.dut.core_rst_n === 1'b1) begin
+      if (start_edge < 0) begin
+        start_edge = edge_count;
+        start_time = $realtime;
+      end
       for (int bank = 0; bank < BANKS; bank++) begin
         if (write_i[bank] !== write_q[bank] || (write_i[bank] === 1'b1 && write_addr_i[bank] !== write_addr_q[bank])) begin
           mismatch($sformatf("bank %0d: I and Q macros disagree at edge %0d (write %b %b, addr %h %h)",
@@ -156,7 +172,16 @@ module latency_probe;
               matched = 1;
             end
           end
-          if (!matched) other_writes[bank]++;
+          // A write that no dump claims is a clear: the reset clear while the bank says so, else the
+          // clear after a drain read. Both write zero.
+          if (!matched) begin
+            if (bank_clearing[bank] === 1'b1) reset_clears[bank]++;
+            else drain_clears[bank]++;
+            if (write_zero[bank] !== 1'b1) begin
+              mismatch($sformatf("bank %0d addr %02h: write at edge %0d that no dump claims is not zero",
+                                 bank, write_addr_i[bank], write_edge));
+            end
+          end
         end
 
         while (pending[bank].size() > 0 && write_edge - pending[bank][0].launch >= WINDOW) begin
@@ -169,7 +194,7 @@ module latency_probe;
           dump_t dump;
           dump.port = port;
           dump.addr = {dump_idx[port][10], dump_idx[port][9:3]};
-          dump.launch = edge_count;
+          dump.launch = edge_count + launch_shift;
           dump.despread = dump_despread[port];
           dump.writes = 0;
           dump.first_edge = 0;
@@ -181,8 +206,14 @@ module latency_probe;
     end
   end
 
+  int log_file;
+
+  function automatic void emit(string line);
+    $display("%s", line);
+    if (log_file != 0) $fdisplay(log_file, "%s", line);
+  endfunction
+
   final begin
-    int log_file;
     bit quiet_bank;
 
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -197,39 +228,35 @@ module latency_probe;
       $error("latency log not written");
     end
 
+    emit($sformatf("probe start edge %0d (%0.2f ns), the release of the first core reset", start_edge, start_time));
+    emit($sformatf("probe launch shift %0d edges", launch_shift));
+
     quiet_bank = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      string line;
       if (dumps[bank] == 0) begin
-        line = $sformatf("bank %0d dumps 0 latency min - max -", bank);
+        emit($sformatf("bank %0d dumps 0 latency min - max -", bank));
         quiet_bank = 1;
       end else begin
-        line = $sformatf("bank %0d dumps %0d latency min %0d max %0d", bank, dumps[bank], latency_min[bank],
-                         latency_max[bank]);
+        emit($sformatf("bank %0d dumps %0d latency min %0d max %0d", bank, dumps[bank], latency_min[bank],
+                       latency_max[bank]));
       end
-      $display("%s", line);
-      if (log_file != 0) $fdisplay(log_file, "%s", line);
+      for (int edges = 0; edges <= WINDOW; edges++) begin
+        if (latency_count[bank][edges] > 0) begin
+          emit($sformatf("bank %0d latency %0d dumps %0d", bank, edges, latency_count[bank][edges]));
+        end
+      end
+      emit($sformatf("bank %0d clears reset %0d drain %0d", bank, reset_clears[bank], drain_clears[bank]));
     end
 
-    begin
-      string line;
-      line = $sformatf("expected %0d edges, %0d despread dumps, %0d other writes (clears)", expected_edges,
-                       despread_dumps, other_writes.sum());
-      $display("%s", line);
-      if (log_file != 0) $fdisplay(log_file, "%s", line);
-    end
+    emit($sformatf("expected %0d edges, %0d despread dumps, %0d other writes (clears)", expected_edges,
+                   despread_dumps, reset_clears.sum() + drain_clears.sum()));
 
     if (mismatches == 0 && !quiet_bank && log_file != 0) begin
-      $display("LATENCY PASS");
-      $fdisplay(log_file, "LATENCY PASS");
+      emit("LATENCY PASS");
     end else begin
       if (quiet_bank) reports.push_front("a bank saw no dump");
-      foreach (reports[entry]) begin
-        $display("%s", reports[entry]);
-        if (log_file != 0) $fdisplay(log_file, "%s", reports[entry]);
-      end
-      $display("LATENCY FAIL (%0d mismatches)", mismatches);
-      if (log_file != 0) $fdisplay(log_file, "LATENCY FAIL (%0d mismatches)", mismatches);
+      foreach (reports[entry]) emit(reports[entry]);
+      emit($sformatf("LATENCY FAIL (%0d mismatches)", mismatches));
       $error("update-path latency check failed");
     end
     if (log_file != 0) $fclose(log_file);
