@@ -33,13 +33,13 @@ FLAT_LIBS_fast := $(FLAT_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # every session runs before the target fails.
 define flat_session
 { log=$(FLAT_BUILD)/$(1)_$(2).log; start=$$(date +%s%N); \
-  CID_FLAT_MODE=$(1) CID_FLAT_SDC=constraints/cid_top.$(1).sdc CID_FLAT_LIBS="$(FLAT_LIBS_$(2))" \
+  CID_FLAT_MODE=$(1) CID_FLAT_CORNER=$(2) CID_FLAT_SDC=constraints/cid_top.$(1).sdc CID_FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   CID_FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) CID_FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   CID_FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/cid_top/parasitics/$(FLAT_EXTRACTION_$(2)).spef \
   CID_FLAT_SLICE_SPEF=$(FLAT_SIGNOFF)/cid_slice/parasitics/$(FLAT_EXTRACTION_$(2)).spef \
   CID_FLAT_SLICES="$(FLAT_SLICES)" \
   $(LAYPNR) -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
-  grep -E '^(FAULT|SLACK|FLAT )' $$log | head -n 60; \
+  grep -E '^(FAULT|SLACK|FLAT )' $$log | head -n 100; \
   echo "flat timing $(1) $(2): exit $$status, $$(( ($$(date +%s%N) - start) / 1000000 )) ms, log $$log"; \
   [ $$status -eq 0 ] && grep -qx 'FLAT PASS' $$log; }
 endef
