@@ -20,6 +20,7 @@ proc verdict {} {
 
 # Inputs
 set mode $::env(CID_FLAT_MODE)
+set corner $::env(CID_FLAT_CORNER)
 set sdc_file $::env(CID_FLAT_SDC)
 set lib_files $::env(CID_FLAT_LIBS)
 set top_netlist $::env(CID_FLAT_TOP_NETLIST)
@@ -27,7 +28,8 @@ set slice_netlist $::env(CID_FLAT_SLICE_NETLIST)
 set top_spef $::env(CID_FLAT_TOP_SPEF)
 set slice_spef $::env(CID_FLAT_SLICE_SPEF)
 set slices $::env(CID_FLAT_SLICES)
-puts "mode $mode, slices $slices"
+puts "SESSION mode $mode corner $corner"
+puts "mode $mode, corner $corner, slices $slices"
 foreach file [concat $lib_files [list $top_netlist $slice_netlist $top_spef $slice_spef $sdc_file]] {
     puts "input $file"
     if {![file isfile $file]} {
@@ -179,7 +181,7 @@ foreach {check delay} {setup max hold min} {
         continue
     }
     lassign $found slack start end
-    lappend summary [format "%-17s %-5s %8.3f  %s -> %s" overall $check $slack $start $end]
+    lappend summary [format "%-8s %-8s %-5s %8.3f %s %s" design all $check $slack $start $end]
     if {$slack < 0} {
         fault "overall $check slack $slack ns, $start -> $end"
     }
@@ -188,8 +190,6 @@ report_tns -max -digits 3
 report_tns -min -digits 3
 
 # Slice boundaries
-# The budgets are set for hops between registers of the two levels. Every other path through the slice's
-# pins, such as one from or to a port of the top, is covered by the last pair of figures.
 set inside "^([join [lmap cell [get_cells -filter "ref_name == cid_slice" *] { get_full_name $cell }] |])/"
 set top_clock_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -204,22 +204,69 @@ foreach pin [all_registers -data_pins] {
     }
 }
 
+# Port groups of the slice. slice_id is strapped by tie cells at the top, and the two clock ports carry the
+# trees, so neither has a boundary path of its own.
+set port_groups {
+    sample  {^smp_}
+    control {^ctl_}
+    dump    {^dmp[01]_}
+    ring    {^ring_(si|so|en|upd|cap)$}
+    scan    {^(scan_in|scan_out)\[|^(scan_en|test_mode)$}
+    reset   {^(rst_n|ring_rst_n)$}
+}
+set untimed_ports {^(clk|ring_clk)$|^slice_id\[}
+
+# In shift mode the resets bypass their synchronizers and the constraints leave removal to the tester, so
+# the reset group has no hold path there. It is reported as untimed; any other group without a path fails.
+set untimed_checks {shift,reset,hold}
+
 foreach slice $slices {
     set inputs [get_pins $slice/* -filter "direction == input"]
     set outputs [get_pins $slice/* -filter "direction == output"]
+    set members [dict create]
+    foreach pin [concat $inputs $outputs] {
+        set port [regsub {^.*/} [get_full_name $pin] {}]
+        set found {}
+        dict for {group pattern} $port_groups {
+            if {[regexp $pattern $port]} {
+                lappend found $group
+            }
+        }
+        if {[llength $found] == 1} {
+            dict lappend members [lindex $found 0] $pin
+        } elseif {[llength $found] > 1 || ![regexp $untimed_ports $port]} {
+            fault "$slice/$port is in [llength $found] port groups"
+        }
+    }
+
+    # The budgets are set for hops between registers of the two levels; the groups take every path
+    # through their pins, from and to the top's ports too.
     set scopes [list \
         from-top [list -from $top_clock_pins -through $inputs] \
-        to-top [list -through $outputs -to $top_data_pins] \
-        any-pin [list -through [concat $inputs $outputs]]]
+        to-top [list -through $outputs -to $top_data_pins]]
+    dict for {group pattern} $port_groups {
+        if {![dict exists $members $group]} {
+            fault "$slice: no pin in port group $group"
+            continue
+        }
+        puts "GROUP $slice $group [llength [dict get $members $group]] pins"
+        lappend scopes $group [list -through [dict get $members $group]]
+    }
+
     foreach {scope options} $scopes {
         foreach {check delay} {setup max hold min} {
             set found [worst $delay {*}$options]
+            if {$found eq "" && "$mode,$scope,$check" in $untimed_checks} {
+                lappend summary [format "%-8s %-8s %-5s %8s - -" $slice $scope $check untimed]
+                continue
+            }
             if {$found eq ""} {
                 fault "$slice $scope $check: no constrained path"
+                lappend summary [format "%-8s %-8s %-5s %8s - -" $slice $scope $check none]
                 continue
             }
             lassign $found slack start end
-            lappend summary [format "%-17s %-5s %8.3f  %s -> %s" "$slice $scope" $check $slack $start $end]
+            lappend summary [format "%-8s %-8s %-5s %8.3f %s %s" $slice $scope $check $slack $start $end]
             if {$slack < 0} {
                 fault "$slice $scope $check slack $slack ns, $start -> $end"
             }
@@ -227,7 +274,7 @@ foreach slice $slices {
     }
 }
 
-puts "SUMMARY mode $mode"
+puts "SUMMARY mode $mode corner $corner"
 foreach line $summary {
     puts "SLACK $line"
 }
