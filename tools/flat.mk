@@ -1,12 +1,14 @@
 # Flat timing of the top with its four slices, run by the layout tool (laypnr) on flow/flat_timing.tcl
 
 LAYPNR ?= $(shell command -v laypnr)
+PYTHON ?= python3
 THREADS ?= 8
 FLAT_BUILD ?= build/flat
 FLAT_SIGNOFF ?= build/signoff
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_REPORT ?= build/handoff/reports/flat_timing.txt
 
 # The sign-off export of each layout keeps the antenna diodes that the parasitics name. The flow's own final
 # netlists leave them out, and the reader then misses 679 diode pins at the top and one in the slice.
@@ -30,7 +32,8 @@ FLAT_LIBS_fast := $(FLAT_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 .PHONY: flat-timing
 
 # One session a mode and corner. It fails on its exit status or on a log without the verdict line, and
-# every session runs before the target fails.
+# every session runs before the target fails. The report then gathers every session's slack lines, and
+# fails on one it cannot read or on a group that is missing.
 define flat_session
 { log=$(FLAT_BUILD)/$(1)_$(2).log; start=$$(date +%s%N); \
   CID_FLAT_MODE=$(1) CID_FLAT_CORNER=$(2) CID_FLAT_SDC=constraints/cid_top.$(1).sdc CID_FLAT_LIBS="$(FLAT_LIBS_$(2))" \
@@ -48,5 +51,7 @@ flat-timing:
 	@mkdir -p $(FLAT_BUILD)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)) || failed=1;)) \
+	$(PYTHON) flow/flat_report.py --logs $(FLAT_BUILD) --modes "$(FLAT_MODES)" --corners "$(FLAT_CORNERS)" \
+	  --slices "$(FLAT_SLICES)" --out $(FLAT_REPORT) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "flat timing: FAIL" >&2; exit 1; fi; \
 	echo "flat timing: PASS"
