@@ -107,18 +107,22 @@ handoff: views-cid_top
 	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
 	done
+	$(MAKE) handoff-reports
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
 
 # Hand-off reports and the abstracts' check
-# The latency report goes to build/handoff/reports. The abstracts are checked in place: pin sides of both
-# levels and the top's open keep-out.
+# The reports go to build/handoff/reports: the update-path latency of every bank from the bench, and flat
+# timing (flat-timing writes FLAT_REPORT there). The abstracts are checked in place: pin sides of both levels
+# and the top's open keep-out.
 HANDOFF_REPORTS := build/handoff/reports
 HANDOFF_LEF ?= build/handoff/lef
 HANDOFF_PLAN ?= $(BUILD)/plan/plan.json
 LATENCY_REPORT ?= $(HANDOFF_REPORTS)/latency.txt
 
-.PHONY: latency-report check-handoff-lef
+.PHONY: handoff-reports latency-report check-handoff-lef
+
+handoff-reports: latency-report flat-timing check-handoff-lef
 
 latency-report: latency-log
 	$(PYTHON) tests/latency/latency_report.py --log $(TEST_BUILD)/latency/latency.log \
