@@ -136,7 +136,7 @@ def main():
     lines = ["Flat timing of cid_top with its four slices", "=" * 43, ""]
     lines.append(f"Generator: {script.parent.name}/{script.name} on the logs of flow/flat_timing.tcl, checkout {commit}"
                  + (", with uncommitted changes" if changed else ""))
-    inputs = sorted({path for session in sessions.values() for path in session["inputs"]})
+    inputs = sorted({str(Path(path).absolute()) for session in sessions.values() for path in session["inputs"]})
     lines.append("Build: the netlists, parasitics, constraints and libraries that the sessions read")
     lines += [describe(path) for path in inputs]
     lines.append(f"Sessions: {', '.join(f'{mode} {corner}' for mode, corner in sessions)}, logs in "
