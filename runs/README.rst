@@ -156,3 +156,12 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,012,983 (top cells), 385,047 (slice)
+   * - 17
+     - both
+     - floorplan check at one point (fails on the layout of run 10, passes placed at the new outline); hand-off abstracts checked; latency and flat timing reports
+     - +0.193 flat
+     - 0
+     - +0.058 flat
+     - -
+     - -
+     - 367,282 (slice placed at the new outline)
