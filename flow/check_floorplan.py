@@ -136,8 +136,14 @@ def bbox(component, sizes):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
+# Coordinates are read in microns from integer database units, so an edge that abuts another can come out a
+# rounding step inside it: overlaps are taken from 1 nm on.
 def overlap(a, b):
-    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    if width < 0.001 or height < 0.001:
+        return 0.0
+    return width * height
 
 
 def area(box):
