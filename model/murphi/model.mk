@@ -7,7 +7,7 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 
-.PHONY: model model-tools
+.PHONY: model model-variants model-tools
 
 model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	@for name in $(MODEL_NAMES); do \
@@ -22,6 +22,12 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	    echo "model $$name: FAILED, trace in $(MODEL_BUILD)/$$name.log" >&2; exit 1; \
 	  fi; \
 	done
+
+# Each setting that breaks a rule must still fail, which shows that the
+# checks can fire.
+model-variants: | model-tools
+	@echo "model ring_handshake variants"
+	@sh model/murphi/variants.sh $(MODEL_BUILD)/variants
 
 model-tools:
 	@dpkg-query -W -f='$${Status}\n' rumur 2>/dev/null | grep -q 'install ok installed' || \

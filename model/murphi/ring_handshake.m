@@ -1,40 +1,47 @@
 -- Ring update and capture handshakes between ring_clk and core_clk
 
 const
-  SLICES: 2;
-
-  -- Host rule: ring_rst_n is not asserted while upd_busy is high.
-  NO_RING_RESET_WHEN_BUSY: true;
+  -- Core edges from ctl_load to the apply or discard decision.
+  CONFIG_SETTLE: 8;
 
   -- A core reset, with the bank clear after it in which the core answers no
-  -- handshake, spans at least this many ring_clk edges.
-  CORE_RESET_RING_STEPS: 2;
+  -- handshake, spans at least this many ring_clk edges and then this many
+  -- core_clk edges, which flush the core's synchronizers.
+  CORE_RESET_RING_STEPS: 3;
+  CORE_CLEAR_STEPS: 3;
 
   -- A ring reset spans at least this many core_clk edges.
-  RING_RESET_CORE_STEPS: 3;
+  RING_RESET_CORE_STEPS: 5;
 
   -- After a core reset the first beat of a carrier is held until the reload
   -- has been answered.
   FIRST_CARRIER_WAITS: true;
 
+  -- The reload request clears when an update is applied. True clears it
+  -- when the core sees the ring's request, even during the bank clear.
+  RELOAD_CLEARS_ON_REQUEST: false;
+
+  CORRUPT: 3;
+
 type
   Version: 0..2;
-  Status: 0..1;
-  Slice: 0..SLICES-1;
+  Config: 0..CORRUPT;
+  Node: enum { TopNode, SliceNode };
+  Settle: 1..CONFIG_SETTLE;
   Sync: record
     first: boolean;
     output: boolean;
+    moved: boolean;
   end;
 
 var
   -- ring domain
   ring_reset: boolean;
   ring_reset_steps: 0..RING_RESET_CORE_STEPS;
-  shift_cfg: Version;
-  shift_status: Status;
-  shadow: Version;
+  resetting: array[Node] of boolean;
+  shadow: array[Node] of Version;
+  ring_live: boolean;
   req: boolean;
-  upd_lost: boolean;
   cap_req: boolean;
   ack_sync: Sync;
   reload_sync: Sync;
@@ -43,44 +50,78 @@ var
   -- core domain
   core_reset: boolean;
   core_reset_steps: 0..CORE_RESET_RING_STEPS;
+  core_clear_steps: 0..CORE_CLEAR_STEPS;
   req_sync: Sync;
   cap_req_sync: Sync;
-  ring_reset_sync: Sync;
+  alive_sync: Sync;
   ack: boolean;
   reload: boolean;
-  cfg_taken: boolean;
-  copying: boolean;
-  copy_steps: 0..1;
-  slice_done: array[Slice] of boolean;
-  top_cfg: Version;
-  slice_cfg: array[Slice] of Version;
+  settling: boolean;
+  settle: Settle;
+  discard: boolean;
+  load_pulse: boolean;
+  apply_pulse: boolean;
+  start_pulse: boolean;
+  top_stage: Config;
+  top_work: Config;
+  carrier: boolean;
   cap_ack: boolean;
-  snapshot: Status;
-  live: Status;
+
+  -- slice boundary registers and configuration
+  slice_load: boolean;
+  slice_apply: boolean;
+  slice_start: boolean;
+  slice_stage: Config;
+  slice_work: Config;
 
   -- ghost state
   resets_armed: boolean;
   updates_armed: boolean;
+  offer: Version;
+  staged_offer: Version;
   served: boolean;
   update_owed: boolean;
   cap_served: boolean;
   copy_after_req: boolean;
+  reset_met_stage: boolean;
+  cfg_taken: boolean;
+  ring_reset_since_core_reset: boolean;
 
--- synchronizer step, a changed level arrives after one or two steps
-procedure sync_step(var s: Sync; source: boolean; fast: boolean);
+-- level into a synchronizer, marked when it changes between receiver edges
+procedure drive(var level: boolean; value: boolean; var s: Sync);
 begin
-  if fast then
-    s.output := source;
-  else
-    s.output := s.first;
+  if level != value then
+    s.moved := true;
   end;
-  s.first := source;
+  level := value;
 end;
 
-procedure sync_reset(var s: Sync; value: boolean);
+-- The ring's first edge after its reset comes a whole ring_clk period after
+-- the release, so a level that the core changes during the reset is stable
+-- by then.
+procedure drive_to_ring(var level: boolean; value: boolean; var s: Sync);
 begin
-  s.first := value;
-  s.output := value;
+  if level != value & !ring_reset then
+    s.moved := true;
+  end;
+  level := value;
+end;
+
+-- A level that changed since the last receiver edge may be sampled either
+-- way by the first stage, so a pulse between two edges may be caught. A
+-- stable level is always sampled.
+procedure sync_step(var s: Sync; source: boolean; other: boolean);
+begin
+  s.output := s.first;
+  s.first := source != other;
+  s.moved := false;
+end;
+
+procedure sync_reset(var s: Sync);
+begin
+  s.first := false;
+  s.output := false;
+  s.moved := false;
 end;
 
 function ring_busy(): boolean;
@@ -93,72 +134,82 @@ begin
   return cap_req | cap_ack_sync.output;
 end;
 
--- The core holds an update pending only while it sees req high.
 function core_pending(): boolean;
 begin
-  return req_sync.output & !ack;
+  return req_sync.output & !ack & alive_sync.output;
 end;
 
-function core_may_copy(): boolean;
+-- a copy taken while the node's reset is landing holds some reset bits
+function copy_shadow(n: Node): Config;
 begin
-  return !core_reset & (copying | (core_pending() & !ring_reset_sync.output));
-end;
-
-procedure write_shadow(value: Version);
-begin
-  assert !core_may_copy() "shadow changed while the core may copy it";
-  shadow := value;
+  if resetting[n] then
+    return CORRUPT;
+  else
+    return shadow[n];
+  end;
 end;
 
 procedure raise_req();
 begin
-  req := true;
+  drive(req, true, req_sync);
+  offer := shadow[TopNode];
   served := false;
 end;
 
 procedure drop_req();
 begin
-  req := false;
+  drive(req, false, req_sync);
   undefine served;
-  if copying then
+  undefine offer;
+  if settling then
     copy_after_req := false;
   end;
 end;
 
-procedure apply_ring_reset();
-begin
-  shift_cfg := 0;
-  shift_status := 0;
-  write_shadow(0);
-  drop_req();
-  upd_lost := false;
-  update_owed := false;
-  cap_req := false;
-  undefine cap_served;
-  sync_reset(ack_sync, false);
-  sync_reset(cap_ack_sync, false);
-  sync_reset(reload_sync, false);
-end;
-
--- the snapshot register keeps its value, the ring may be loading it
 procedure apply_core_reset();
 begin
-  sync_reset(req_sync, false);
-  sync_reset(cap_req_sync, false);
-  sync_reset(ring_reset_sync, true);
-  ack := false;
-  reload := true;
-  cfg_taken := false;
-  copying := false;
-  undefine copy_steps;
-  for i: Slice do
-    undefine slice_done[i];
-    slice_cfg[i] := 0;
-  end;
+  sync_reset(req_sync);
+  sync_reset(cap_req_sync);
+  sync_reset(alive_sync);
+  drive_to_ring(ack, false, ack_sync);
+  drive_to_ring(reload, true, reload_sync);
+  drive_to_ring(cap_ack, false, cap_ack_sync);
+  settling := false;
+  undefine settle;
+  undefine discard;
+  undefine top_stage;
+  undefine slice_stage;
+  undefine staged_offer;
   undefine copy_after_req;
-  top_cfg := 0;
-  cap_ack := false;
-  live := 0;
+  undefine reset_met_stage;
+  load_pulse := false;
+  apply_pulse := false;
+  start_pulse := false;
+  slice_load := false;
+  slice_apply := false;
+  slice_start := false;
+  carrier := false;
+  top_work := 0;
+  slice_work := 0;
+  cfg_taken := false;
+  ring_reset_since_core_reset := ring_reset;
+end;
+
+-- ring reset as it reaches one node
+procedure land_ring_reset(n: Node);
+begin
+  resetting[n] := false;
+  shadow[n] := 0;
+  if n = TopNode then
+    drive(ring_live, false, alive_sync);
+    drop_req();
+    update_owed := false;
+    drive(cap_req, false, cap_req_sync);
+    undefine cap_served;
+    sync_reset(ack_sync);
+    sync_reset(cap_ack_sync);
+    sync_reset(reload_sync);
+  end;
 end;
 
 startstate "power up"
@@ -169,20 +220,30 @@ begin
   ring_reset_steps := RING_RESET_CORE_STEPS;
   core_reset := true;
   core_reset_steps := CORE_RESET_RING_STEPS;
-  snapshot := 0;
+  core_clear_steps := 0;
+  ring_live := false;
+  req := false;
+  cap_req := false;
+  ack := false;
+  reload := false;
+  cap_ack := false;
   apply_core_reset();
-  apply_ring_reset();
+  for n: Node do
+    land_ring_reset(n);
+  end;
+  undefine offer;
 end;
 
 -- ring_clk edge with the host's port inputs
-ruleset operation: enum { Idle, Shift, Update, Capture };
-        fast_ack: boolean; fast_reload: boolean; fast_cap_ack: boolean do
+ruleset operation: enum { Idle, Update, Capture }; version: 1..2;
+        other_ack: boolean; other_reload: boolean; other_cap_ack: boolean do
 rule "ring step"
   !ring_reset &
+  (operation != Update -> version = 1) &
   (operation = Update -> updates_armed) &
-  (fast_ack -> ack_sync.first != ack) &
-  (fast_reload -> reload_sync.first != reload) &
-  (fast_cap_ack -> cap_ack_sync.first != cap_ack)
+  (other_ack -> ack_sync.moved) &
+  (other_reload -> reload_sync.moved) &
+  (other_cap_ack -> cap_ack_sync.moved)
 ==>
 var
   busy: boolean;
@@ -196,6 +257,8 @@ begin
   reload_seen := reload_sync.output;
   cap_ack_seen := cap_ack_sync.output;
 
+  drive(ring_live, true, alive_sync);
+
   -- update handshake
   if req & ack_seen then
     assert served "ack does not answer the current request";
@@ -204,20 +267,20 @@ begin
 
   accepted := false;
   switch operation
-  case Shift:
-    shift_cfg := shift_cfg % 2 + 1;
   case Update:
-    if busy then
-      upd_lost := true;
-    else
-      write_shadow(shift_cfg);
+    if !busy then
+      assert !(load_pulse | slice_load) | (settling & discard)
+        "ring_upd writes a shadow that a slice may copy";
+      for n: Node do
+        shadow[n] := version;
+      end;
       raise_req();
       accepted := true;
       update_owed := true;
     end;
   case Capture:
     if !capture_busy() then
-      cap_req := true;
+      drive(cap_req, true, cap_req_sync);
       cap_served := false;
     end;
   end;
@@ -230,14 +293,13 @@ begin
   -- capture handshake
   if cap_req & cap_ack_seen then
     assert cap_served "cap_ack does not answer the current capture";
-    shift_status := snapshot;
-    cap_req := false;
+    drive(cap_req, false, cap_req_sync);
     undefine cap_served;
   end;
 
-  sync_step(ack_sync, ack, fast_ack);
-  sync_step(reload_sync, reload, fast_reload);
-  sync_step(cap_ack_sync, cap_ack, fast_cap_ack);
+  sync_step(ack_sync, ack, other_ack);
+  sync_step(reload_sync, reload, other_reload);
+  sync_step(cap_ack_sync, cap_ack, other_cap_ack);
 
   if core_reset & core_reset_steps < CORE_RESET_RING_STEPS then
     core_reset_steps := core_reset_steps + 1;
@@ -245,100 +307,133 @@ begin
 end;
 end;
 
--- core_clk edge with the carrier's first beat and a status change
-ruleset start: boolean; change: boolean; early0: boolean; early1: boolean;
-        fast_req: boolean; fast_cap_req: boolean; fast_ring_reset: boolean do
+-- core_clk edge with the carrier's first beat and the end of its despread pass
+ruleset start: boolean; finish: boolean;
+        other_req: boolean; other_cap_req: boolean; other_alive: boolean do
 rule "core step"
-  !core_reset &
-  (start -> (!copying & (!FIRST_CARRIER_WAITS | cfg_taken |
-             (core_pending() & !ring_reset_sync.output)))) &
-  (early0 -> copying & copy_steps = 0 & !slice_done[0]) &
-  (early1 -> copying & copy_steps = 0 & !slice_done[1]) &
-  (fast_req -> req_sync.first != req) &
-  (fast_cap_req -> cap_req_sync.first != cap_req) &
-  (fast_ring_reset -> ring_reset_sync.first != ring_reset)
+  -- the skew of a ring reset between the nodes is below one core period
+  ((forall n: Node do !resetting[n] end) | ring_reset_steps = 0) &
+  (start -> (!core_reset & !settling & !carrier & !core_pending() &
+             (FIRST_CARRIER_WAITS -> !(reload & alive_sync.output)))) &
+  (finish -> !core_reset & carrier) &
+  (other_req -> req_sync.moved) &
+  (other_cap_req -> cap_req_sync.moved) &
+  (other_alive -> alive_sync.moved)
 ==>
 var
   req_seen: boolean;
   cap_req_seen: boolean;
-  may_copy: boolean;
-  done: boolean;
-  early: array[Slice] of boolean;
+  view_ok: boolean;
+  pending: boolean;
+  idle: boolean;
 begin
   req_seen := req_sync.output;
   cap_req_seen := cap_req_sync.output;
-  may_copy := core_pending() & !ring_reset_sync.output;
-  early[0] := early0;
-  early[1] := early1;
+  view_ok := req_seen & alive_sync.output;
+  pending := core_pending();
+  idle := !settling & !carrier;
 
-  -- slice copies one or two steps after the load bit
-  if copying then
-    done := true;
-    for i: Slice do
-      if !slice_done[i] & (early[i] | copy_steps = 1) then
-        slice_cfg[i] := shadow;
-        slice_done[i] := true;
-        assert slice_cfg[i] = top_cfg "slice copied a configuration other than the top's";
-      end;
-      done := done & slice_done[i];
+  if !core_reset then
+    -- slice boundary registers
+    if slice_load then
+      slice_stage := copy_shadow(SliceNode);
     end;
-    if done then
-      copying := false;
-      undefine copy_steps;
-      for i: Slice do
-        undefine slice_done[i];
-      end;
-      assert req "copy done with no request from the ring";
-      ack := true;
-      reload := false;
-      cfg_taken := true;
-      served := copy_after_req;
-      if copy_after_req then
-        update_owed := false;
-      end;
-      undefine copy_after_req;
-    else
-      copy_steps := 1;
+    if slice_apply then
+      slice_work := slice_stage;
+      undefine slice_stage;
     end;
-  elsif ack & !req_seen then
-    ack := false;
-  end;
+    slice_load := load_pulse;
+    slice_apply := apply_pulse;
+    slice_start := start_pulse;
+    load_pulse := false;
+    apply_pulse := false;
+    start_pulse := false;
 
-  -- first beat of a carrier
-  if start then
-    if may_copy then
-      top_cfg := shadow;
-      copying := true;
-      copy_steps := 0;
-      for i: Slice do
-        slice_done[i] := false;
+    -- settle check, then apply or discard
+    if settling then
+      discard := discard | !view_ok;
+      if settle = CONFIG_SETTLE then
+        if !discard then
+          assert !isundefined(staged_offer) & top_stage = staged_offer
+            "applied configuration was not offered by the ring";
+          top_work := top_stage;
+          apply_pulse := true;
+          drive_to_ring(ack, true, ack_sync);
+          drive_to_ring(reload, false, reload_sync);
+          cfg_taken := true;
+          served := copy_after_req;
+          if copy_after_req then
+            update_owed := false;
+          end;
+        else
+          undefine slice_stage;
+        end;
+        settling := false;
+        undefine settle;
+        undefine discard;
+        undefine top_stage;
+        undefine staged_offer;
+        undefine copy_after_req;
+        undefine reset_met_stage;
+      else
+        settle := settle + 1;
+      end;
+    elsif ack & !req_seen then
+      drive_to_ring(ack, false, ack_sync);
+    end;
+
+    -- staging, or the first beat of a carrier
+    if idle & pending then
+      assert !(apply_pulse | slice_apply) "staging while a slice has not applied";
+      top_stage := copy_shadow(TopNode);
+      load_pulse := true;
+      settling := true;
+      settle := 1;
+      discard := false;
+      if req then
+        staged_offer := offer;
+      else
+        undefine staged_offer;
       end;
       copy_after_req := req;
-    else
-      assert cfg_taken "carrier runs on the reset defaults";
+      reset_met_stage := ring_reset | !req;
+    elsif start then
+      if !cfg_taken then
+        assert ring_reset_since_core_reset "carrier runs on the reset defaults";
+      end;
+      carrier := true;
+      start_pulse := true;
     end;
-  end;
 
-  -- capture handshake
-  if cap_req_seen & !cap_ack then
-    assert !(cap_req & (cap_ack_sync.first | cap_ack_sync.output))
-      "snapshot rewritten while the ring may load it";
-    snapshot := live;
-    cap_ack := true;
-    if cap_req then
-      cap_served := true;
+    if finish then
+      carrier := false;
     end;
-  elsif cap_ack & !cap_req_seen then
-    cap_ack := false;
+
+    -- capture handshake
+    if cap_req_seen & !cap_ack then
+      assert !(!ring_reset & cap_req & (cap_ack_sync.first | cap_ack_sync.output))
+        "snapshot rewritten while the ring may load it";
+      drive_to_ring(cap_ack, true, cap_ack_sync);
+      if cap_req then
+        cap_served := true;
+      end;
+    elsif cap_ack & !cap_req_seen then
+      drive_to_ring(cap_ack, false, cap_ack_sync);
+    end;
+
+  elsif core_reset_steps = CORE_RESET_RING_STEPS &
+        core_clear_steps < CORE_CLEAR_STEPS then
+    core_clear_steps := core_clear_steps + 1;
   end;
 
-  if change then
-    live := 1 - live;
+  -- the reload register runs during the bank clear
+  if RELOAD_CLEARS_ON_REQUEST & req_seen then
+    drive_to_ring(reload, false, reload_sync);
   end;
 
-  sync_step(req_sync, req, fast_req);
-  sync_step(cap_req_sync, cap_req, fast_cap_req);
-  sync_step(ring_reset_sync, ring_reset, fast_ring_reset);
+  sync_step(req_sync, req, other_req);
+  sync_step(cap_req_sync, cap_req, other_cap_req);
+  sync_step(alive_sync, ring_live, other_alive);
 
   if ring_reset & ring_reset_steps < RING_RESET_CORE_STEPS then
     ring_reset_steps := ring_reset_steps + 1;
@@ -348,20 +443,35 @@ end;
 
 -- resets are asserted at any step and released after their minimum span
 rule "ring reset"
-  resets_armed & !ring_reset &
-  (NO_RING_RESET_WHEN_BUSY -> !ring_busy())
+  resets_armed & !ring_reset
 ==>
 begin
   ring_reset := true;
   ring_reset_steps := 0;
-  apply_ring_reset();
+  for n: Node do
+    resetting[n] := true;
+  end;
+  ring_reset_since_core_reset := true;
+  if settling then
+    reset_met_stage := true;
+  end;
   if core_reset then
     core_reset_steps := CORE_RESET_RING_STEPS;
   end;
 end;
 
+ruleset n: Node do
+rule "ring reset reaches a node"
+  resetting[n]
+==>
+begin
+  land_ring_reset(n);
+end;
+end;
+
 rule "ring reset release"
-  ring_reset & ring_reset_steps = RING_RESET_CORE_STEPS
+  ring_reset & ring_reset_steps = RING_RESET_CORE_STEPS &
+  forall n: Node do !resetting[n] end
 ==>
 begin
   ring_reset := false;
@@ -374,18 +484,21 @@ rule "core reset"
 begin
   core_reset := true;
   core_reset_steps := 0;
+  core_clear_steps := 0;
   apply_core_reset();
   if ring_reset then
-    ring_reset_steps := RING_RESET_CORE_STEPS;
+    core_reset_steps := CORE_RESET_RING_STEPS;
   end;
 end;
 
 rule "core reset release"
-  core_reset & core_reset_steps = CORE_RESET_RING_STEPS
+  core_reset & core_reset_steps = CORE_RESET_RING_STEPS &
+  core_clear_steps = CORE_CLEAR_STEPS
 ==>
 begin
   core_reset := false;
   undefine core_reset_steps;
+  undefine core_clear_steps;
 end;
 
 -- ghost switches for the liveness properties
@@ -403,17 +516,44 @@ begin
   updates_armed := false;
 end;
 
+invariant "no working configuration is corrupt"
+  top_work != CORRUPT & slice_work != CORRUPT;
+
 invariant "top and slices run one configuration"
-  (!copying & !core_reset) -> forall i: Slice do slice_cfg[i] = top_cfg end;
+  !(apply_pulse | slice_apply) -> slice_work = top_work;
+
+invariant "a carrier starts on one whole configuration"
+  slice_start -> (slice_work = top_work & top_work != CORRUPT);
 
 invariant "upd_busy covers every pending copy"
-  (!core_reset & (copying | core_pending()) & !ring_reset) -> ring_busy();
+  (!core_reset & !ring_reset &
+   (core_pending() | (settling & !reset_met_stage))) -> ring_busy();
 
 liveness "update handshake returns to idle with every update applied"
   !resets_armed & !updates_armed & !ring_reset & !core_reset &
   !req & !ack & !reload & !ack_sync.output & !req_sync.output &
-  cfg_taken & !update_owed;
+  (cfg_taken | ring_reset_since_core_reset) & !update_owed;
 
 liveness "capture handshake returns to idle"
   !resets_armed & !ring_reset & !core_reset & !cap_req & !cap_ack &
   !cap_ack_sync.output & !cap_req_sync.output;
+
+-- outcomes that the run must reach
+cover "ring reset lands on the top's copy"
+  settling & top_stage = CORRUPT;
+
+cover "ring reset lands on the slice's copy"
+  !isundefined(slice_stage) & slice_stage = CORRUPT;
+
+cover "staged update about to be discarded"
+  settling & settle = CONFIG_SETTLE & discard;
+
+cover "ring reset in the settle time, update still applied"
+  settling & settle = CONFIG_SETTLE & !discard & reset_met_stage &
+  req_sync.output & alive_sync.output;
+
+cover "update applied while the ring is reset"
+  apply_pulse & ring_reset;
+
+cover "carrier starts on the reset defaults with the ring reset"
+  slice_start & !cfg_taken;
