@@ -358,13 +358,16 @@ A core reset does not change the ring. A beat offered in the first cycle after
 the clear is accepted if the skid has room, and is discarded unless it is a
 first beat.
 
-Two rules keep the handshakes whole across a core reset, and both were found
-with the protocol model. The core answers no update or capture request until
-its bank clear is done (256 cycles, about 47 ``ring_clk`` cycles), because
-the ring may still act on an acknowledge raised before the reset. And a
-carrier does not start after a core reset until the ring has answered the
-reload, unless the ring itself is held in reset, in which case its shadows
-are the defaults that the core already holds. The status snapshot has no
+Three rules keep the handshakes whole across a core reset, and all were
+found with the protocol model. The core answers no update or capture request
+until its bank clear is done (256 cycles, about 47 ``ring_clk`` cycles),
+because the ring may still act on an acknowledge raised before the reset. A
+carrier does not start after a core reset until a configuration has been
+applied, unless the ring itself is held in reset, in which case its shadows
+are the defaults that the core already holds. And only an apply ends the
+reload request, because a request seen during the clear may be one that an
+acknowledge from before the reset is about to answer, and the ring would then
+never answer the reload. The status snapshot has no
 reset, so that a core reset cannot change it while the ring loads it.
 
 Ring reset alone
@@ -392,9 +395,9 @@ new configuration, never a mix:
 
 The staging edge cannot be seen at the ports, so the host learns the outcome
 from the apply count (status bits 63:62), which goes up by one at every
-apply and is cleared only by a core reset. A ring reset that discards the
-reload after a core reset leaves the core and the slices on the defaults,
-which are then also the shadows' values, so the reload counts as answered.
+apply and is cleared only by a core reset. After a core reset the reload
+stays requested until a configuration is applied, so a reload that a ring
+reset discards is answered again once the ring is out of reset.
 
 ``ring_upd`` and ``ring_cap`` in the first cycle after the release are
 accepted. The ring's reset synchronizer holds a ring reset for at least one

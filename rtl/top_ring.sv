@@ -200,8 +200,8 @@ module top_ring (
   // offered until the core has seen the ring reset released.
   assign config_pending = request_seen & ~ack & ring_alive & core_ready;
 
-  // The reload level is high from the core reset until the ring raises its
-  // request, so the next carrier takes the ring's shadow.
+  // The reload level is high from the core reset until a configuration is
+  // applied, so the next carrier takes the ring's shadows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
@@ -216,7 +216,9 @@ module top_ring (
 
       cap_ack <= cap_request_seen & (cap_ack | core_ready);
 
-      if (request_seen) begin
+      // A request seen during the bank clear may still be the one that an
+      // acknowledge from before the reset answers, so only an apply ends it.
+      if (config_apply) begin
         reload <= 1'b0;
       end
     end
