@@ -47,12 +47,19 @@ SLICE_HALO = 1.92
 # Pins
 PIN_PITCH_Y = 2.52
 # At 2.52 um the slice's 130 east pins filled 330 um of its edge, and global routing ran out of vertical
-# tracks just east of it (run 11). Nine tracks spread them over most of the edge.
-SLICE_PIN_PITCH_Y = 3.78
+# tracks just east of it (run 11). Eight tracks spread them over three quarters of the edge, and an even
+# count keeps the half-pitch offsets about the centre line on the track grid, so the plan stays symmetric.
+SLICE_PIN_PITCH_Y = 3.36
 PIN_PITCH_X = 1.92
 CLOCK_PIN_FROM_KEEPOUT = 10.08
 
 SPINE_UNITS = ["u_xbar", "u_peak", "u_despread", "u_seq", "u_ring"]
+
+# Routing room at the spine's two edges (um, percent of cell density)
+SPINE_WEST_STRIP = 240.0
+SPINE_WEST_DENSITY = 40
+MOUTH_DEPTH = 40.0
+MOUTH_DENSITY = 40
 
 BANK_MACRO = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 VITERBI_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -423,6 +430,20 @@ def write_top(out, layout_plan, ports):
     lines.append("# columns, and their buses then crossed the bank rows in the column gap and at the die edge.")
     spine_units = " ".join(f"{{^{unit}[./]}}" for unit in SPINE_UNITS)
     lines.append(f"cid_guide_region spine {tcl_box(layout_plan['spine'])} {{{spine_units}}}")
+    lines.append("")
+
+    lines.append("# Every captured dump fans out to all eight bank selectors, so the crossbar's wires run north and")
+    lines.append("# south along the slices, and the transports and drain returns meet at the channel mouths. Global")
+    lines.append("# routing ran one track short at both places, so the cells there are held to a lower density.")
+    spine = layout_plan["spine"]
+    strip = [spine[0], spine[1], spine[0] + SPINE_WEST_STRIP, spine[3]]
+    lines.append(f"create_blockage -region {tcl_box(strip)} -max_density {SPINE_WEST_DENSITY}")
+    for tile in layout_plan["tiles"]:
+        channel = tile["channel"]
+        if channel[0] > column_a:
+            continue
+        mouth = [channel[0] - MOUTH_DEPTH, channel[1], channel[0] + MOUTH_DEPTH, channel[3]]
+        lines.append(f"create_blockage -region {tcl_box(mouth)} -max_density {MOUTH_DENSITY}")
     lines.append("")
 
     lines.append("# Viterbi decisions, south strip, pins up")

@@ -1,9 +1,11 @@
 # Global routing resources of the top
 
 # Metal2 is crowded by the cells' pins and Metal3 by the SRAM pin escapes, so the router is steered up. With
-# a 0.65 share taken off Metal2 and 0.5 off Metal3, 88 tracks stayed over at the spine and the channel mouths.
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.4
+# a 0.65 share taken off Metal2 and 0.5 off Metal3, 88 tracks stayed over at the spine and the channel mouths,
+# and with 0.55 and 0.4 about 40 stayed, one track over on each edge, all of which detailed routing then
+# filled. With 0.45 and 0.3, and the spine's edges held to a lower cell density, 5 stayed (run 18).
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
