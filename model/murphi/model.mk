@@ -21,6 +21,9 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
 	    echo "model $$name: FAILED, trace in $(MODEL_BUILD)/$$name.log" >&2; exit 1; \
 	  fi; \
+	  if ! grep -Eq '^[[:space:]]*[1-9][0-9]* states' $(MODEL_BUILD)/$$name.log; then \
+	    echo "model $$name: FAILED, no state explored" >&2; exit 1; \
+	  fi; \
 	done
 
 # Each setting that breaks a rule must still fail, which shows that the

@@ -1,7 +1,10 @@
 -- Ring update and capture handshakes between ring_clk and core_clk
 
 const
-  -- Core edges from ctl_load to the apply or discard decision.
+  -- Core edges from ctl_load to the apply or discard decision. The RTL waits
+  -- 16; the model checks 8, since 16 runs past five minutes. A longer wait
+  -- only lets the flag catch more resets, each of which ends in a discard,
+  -- and 6 is the least that passes.
   CONFIG_SETTLE: 8;
 
   -- A core reset, with the bank clear after it in which the core answers no
