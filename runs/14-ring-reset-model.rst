@@ -97,12 +97,17 @@ statements are looser than the model:
   after a reset comes at least two ``ring_clk`` periods after the
   assertion, which the model does not take as margin.
 
-The ``top_ring`` RTL, which does not stage yet, clears its reload request
-whenever it sees the request, also during the bank clear. The model finds
-that this lets the first carrier after a core reset run on the defaults while
-the shadows hold another configuration. The reload must stay high until a
-configuration is applied after the core reset, or clear only on a request
-seen after the bank clear.
+The ``top_ring`` RTL of that time cleared its reload request whenever it saw
+the request, also during the bank clear. The model found that this lets the
+first carrier after a core reset run on the defaults while the shadows hold
+another configuration. The RTL now ends the reload only on an apply, which
+is the model's own rule (``RELOAD_CLEARS_ON_REQUEST`` false).
+
+The RTL settles for 16 cycles, as the specification now states. At 16 the
+model ran past the five-minute bound, so it checks 8: 6 is the least that
+passes, and a longer settle only lets the flag catch more resets, each of
+which ends in a discard. ``make model`` at 8 passes again with the reload
+rule above (950,132 states, 64 s).
 
 The model leaves out the shift registers, the status contents, ``upd_lost``,
 test mode and the clock ratio. Its ring steps come at any time, which is
