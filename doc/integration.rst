@@ -169,8 +169,9 @@ Configuration goes through the 240-bit ring. To change the configuration:
 
 The new settings apply between carriers, never inside one. After a core
 reset, wait for the sample links to become ready (the 256-cycle bank clear)
-before the first update or capture. Do not assert ``ring_rst_n`` while
-``upd_busy`` is high.
+before the first update or capture. ``ring_rst_n`` may be asserted at any
+time: an update that it meets is either applied whole or not at all, and the
+apply count in status bits 63:62 tells which.
 
 To read the status, raise ``ring_cap`` for one cycle, wait 6 ``ring_clk``
 cycles with ``ring_en`` low, and shift the 240 bits out of ``ring_so``.
