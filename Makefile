@@ -63,8 +63,8 @@ ci: model-test signoff-function slice-placed
 # places the slice by those views, and the GDS with the slices merged
 layout:
 	$(MAKE) synth-cid_slice synth-cid_top plan
-	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
-	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures
+	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice eco-cid_slice gds-cid_slice views-cid_slice
+	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top merge pictures
 
 # Supply feed points of the IR check: the chip's bumps on the top's TopMetal2 straps, and the top's TopMetal1
 # vias over the slice. The grid is fixed at the floorplan, so the placed top serves, and the slice's run can
@@ -91,13 +91,13 @@ SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 
 signoff:
 	$(MAKE) synth-cid_slice synth-cid_top plan
-	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
+	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice eco-cid_slice gds-cid_slice views-cid_slice
 	$(MAKE) place-cid_top
 	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	$(MAKE) supply-sources || failed="$$failed supply-sources"; \
 	$(SIGNOFF) run signoff/cid_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) \
 	  > $(SIGNOFF_LOGS)/cid_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
+	$(MAKE) cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
 	wait $$slice || failed="$$failed cid_slice"; \
 	tail -n 1 $(SIGNOFF_LOGS)/cid_slice.log; \
 	( for check in $(SIDE_CHECKS); do \

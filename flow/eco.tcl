@@ -1,0 +1,84 @@
+# Setup ECO on the routed database
+#
+# With extracted wires, the cells on paths that miss the margin are resized, the nets whose pins changed or
+# moved lose their wires and are routed again, and the result replaces 5_2_route.odb, so that filling and
+# the final stage run on it. Sizing, pin swaps and buffers leave the other wires as they are.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Extraction uses the nominal rules, which sign-off scales by 1.12 for the slow corner, so the margin covers
+# that and the hold cells that hold repair may still add.
+set margin $::env(CID_ECO_SETUP_MARGIN)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+proc cid_extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
+proc cid_report {label} {
+    puts "eco $label: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns,\
+          setup TNS [format %.3f [sta::total_negative_slack -max]] ns"
+}
+
+cid_extract $spef
+cid_report before
+
+if {[sta::worst_slack -max] >= $margin} {
+    puts "eco: every endpoint meets the setup margin of $margin ns; the routed database stays as it is"
+    exit
+}
+
+# Masters and places before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $margin -sequence "size swap buffer" -verbose
+detailed_placement
+check_placement
+
+# Every net on a cell that changed master or place is routed again
+set nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+    }
+}
+puts "eco: [dict size $nets] nets to route again"
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+cid_extract $spef
+cid_report after
+write_db $::env(RESULTS_DIR)/5_2_route.odb
