@@ -44,7 +44,7 @@ orfs_make = cd $(BUILD)/$(1)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth-cid_slice synth-cid_top plan place-cid_slice views-cid_slice views-cid_top place-cid_top cts-cid_slice cts-cid_top \
   check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top grt-cid_slice grt-cid_top route-cid_slice \
-  route-cid_top gds-cid_slice gds-cid_top merge pictures
+  route-cid_top eco-cid_slice eco-cid_top gds-cid_slice gds-cid_top merge pictures
 
 # A stamp holds the hashes of a step's inputs and is rewritten only when their content changes, so a step
 # is redone on new content and never on a newer date alone: content_stamp NAME FILES
@@ -155,6 +155,21 @@ route-cid_slice:
 
 route-cid_top:
 	$(call routing,cid_top,$(TOP_NETLIST),route,5_route,$(FROM_ROUTE))
+
+# Setup ECO on the routed database (flow/eco.tcl): resizing on the paths that miss the margin with extracted
+# wires, the touched nets routed again, 5_2_route.odb replaced, so that filling and the final stage follow it
+ECO_SETUP_MARGIN ?= 0.2
+
+define eco
+	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/eco.tcl CID_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+endef
+
+eco-cid_slice:
+	$(call eco,cid_slice,$(SLICE_NETLIST))
+
+eco-cid_top:
+	$(call eco,cid_top,$(TOP_NETLIST))
 
 # Final database, its DEF, netlist and GDS (the flow streams the GDS with KLayout), copied to LEVEL/final
 define final
