@@ -2,6 +2,7 @@
 """Write the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import math
 import sys
 import time
 from dataclasses import dataclass, replace
@@ -27,6 +28,26 @@ class Carrier:
     end_state: int = 0
     soft_shift: int = None
     gap: tuple = None
+    interferer: sig.CarrierSignal = None
+
+
+@dataclass
+class Boundary:
+    """A carrier whose winner sum lands just above 2^20 on I, with a small Q sum.
+
+    The burst at the start of the snapshot carries almost all of the winner's sum, and its
+    amplitude and the carrier phase are tuned until the sum lies in sum_i and sum_q. The weak
+    part after the burst carries most of the frame at a low SNR, so the decode fails with the
+    carrier phase 40 degrees (28 table steps) off either way.
+    """
+    signal: sig.CarrierSignal
+    phase_count: int
+    steps: tuple
+    winner_slice: int
+    soft_shift: int
+    sum_i: tuple = (1 << 20, (1 << 20) + 1500)
+    sum_q: tuple = (-40000, -20000)
+    check: str = "boundary"
 
 
 @dataclass
@@ -83,6 +104,11 @@ def noise(seed, *, code_seed, steps, phase_count, length, window_offset, gap, si
                                amplitude=0.0, sigma=sigma, host=host, seed=seed, length=length,
                                window_offset=window_offset)
     return Carrier(signal, phase_count, steps, None, "near", gap=gap)
+
+
+def interfered(entry, interferer):
+    entry.interferer = interferer
+    return entry
 
 
 def frame_balance(ident):
@@ -199,9 +225,16 @@ def build_cases():
                 phase_count=32, theta=140.0, flips=failing_flips(rng, base, 14), check="fail"),
     ])
 
-    inverted = Case("inverted", "Carrier phase 250 degrees, so the winner phase is 180 degrees "
-                    "off. The frame has 122 symbols of +1 and 144 of -1 and decodes through end "
-                    "state 63.", [
+    inverted = Case("inverted", "Three carriers whose winner phase is hard to get right. The "
+                    "first has carrier phase 250 degrees, so the winner phase is 180 degrees off. "
+                    "Its frame has 122 symbols of +1 and 144 of -1 and decodes through end state "
+                    "63. The second, at 45 degrees, wins in bank 2 with its sum on Q, and an "
+                    "interferer at -45 degrees and half its amplitude gives the best entry of "
+                    "banks 4 to 7, with a Q sum of the opposite sign. The third fades after a "
+                    "burst of 70 windows, which puts the winner sum just above 2^20 on I with "
+                    "about -30,000 on Q. Its weak "
+                    "part fails to decode with the carrier phase 40 degrees off either way, and "
+                    "the second carrier's 90 degrees off.", [
         carrier(pick_ident(rng, want_plus=122), 601, code_seed=0x2E7, tau=12, first_bin=-6000,
                 winner_slice=1, phase_count=24, theta=250.0, end_state=63),
     ])
@@ -241,6 +274,20 @@ def build_cases():
         carrier(ident(), 704, code_seed=1023, tau=37, first_bin=None, winner_slice=0,
                 phase_count=256, theta=30.0, length=64, steps=(0, 0, 0, 0), soft_shift=8,
                 **short))
+
+    # carriers for the winner phase, drawn after all the others
+    steps, doppler = bins(-3000, 1)
+    inverted.carriers += [
+        interfered(carrier(ident(), 602, code_seed=0x2E7, tau=10, first_bin=-3000, winner_slice=1,
+                           phase_count=16, theta=45.0),
+                   sig.CarrierSignal(ident=ident(), code_seed=0x2E7, tau=5, doppler=doppler,
+                                     theta=-45.0, amplitude=22.0, sigma=0.0, host=0.0,
+                                     seed=603)),
+        Boundary(sig.CarrierSignal(ident=ident(), code_seed=0x2E7, tau=9, doppler=doppler,
+                                   theta=-1.5, amplitude=20.0, sigma=90.0, host=0.0,
+                                   burst_windows=70, burst_amplitude=980.0, seed=610),
+                 phase_count=16, steps=steps, winner_slice=1, soft_shift=6),
+    ]
 
     tie_steps = (0, 3000, -9000, 20000)
     short_passes.carriers += [
@@ -336,6 +383,30 @@ def near_transmission(entry, config):
     raise RuntimeError("no near tie in the noise")
 
 
+def boundary_transmission(entry, config):
+    """Burst amplitude by bisection for the I sum, then the carrier phase for the Q sum."""
+    signal = entry.signal
+    for _ in range(8):
+        low, high = 0.5 * signal.burst_amplitude, 1.1 * signal.burst_amplitude
+        for _ in range(60):
+            signal = replace(signal, burst_amplitude=(low + high) / 2)
+            transmission = sig.generate(signal)
+            acquisition = cid.acquire(config, transmission.snapshot)
+            winner = acquisition.winner_h
+            sum_i, sum_q = acquisition.bank_i[winner], acquisition.bank_q[winner]
+            if sum_i < entry.sum_i[0]:
+                low = signal.burst_amplitude
+            elif sum_i > entry.sum_i[1]:
+                high = signal.burst_amplitude
+            else:
+                break
+        if entry.sum_q[0] <= sum_q <= entry.sum_q[1]:
+            return transmission
+        target = (entry.sum_q[0] + entry.sum_q[1]) / 2
+        signal = replace(signal, theta=signal.theta + math.degrees((target - sum_q) / sum_i) / 2)
+    raise RuntimeError("no burst amplitude and phase for the winner sum")
+
+
 def evaluate(entry, lanes):
     if isinstance(entry, Tie):
         assert entry.steps[0] == 0
@@ -352,8 +423,12 @@ def evaluate(entry, lanes):
                                    code_seed=signal.code_seed, doppler_steps=entry.steps)
         if entry.check == "near":
             transmission = near_transmission(entry, config)
+        elif entry.check == "boundary":
+            transmission = boundary_transmission(entry, config)
         else:
             transmission = sig.generate(signal)
+        if getattr(entry, "interferer", None) is not None:
+            transmission = sig.add_interferer(transmission, entry.interferer)
     if getattr(entry, "soft_shift", None) is not None:
         config = replace(config, soft_shift=entry.soft_shift)
     else:
@@ -380,6 +455,8 @@ def check(entry, config, transmission, result):
         return problems
 
     signal = entry.signal
+    if entry.check == "boundary":
+        return problems + boundary_problems(entry, config, transmission, result)
     true_h = 256 * entry.winner_slice + signal.tau
     if result.winner_h != true_h:
         problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
@@ -397,6 +474,57 @@ def check(entry, config, transmission, result):
         problems.append("ID not recovered")
     if entry.check == "fail" and not result.fail:
         problems.append("BCH decoder did not fail")
+    if getattr(entry, "interferer", None) is not None:
+        problems += interferer_problems(entry, config, transmission, result)
+    return problems
+
+
+def decode_at(config, transmission, result, phase_index):
+    dumps_i, dumps_q = cid.despread(config, transmission.snapshot, result.winner_h)
+    v_i, v_q = cid.symbol_sums(dumps_i, dumps_q, config.sym_windows)
+    soft = cid.soft_values(v_i, v_q, phase_index % 256, config.soft_shift)
+    decoded = cid.viterbi(soft)
+    return cid.bch_decode(cid.bits_to_frame(decoded.bits))
+
+
+def wrong_phase_decodes(config, transmission, result, turn):
+    """Whether the frame still decodes with the carrier phase turned by turn table steps either way."""
+    for phase_index in (result.phase_index + turn, result.phase_index - turn):
+        bch = decode_at(config, transmission, result, phase_index)
+        if not bch.fail and bch.ident == result.ident:
+            return True
+    return False
+
+
+def boundary_problems(entry, config, transmission, result):
+    problems = []
+    signal = entry.signal
+    winner = result.winner_h
+    sum_i = result.acquisition.bank_i[winner]
+    sum_q = result.acquisition.bank_q[winner]
+    if winner != 256 * entry.winner_slice + signal.tau:
+        problems.append(f"winner {winner} is not the true hypothesis")
+    if not entry.sum_i[0] <= sum_i <= entry.sum_i[1] or not entry.sum_q[0] <= sum_q <= entry.sum_q[1]:
+        problems.append(f"winner sum ({sum_i}, {sum_q}) outside its window")
+    if result.fail or result.ident != signal.ident or result.viterbi_frame != transmission.frame:
+        problems.append("ID not recovered without channel errors")
+    if wrong_phase_decodes(config, transmission, result, 28):
+        problems.append("the frame still decodes 40 degrees off")
+    return problems
+
+
+def interferer_problems(entry, config, transmission, result):
+    """The winner in banks 0 to 3, the best of banks 4 to 7 from the interferer, with its Q sum
+    against the winner's, and no decode 90 degrees off."""
+    problems = []
+    acquisition = result.acquisition
+    other = 256 * entry.winner_slice + entry.interferer.tau
+    if result.winner_h % 8 >= 4 or other % 8 < 4 or result.runner_h != other:
+        problems.append(f"winner {result.winner_h} and runner-up {result.runner_h} in the wrong banks")
+    if acquisition.bank_q[result.winner_h] * acquisition.bank_q[other] >= 0:
+        problems.append("the Q sums of the winner and the interferer have one sign")
+    if wrong_phase_decodes(config, transmission, result, 64):
+        problems.append("the frame still decodes 90 degrees off")
     return problems
 
 
