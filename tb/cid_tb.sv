@@ -1400,21 +1400,64 @@ module cid_tb;
     check(st_top(v)[61] == 1'b1, "the update sent with the ignored ring_cap waits (upd_busy)");
   endtask
 
+  // shifts only the top node's 128 bits, which then hold the image's top node
+  task automatic ring_shift_top(config_t c);
+    logic [239:0] v = ring_image(c);
+    for (int i = 112; i < RING_BITS; i++) begin
+      @(negedge ring_clock);
+      ring_si = v[i];
+      ring_en = 1'b1;
+    end
+    @(negedge ring_clock);
+    ring_en = 1'b0;
+    ring_si = 1'b0;
+  endtask
+
   // Both domains on scan_clk. A reset pulse between two edges cuts carrier 0 while its dumps of a
   // window travel to the banks, and every bank must read as unwritten after the clear. The copy
   // of carrier 0 behind it then decodes.
   task automatic run_test_clock();
     int target;
+    int t_upd;
+
+    // An update waits for the end of carrier 0. The ring reset just ahead of the core reset pulse
+    // drops the request while the core still sees it, and the reload must still follow.
+    while (!s_started[0]) @(posedge core_clock);
     ring_acquire();
+    ring_write(s_cfg[0], "update waiting for the end of carrier 0", t_upd);
+    shadow_model = s_cfg[0];
     target = (cur_n[0] / WINDOW + 2) * WINDOW - int'(s_cfg[0].window_offset);
     while (!all_links_past(0, 0, target)) @(posedge core_clock);
     repeat (DUMP_DELAY) @(posedge core_clock);
-    core_reset_pulse($sformatf("pulse between two edges, the dumps of beat %0d in the update path",
-                               target - 1));
+    @(posedge core_clock);
+    #(core_period * 0.05);
+    ring_rst_n = 1'b0;
+    shadow_model = RESET_CONFIG;
+    upd_lost_model = 1'b0;
+    $display("[%0d] ring reset asserted with the update waiting", cycle);
+    core_reset_assert($sformatf("pulse between two edges, the dumps of beat %0d in the update path",
+                                target - 1));
+    #(core_period * 0.2);
+    core_reset_end();
     pending_junk = '{0, 2, 1, 3};
     redirect_to = 1;
     redirect_pending = 1'b1;
+    repeat (3) @(negedge ring_clock);
+    ring_rst_n = 1'b1;
+
+    // The ring answers the reload at its release, so an update inside the clear is lost.
+    ring_shift_top(s_cfg[1]);
+    ring_update(t_upd);
+    upd_lost_model = 1'b1;
+    check(clear_watch == 4'hF && t_upd < release_cycle + CLEAR_CYCLES,
+          $sformatf("ring_upd %0d cycles after the core reset, inside the clear", t_upd - release_cycle));
     clear_read("after the clear that follows the reset pulse");
+
+    ring_acquire();
+    ring_write(s_cfg[1], "configuration of carrier 1 after the reload", t_upd);
+    note_update(s_cfg[1], t_upd);
+    ring_release();
+    repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
     s_start_hold[1] = 1'b0;
   endtask
 
