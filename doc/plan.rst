@@ -423,38 +423,113 @@ offering beats throughout. The limit is 160.
 Switch budget
 -------------
 
-The worst case is one-window passes at ``phase_count = 256``. With 32 lanes
-that is eight passes, and each bank holds 16 entries of every pass. A window
-takes 16 serializer cycles and leaves 16 idle, so the background drain keeps
-pace with every pass but the last, and the switch owes the last pass's 16
-entries per bank. Counted from the cycle after the last acquisition beat is
-released:
+The switch is longest at ``phase_count = 256``. With 32 lanes that is eight
+passes, and each bank holds 16 entries of every pass. A window takes 16
+serializer cycles and leaves 16 idle, so the background drain keeps pace with
+every pass but the last, and the switch owes the last pass's 16 entries per
+bank.
+
+The switch also holds the time that the last acquisition beat spends in its
+link's skid. That beat always ends a window, so the ingress releases it no
+earlier than ``WINDOW_SPACING`` cycles after the window-ending beat before it.
+When the last window holds a single beat, the link takes the last beat in the
+edge that releases the beat before it, and the last beat waits 32 edges. A
+pass of ``32m + 1`` beats at ``window_offset`` 0 ends this way, and so does
+any snapshot whose length and offset leave one beat after the last full
+window.
+
+Counted in edges from the one in which the links take the last acquisition
+beat to the one in which they take the first despread beat:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Edges
+   * - Skid, until ``WINDOW_SPACING`` after the release of the window-ending
+       beat before it
+     - 32
    * - Release register to the slice input register
      - 1
-   * - ``SLICE_LATENCY``, then the last window's 16 dump cycles
+   * - ``SLICE_LATENCY`` to serializer cycle 0, then the last window's other
+       15 dump cycles
      - 8 + 15
-   * - Update path to the last write, one more edge for finality
+   * - Update path to the last E8 write, then the sequencer marks the pass
+       final
      - 8 + 1
-   * - Last pass's 16 entries per bank, one drain token per cycle, E2 to E7
-     - 16 + 5
-   * - Peak input register, magnitude, per-bank compare, tree, winner
+   * - First drain token into E2, then the other 15 of the last pass's 16
+       entries per bank, one per cycle
+     - 1 + 15
+   * - Last token from E2 to the E7 read data register
+     - 5
+   * - Peak input register, magnitude, per-bank best, tree levels 1 and 2,
+       winner register
      - 6
-   * - ``ctl_start`` for the despread pass, then ``CODE_SETUP``
-     - 1 + 12
-   * - First despread beat accepted
+   * - ``ctl_start`` of the despread pass
      - 1
+   * - ``CODE_SETUP``, less the edge that the first despread beat spends in
+       the skid
+     - 11
+   * - Total
+     - 104
 
-The sum is about 80 cycles, well inside the limit of 160, and the bench's
-``test=switch_worst`` run measures it. At 48 lanes a window leaves only 8 idle
-cycles and the same count comes to about 140. At 64 lanes the windows have no
-idle cycles and the full drain alone passes 160, so ``LANES`` is 32, 40 or
-48.
+With a last window of ``r`` beats the skid takes ``33 - r`` edges, 1 for a
+full window. The last pass's share of the drain is smaller when
+``phase_count`` leaves it fewer entries: four tokens at ``phase_count`` 100
+instead of 16.
+
+A pass too short to hold a frame can wait longer. When the window-ending beat
+before the last one is itself held, because it ends the first window of a
+pass only a few beats long, the last beat waits behind it in the skid. The
+longest such wait, 51 edges, comes with passes of 3 beats at
+``window_offset`` 30, whose middle beat ends a window. With passes of 1 or 2
+beats the skid holds a whole pass, so a link takes the next pass's first beat
+ahead of that pass's set-up, and the count at the links no longer measures the
+switch.
+
+The status field ``switch_cycles`` counts from the release of the last
+acquisition beat to that of the first despread beat, one edge more than the
+third column below, and leaves out the skid. The bench measures at the links
+(run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - Skid
+     - Release to first despread beat taken
+     - ``switch_cycles`` at the links
+     - Status field
+   * - ``switch_worst``, passes of 32 and of 24 beats
+     - 1
+     - 72
+     - 73
+     - 73
+   * - ``workload`` carrier 1, last window of 5 beats at ``window_offset`` 5,
+       ``phase_count`` 100
+     - 28
+     - 60
+     - 88
+     - 61
+   * - ``switch_worst``, passes of 33 beats
+     - 32
+     - 72
+     - 104
+     - 73
+   * - ``switch_worst``, passes of 3 beats at ``window_offset`` 30
+     - 51
+     - 72
+     - 123
+     - 73
+
+Every case stays inside the limit of 160, and ``test=switch_worst`` measures
+the largest, 123. For a snapshot that holds a frame the worst case is 104.
+
+A build with ``LANES`` = 48 measured 85, 125, 104 and 137 on the four
+``switch_worst`` carriers (run 13). Its windows leave only 8 idle cycles, so
+with passes of 24 beats the background drain falls behind. At 64 lanes the
+windows have no idle cycles and the full drain alone passes 160, so ``LANES``
+is at most 48.
 
 Sizing
 ======

@@ -165,8 +165,14 @@ def build_cases():
     ])
 
     switch_worst = Case("switch_worst", "Passes of one 32-beat window, then of 24 beats, at "
-                        "phase_count 256, the longest drain at the context switch. The single window "
-                        "leaves 265 of the 266 soft values at zero, so the decoders return the "
+                        "phase_count 256, the longest drain at the context switch. The third "
+                        "carrier's passes of 33 beats end on a window of one beat, which the "
+                        "ingress holds until 32 cycles after the window before it. The fourth "
+                        "has passes of 3 beats with window_offset 30, so the middle beat ends a "
+                        "window and is held as well, and the last beat waits behind it in the "
+                        "link's skid. Its winner is the model's, not the carrier's true "
+                        "hypothesis, since 3 beats hold too little signal. So few windows leave "
+                        "almost all of the 266 soft values at zero, and the decoders return the "
                         "all-zero codeword (ID 0 with res_fail 0).", [
         carrier(ident(), 201, code_seed=0x0F3, tau=250, first_bin=0, winner_slice=1,
                 phase_count=256, theta=60.0, amplitude=80.0, sigma=10.0, host=150.0,
@@ -287,6 +293,14 @@ def build_cases():
                                    theta=-1.5, amplitude=20.0, sigma=90.0, host=0.0,
                                    burst_windows=70, burst_amplitude=980.0, seed=610),
                  phase_count=16, steps=steps, winner_slice=1, soft_shift=6),
+    ]
+    switch_worst.carriers += [
+        carrier(ident(), 203, code_seed=0x1D9, tau=228, first_bin=-700, winner_slice=3,
+                phase_count=256, theta=100.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=33, check="winner"),
+        carrier(ident(), 204, code_seed=0x1D9, tau=228, first_bin=-700, winner_slice=3,
+                phase_count=256, theta=100.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=3, window_offset=30, check="switch"),
     ]
 
     tie_steps = (0, 3000, -9000, 20000)
@@ -457,6 +471,8 @@ def check(entry, config, transmission, result):
     signal = entry.signal
     if entry.check == "boundary":
         return problems + boundary_problems(entry, config, transmission, result)
+    if entry.check == "switch":
+        return problems
     true_h = 256 * entry.winner_slice + signal.tau
     if result.winner_h != true_h:
         problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")

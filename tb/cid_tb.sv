@@ -385,7 +385,9 @@ module cid_tb;
     if (word(c, 1) < 1 || word(c, 1) > 256 || word(c, 2) < 1 || word(c, 2) > 32)
       fatal($sformatf("carrier %0d of the case has phase_count %0d, sym_windows %0d", c,
                       word(c, 1), word(c, 2)));
-    if (s_len[k] < 16 || s_base[k] < 0 || s_base[k] + s_len[k] > BEAT_MAX)
+    // With passes of 2 beats or fewer a link takes a whole pass into its skid ahead of the
+    // pass's set-up, and the switch measured at the links no longer means anything.
+    if (s_len[k] < 3 || s_base[k] < 0 || s_base[k] + s_len[k] > BEAT_MAX)
       fatal($sformatf("carrier %0d of the case has %0d beats from line %0d", c, s_len[k], s_base[k]));
     if (word(c, 10) != s_passes[k])
       fatal($sformatf("carrier %0d of the case sends %0d passes, LANES %0d gives %0d", c,
