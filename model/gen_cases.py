@@ -51,6 +51,36 @@ class Boundary:
 
 
 @dataclass
+class Sweep:
+    """One of three configurations that share a snapshot, for the ring reset run.
+
+    The snapshot holds one carrier for each configuration, in a slice of its own and on its
+    own code seed and step, and a stronger one on the ring's reset settings (seed 1023, step 0).
+    Each configuration's winner is its own carrier. A top on one configuration with all
+    slices on another, with any one slice on the reset settings, or with the slice of its own
+    carrier on another configuration, gives some other winner.
+    """
+    index: int
+    length: int = 64
+    check: str = "sweep"
+
+
+# top fields and slice settings of the sweep configurations and the ring's reset settings
+SWEEP_CONFIGS = [
+    dict(sym_windows=2, soft_shift=3, window_offset=5, code_seed=0x0B3,
+         doppler_steps=(-6000, -2000, 2000, 6000)),
+    dict(sym_windows=3, soft_shift=4, window_offset=13, code_seed=0x1E6,
+         doppler_steps=(-7000, -1000, 3000, 9000)),
+    dict(sym_windows=4, soft_shift=5, window_offset=21, code_seed=0x34D,
+         doppler_steps=(-5000, -3000, 1000, 7000)),
+]
+RESET_SETTINGS = dict(sym_windows=1, soft_shift=8, window_offset=0, code_seed=1023,
+                      doppler_steps=(0, 0, 0, 0))
+SWEEP_CARRIERS = [(1, 40, 60.0), (2, 90, 60.0), (3, 150, 60.0)]
+SWEEP_RESET_CARRIER = (200, 120.0)
+
+
+@dataclass
 class Tie:
     """Two carriers in slice 0's bin whose hypotheses end within a few LSB of each other.
 
@@ -248,7 +278,14 @@ def build_cases():
     reset = Case("reset", "Two carriers that decode and a short one (96 beats, winner only) for "
                  "the reset and test clock runs. A fourth runs on the ring's reset settings "
                  "(phase_count 256, code seed 1023, steps 0) in 64-beat passes, and its winner is "
-                 "slice 0 at phase 37 by the tie rule, since the four bins are alike.", [
+                 "slice 0 at phase 37 by the tie rule, since the four bins are alike. Three "
+                 "more share one 64-beat snapshot for the ring reset sweep, on configurations A, "
+                 "B and C (phase_count 256, each with its own window offset, soft shift, symbol "
+                 "length, code seed and steps). The snapshot holds a carrier for each in slice "
+                 "1, 2 or 3 and a stronger one on the reset settings, so each configuration wins "
+                 "at its own carrier (h = 296, 602 and 918). A top on one configuration with all "
+                 "slices on another, with any one slice on the reset settings, or with its "
+                 "carrier's slice on another configuration, gives another winner.", [
         carrier(ident(), 701, code_seed=0x0A6, tau=11, first_bin=-4000, winner_slice=3,
                 phase_count=16, theta=55.0),
         carrier(ident(), 702, code_seed=0x39C, tau=28, first_bin=2500, winner_slice=0,
@@ -302,6 +339,8 @@ def build_cases():
                 phase_count=256, theta=100.0, amplitude=80.0, sigma=10.0, host=150.0,
                 length=3, window_offset=30, check="switch"),
     ]
+
+    reset.carriers += [Sweep(index) for index in range(len(SWEEP_CONFIGS))]
 
     tie_steps = (0, 3000, -9000, 20000)
     short_passes.carriers += [
@@ -421,7 +460,75 @@ def boundary_transmission(entry, config):
     raise RuntimeError("no burst amplitude and phase for the winner sum")
 
 
+def sweep_config(settings, length, top=None):
+    top = settings if top is None else top
+    return cid.CarrierConfig(pass_length=length, phase_count=256, sym_windows=top["sym_windows"],
+                             soft_shift=top["soft_shift"], window_offset=top["window_offset"],
+                             code_seed=settings["code_seed"],
+                             doppler_steps=settings["doppler_steps"])
+
+
+def sweep_transmission(length):
+    """The three configurations' carriers and the one on the reset settings, in one snapshot."""
+    tau, amplitude = SWEEP_RESET_CARRIER
+    transmission = sig.generate(sig.CarrierSignal(
+        ident=0, code_seed=1023, tau=tau, doppler=0.0, theta=20.0, amplitude=amplitude,
+        sigma=20.0, host=100.0, length=length, seed=905))
+    for settings, (winner_slice, tau, amplitude) in zip(SWEEP_CONFIGS, SWEEP_CARRIERS):
+        transmission = sig.add_interferer(transmission, sig.CarrierSignal(
+            ident=0, code_seed=settings["code_seed"], tau=tau,
+            doppler=settings["doppler_steps"][winner_slice], theta=70.0 * winner_slice,
+            amplitude=amplitude, sigma=0.0, host=0.0, length=length, seed=905 + winner_slice))
+    return transmission
+
+
+def mixed_winner(top, slices, snapshot):
+    """Winner with the top fields of one configuration and each slice on its own settings."""
+    bank_i = [0] * 1024
+    bank_q = [0] * 1024
+    for s, settings in enumerate(slices):
+        acquisition = cid.acquire(sweep_config(settings, len(snapshot), top), snapshot)
+        for h in range(256 * s, 256 * s + 256):
+            bank_i[h] = acquisition.bank_i[h]
+            bank_q[h] = acquisition.bank_q[h]
+    return cid.peak_search(bank_i, bank_q, 256)
+
+
+def sweep_problems(entry, transmission):
+    """Winners of whole configurations and of mixes that a ring reset could leave."""
+    problems = []
+    snapshot = transmission.snapshot
+    names = "ABC"
+    whole = []
+    for index, settings in enumerate(SWEEP_CONFIGS):
+        winner_slice, tau, _ = SWEEP_CARRIERS[index]
+        winner = mixed_winner(settings, [settings] * 4, snapshot)
+        whole.append(winner)
+        if winner != 256 * winner_slice + tau:
+            problems.append(f"configuration {names[index]} wins at {winner}")
+    others = SWEEP_CONFIGS + [RESET_SETTINGS]
+    for index, top in enumerate(SWEEP_CONFIGS):
+        mixes = []
+        for other in others:
+            if other is not top:
+                mixes.append([other] * 4)
+        for s in range(4):
+            mixes.append([RESET_SETTINGS if j == s else top for j in range(4)])
+        own = SWEEP_CARRIERS[index][0]
+        for other in SWEEP_CONFIGS:
+            if other is not top:
+                mixes.append([other if j == own else top for j in range(4)])
+        for slices in mixes:
+            if mixed_winner(top, slices, snapshot) == whole[index]:
+                problems.append(f"a mix with top {names[index]} still wins at {whole[index]}")
+    return problems
+
+
 def evaluate(entry, lanes):
+    if isinstance(entry, Sweep):
+        config = sweep_config(SWEEP_CONFIGS[entry.index], entry.length)
+        transmission = sweep_transmission(entry.length)
+        return config, transmission, cid.run_carrier(config, transmission.snapshot, lanes)
     if isinstance(entry, Tie):
         assert entry.steps[0] == 0
         config = cid.CarrierConfig(pass_length=entry.length, phase_count=entry.phase_count,
@@ -455,6 +562,8 @@ def check(entry, config, transmission, result):
     problems = []
     if result.acquisition.lane_saturations or result.acquisition.dump_saturations:
         problems.append("saturation in a lane or a dump")
+    if isinstance(entry, Sweep):
+        return problems + (sweep_problems(entry, transmission) if entry.index == 0 else [])
     if isinstance(entry, Tie):
         gap = tie_gap(entry, config, transmission.snapshot)
         if not entry.gap[0] <= gap <= entry.gap[1]:

@@ -4,7 +4,7 @@
 module cid_tb;
   import cid_pkg::*;
 
-  localparam int SCHED_MAX = 16;
+  localparam int SCHED_MAX = 40;
   localparam int CFG_WORDS = 1 + 16 * 64;
   localparam int BEAT_MAX = 1 << 18;
   localparam int OVR_MAX = 8;
@@ -27,6 +27,17 @@ module cid_tb;
 
   // ring cycles from a ring_cap to a second one that falls after the load but inside the handshake
   localparam int CAP_AGAIN = 4;
+
+  // Ring reset sweep over an update to the idle core. The coarse steps are whole ring cycles from
+  // the edge that takes ring_upd. The fine steps are core cycles around the staging edge, the
+  // third core edge after that ring edge: two synchronizer edges and the staging register.
+  localparam int SWEEP_CASE = 4;
+  localparam int SWEEP_COARSE = 9;
+  localparam int SWEEP_FINE_FIRST = -4;
+  localparam int SWEEP_FINE_LAST = 12;
+  localparam int SWEEP_TRIALS = SWEEP_COARSE + SWEEP_FINE_LAST - SWEEP_FINE_FIRST + 1;
+  localparam int STAGE_EDGE = 3;
+  localparam int RING_RESET_HOLD = 3;
 
   typedef struct packed {
     logic [8:0]       phase_count;
@@ -261,6 +272,9 @@ module cid_tb;
 
   // ring access
   bit ring_busy = 1'b0;
+
+  // ring reset sweep
+  int sweep_first = -1;
 
   // bookkeeping
   int errors = 0;
@@ -1324,6 +1338,185 @@ module cid_tb;
     ring_rst_n = 1'b1;
     repeat (reset_sync + RELOAD_RING_CYCLES) @(negedge ring_clock);
     ring_release();
+
+    ring_reset_sweep();
+  endtask
+
+  // ring reset sweep
+
+  function automatic config_t case_config(int c);
+    config_t v;
+    v.phase_count = 9'(word(c, 1));
+    v.sym_windows = 6'(word(c, 2));
+    v.soft_shift = 4'(word(c, 3));
+    v.window_offset = 5'(word(c, 4));
+    v.code_seed = 10'(word(c, 5));
+    for (int s = 0; s < 4; s++) v.doppler[s] = 16'(word(c, 6 + s));
+    return v;
+  endfunction
+
+  // Status capture whose shift-out loads the next image at the same time
+  task automatic ring_exchange(logic [239:0] image, output logic [239:0] v, output int t_cap);
+    ring_capture(t_cap);
+    v = '0;
+    for (int i = 0; i < RING_BITS; i++) begin
+      @(negedge ring_clock);
+      ring_en = 1'b1;
+      ring_si = image[i];
+      @(posedge ring_clock);
+      v[i] = ring_so;
+    end
+    @(negedge ring_clock);
+    ring_en = 1'b0;
+    ring_si = 1'b0;
+  endtask
+
+  // The configuration that the last carrier ran on, from a capture after it. The top reads back
+  // its working configuration, and the winner shows the slices' settings, because each of the
+  // case's three configurations finds its own carrier and a mix finds another. Returns the
+  // index of the configuration, or -1 when the top is on neither candidate or the slices are not
+  // on the top's.
+  function automatic int sweep_outcome(logic [239:0] v, int old_index, int new_index,
+                                       config_t cfg [3], int winner [3], string tag);
+    logic [127:0] top = st_top(v);
+    int found = -1;
+    bit ok = 1'b1;
+    foreach (cfg[i])
+      if ((i == old_index || i == new_index) && top[21:0] == working_image(cfg[i])) found = i;
+    if (!check_quiet(found >= 0,
+                     $sformatf("%s: working configuration %h, neither the old %h nor the new %h",
+                               tag, top[21:0], working_image(cfg[old_index]),
+                               working_image(cfg[new_index]))))
+      ok = 1'b0;
+    else if (!check_quiet(top[31:22] == 10'(winner[found]),
+                          $sformatf("%s: winner_h %0d on a top in configuration %0d, expected %0d: the slices run on other settings",
+                                    tag, top[31:22], found, winner[found])))
+      ok = 1'b0;
+    if (!check_quiet(top[61:60] == 2'b00,
+                     $sformatf("%s: upd_busy %b upd_lost %b after the ring reset", tag, top[61],
+                               top[60])))
+      ok = 1'b0;
+    for (int s = 0; s < 4; s++)
+      if (!check_quiet(st_slice(v, s) == {2'(s), RESET_CONFIG.code_seed, RESET_CONFIG.doppler[s]},
+                       $sformatf("%s: slice %0d node %h after the ring reset", tag, s,
+                                 st_slice(v, s))))
+        ok = 1'b0;
+    return ok ? found : -1;
+  endfunction
+
+  // One update of the idle core with a ring reset at the given step, then a carrier on whatever
+  // configuration the core and the slices have kept. The shift register already holds the image.
+  task automatic sweep_trial(int k, bit fine, int step);
+    realtime now;
+    realtime upd_edge;
+    realtime stage_edge;
+    realtime reset_at;
+    int t_upd;
+    int t_reset;
+
+    @(negedge ring_clock);
+    now = $realtime;
+    upd_edge = now + 1.5 * ring_period;
+    stage_edge = ($floor(upd_edge / core_period - 0.5) + 1.5 + (STAGE_EDGE - 1)) * core_period;
+    reset_at = fine ? stage_edge + (step + 0.1) * core_period
+                    : upd_edge + (step + 0.5) * ring_period;
+    fork
+      begin
+        #(reset_at - now);
+        ring_rst_n = 1'b0;
+        t_reset = cycle;
+      end
+    join_none
+    @(negedge ring_clock);
+    ring_upd = 1'b1;
+    @(posedge ring_clock);
+    t_upd = cycle;
+    @(negedge ring_clock);
+    ring_upd = 1'b0;
+    while ($realtime < reset_at) @(negedge ring_clock);
+    shadow_model = RESET_CONFIG;
+    upd_lost_model = 1'b0;
+    repeat (RING_RESET_HOLD) @(negedge ring_clock);
+    ring_rst_n = 1'b1;
+    $display("[%0d] sweep trial %0d: ring_upd taken in cycle %0d, ring reset in cycle %0d (%s %0d)",
+             cycle, k - sweep_first, t_upd, t_reset, fine ? "core cycles from the staging edge"
+                                                          : "ring cycles from the ring_upd edge",
+             step);
+    repeat (reset_sync + RELOAD_RING_CYCLES) @(negedge ring_clock);
+
+    cfg_done[k] = 1'b1;
+    s_start_hold[k] = 1'b0;
+    // The last despread beat can wait up to WINDOW_SPACING cycles in the skid before the status
+    // takes the carrier's winner.
+    while (!carrier_ended(k)) @(posedge core_clock);
+    repeat (10) @(negedge ring_clock);
+  endtask
+
+  // A ring reset may meet an update at any point, and the core and every slice must then run
+  // on either the whole old or the whole new configuration. Each trial updates the idle core and
+  // resets the ring at a later step, and the capture ahead of the next trial reads what the
+  // carrier in between ran on. That capture shifts the next image in before the outcome is
+  // known, so the trials rotate over three configurations, and the next image always differs
+  // from both candidates of the trial before.
+  task automatic ring_reset_sweep();
+    config_t cfg [3];
+    int winner [3];
+    logic [239:0] v;
+    int t_upd;
+    int t_cap;
+    int old_index = 0;
+    int new_index = 0;
+    int next_index;
+    int found;
+    int olds = 0;
+    int news = 0;
+    string tag;
+
+    for (int i = 0; i < 3; i++) begin
+      cfg[i] = case_config(SWEEP_CASE + i);
+      winner[i] = word(SWEEP_CASE + i, 11);
+    end
+    while (winner_q.size() != 0 || !winner_done[3]) @(posedge core_clock);
+    ring_acquire();
+    ring_write(cfg[0], "configuration A ahead of the ring reset sweep", t_upd);
+    note_update(cfg[0], t_upd);
+    repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
+
+    for (int t = 0; t <= SWEEP_TRIALS; t++) begin
+      next_index = 3 - old_index - new_index;
+      if (t == 0) next_index = 1;
+      ring_exchange(ring_image(cfg[next_index]), v, t_cap);
+      if (t > 0) begin
+        tag = $sformatf("sweep trial %0d", t - 1);
+        found = sweep_outcome(v, old_index, new_index, cfg, winner, tag);
+        if (found >= 0) begin
+          $display("[%0d] %s: core and slices on the %s configuration", cycle, tag,
+                   found == old_index ? "old" : "new");
+          if (found == old_index) olds++;
+          else news++;
+          old_index = found;
+        end else begin
+          // an update with no reset puts the core and the slices back on a known configuration
+          ring_update(t_upd);
+          repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
+          old_index = next_index;
+          next_index = (next_index + 1) % 3;
+          ring_shift_in(ring_image(cfg[next_index]), 1'b0);
+        end
+      end else begin
+        check(st_top(v)[21:0] == working_image(cfg[0]) && st_top(v)[61] == 1'b0,
+              "configuration A in force ahead of the sweep");
+      end
+      if (t == SWEEP_TRIALS) break;
+      new_index = next_index;
+      if (t < SWEEP_COARSE) sweep_trial(sweep_first + t, 1'b0, t);
+      else sweep_trial(sweep_first + t, 1'b1, SWEEP_FINE_FIRST + t - SWEEP_COARSE);
+    end
+    check(olds + news == SWEEP_TRIALS,
+          $sformatf("ring reset sweep: %0d trials, %0d on the old configuration, %0d on the new",
+                    SWEEP_TRIALS, olds, news));
+    add_change(t_cap, t_cap, -1, cfg[old_index]);
+    ring_release();
   endtask
 
   task automatic run_config();
@@ -1502,6 +1695,15 @@ module cid_tb;
         s_custom_cfg[1] = 1'b1;
         s_custom_cfg[3] = 1'b1;
         s_start_hold[3] = 1'b1;
+        if (file_carriers < SWEEP_CASE + 3) fatal("the case has no sweep configurations");
+        sweep_first = n_sched;
+        for (int t = 0; t < SWEEP_TRIALS; t++) begin
+          int k = add_carrier(SWEEP_CASE);
+          s_custom_cfg[k] = 1'b1;
+          s_start_hold[k] = 1'b1;
+          s_check_result[k] = 1'b0;
+          s_check_winner[k] = 1'b0;
+        end
       end
       "short_passes": begin
         // the tie at lane 17 first, while the lane registers still hold their power-on values
