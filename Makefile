@@ -13,7 +13,7 @@ SIGNOFF_CORES ?= 12
 SIGNOFF_OUT := build/signoff
 LEVELS := cid_slice cid_top
 
-.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout signoff handoff
+.PHONY: help ci model-test cases signoff-function signoff-early slice-placed layout supply-sources signoff handoff
 
 help:
 	@echo "make ci                 the checks that continuous integration runs"
@@ -27,6 +27,7 @@ help:
 	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
 	@echo "make layout             both levels from the RTL to GDS, the slice's views, the merged GDS, pictures"
+	@echo "make supply-sources     IR feed points of both levels from their DEFs, into signoff/*.supply.toml"
 	@echo "make signoff            make layout, then the sign-off command and the project's checks on it"
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff"
 
@@ -65,21 +66,52 @@ layout:
 	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
 	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures
 
-# The sign-off command on both levels, the slice first (the top's levels check reads the slice's run), then
-# the project's own checks on the final databases: flat timing, scan shift through every chain, the
-# four-state reset check, the latency log, utilization and channel density. Every step runs; the target
-# fails if any step failed, and names them.
-SIGNOFF_CHECKS := flat-timing scan-shift-cid_top reset-x-check latency-log check-cid_slice check-cid_top
+# Supply feed points of the IR check: the chip's bumps on the top's TopMetal2 straps, and the top's TopMetal1
+# vias over the slice. The grid is fixed at the floorplan, so the placed top serves, and the slice's run can
+# start before the top is routed. The files are committed, and a new layout rewrites them before sign-off.
+SUPPLY_PITCH ?= 200
 
-signoff: layout
-	@failed=""; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed="$$failed $$level"; \
-	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check SCAN_STAGE=6_final FLOORPLAN_STAGE=6_final || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+supply-sources:
+	mkdir -p $(BUILD)/supply
+	$(PYTHON) flow/supply_sources.py --top-def $(call orfs_results,cid_top)/3_place.def \
+	  --slice-def $(BUILD)/cid_slice/final/cid_slice.def --plan $(BUILD)/plan/plan.json --pitch $(SUPPLY_PITCH) \
+	  --top-out signoff/cid_top.supply.toml --slice-out signoff/cid_slice.supply.toml \
+	  --summary $(BUILD)/supply/summary.json
+
+# The sign-off command on both levels, then the project's own checks on the final databases: flat timing,
+# scan shift through every chain, the four-state reset check, the latency log, utilization and channel
+# density. The slice's run goes on while the top is routed, and the top's run starts after it, since its
+# levels check reads the slice's report. The checks that need no sign-off output run beside the top's run,
+# and flat timing, which reads its extraction, after it. Every step runs; the target fails if any step
+# failed, and names them. SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_CORES ?= 6
+SIDE_CHECKS := scan-shift-cid_top reset-x-check latency-log check-cid_slice check-cid_top
+SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
+
+signoff:
+	$(MAKE) synth-cid_slice synth-cid_top plan
+	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice gds-cid_slice views-cid_slice
+	$(MAKE) place-cid_top
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
+	$(MAKE) supply-sources || failed="$$failed supply-sources"; \
+	$(SIGNOFF) run signoff/cid_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) \
+	  > $(SIGNOFF_LOGS)/cid_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) cts-cid_top grt-cid_top route-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
+	wait $$slice || failed="$$failed cid_slice"; \
+	tail -n 1 $(SIGNOFF_LOGS)/cid_slice.log; \
+	( for check in $(SIDE_CHECKS); do \
+	    $(MAKE) $$check SCAN_STAGE=6_final FLOORPLAN_STAGE=6_final THREADS=2 SIM_THREADS=2 \
+	      > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check; \
+	  done > $(SIGNOFF_LOGS)/side_failed.txt ) & side=$$!; \
+	$(SIGNOFF) run signoff/cid_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/cid_top.log 2>&1 \
+	  || failed="$$failed cid_top"; \
+	tail -n 1 $(SIGNOFF_LOGS)/cid_top.log; \
+	wait $$side; failed="$$failed $$(cat $(SIGNOFF_LOGS)/side_failed.txt | tr '\n' ' ')"; \
+	$(MAKE) flat-timing > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || failed="$$failed flat-timing"; \
+	tail -n 1 $(SIGNOFF_LOGS)/flat-timing.log; \
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed" >&2; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # Hand-off views for chip integration, from the final databases and the sign-off runs' exports and
@@ -107,5 +139,31 @@ handoff: views-cid_top
 	  done; \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
 	done
+	$(MAKE) handoff-reports
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+
+# Hand-off reports and the abstracts' check
+# The reports go to build/handoff/reports: the update-path latency of every bank from the bench, and flat
+# timing (flat-timing writes FLAT_REPORT there). The abstracts are checked in place: pin sides of both levels
+# and the top's open keep-out.
+HANDOFF_REPORTS := build/handoff/reports
+HANDOFF_LEF ?= build/handoff/lef
+HANDOFF_PLAN ?= $(BUILD)/plan/plan.json
+LATENCY_REPORT ?= $(HANDOFF_REPORTS)/latency.txt
+
+.PHONY: handoff-reports latency-report check-handoff-lef
+
+handoff-reports: latency-report flat-timing check-handoff-lef
+
+latency-report: latency-log
+	$(PYTHON) tests/latency/latency_report.py --log $(TEST_BUILD)/latency/latency.log \
+	  --files $(TEST_BUILD)/latency/files.f --out $(LATENCY_REPORT)
+
+check-handoff-lef:
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/check_floorplan.py --level $$level --plan $(HANDOFF_PLAN) --abstract $(HANDOFF_LEF)/$$level.lef \
+	    --checks abstract || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-handoff-lef: failed:$$failed" >&2; exit 1; fi

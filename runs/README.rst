@@ -156,3 +156,21 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,012,983 (top cells), 385,047 (slice)
+   * - 16
+     - both
+     - static IR drop on the bump plan (top) and the top's vias (slice): top 0.240%, slice 0.036%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 17
+     - both
+     - floorplan check at one point (fails on the layout of run 10, passes placed at the new outline); hand-off abstracts checked; latency and flat timing reports
+     - +0.193 flat
+     - 0
+     - +0.058 flat
+     - -
+     - -
+     - 367,282 (slice placed at the new outline)
