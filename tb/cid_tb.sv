@@ -4,7 +4,7 @@
 module cid_tb;
   import cid_pkg::*;
 
-  localparam int SCHED_MAX = 40;
+  localparam int SCHED_MAX = 48;
   localparam int CFG_WORDS = 1 + 16 * 64;
   localparam int BEAT_MAX = 1 << 18;
   localparam int OVR_MAX = 8;
@@ -32,9 +32,9 @@ module cid_tb;
   // the edge that takes ring_upd. The fine steps are core cycles around the staging edge, the
   // third core edge after that ring edge: two synchronizer edges and the staging register.
   localparam int SWEEP_CASE = 4;
-  localparam int SWEEP_COARSE = 9;
+  localparam int SWEEP_COARSE = 11;
   localparam int SWEEP_FINE_FIRST = -4;
-  localparam int SWEEP_FINE_LAST = 12;
+  localparam int SWEEP_FINE_LAST = 20;
   localparam int SWEEP_TRIALS = SWEEP_COARSE + SWEEP_FINE_LAST - SWEEP_FINE_FIRST + 1;
   localparam int STAGE_EDGE = 3;
   localparam int RING_RESET_HOLD = 3;
@@ -908,6 +908,28 @@ module cid_tb;
     return 1'b1;
   endfunction
 
+  // Applies since the last core reset at cycle t, -1 while one may be in progress. Every change
+  // of the working configuration is one apply, the reload after a core reset among them.
+  function automatic int applies_at(int t);
+    int latest;
+    int k;
+    int count = 0;
+    for (int i = 0; i < n_change; i++) begin
+      latest = change_until[i];
+      k = change_after[i];
+      if (latest < 0) begin
+        if (!carrier_ended(k)) return count;
+        latest = max_of(end_t[k]);
+        if (latest < change_from[i]) latest = change_from[i];
+        latest += TAKE_CYCLES;
+      end
+      if (change_from[i] > t + 16) return count;
+      if (latest >= t - 16) return -1;
+      if (change_from[i] >= reset_cycle) count++;
+    end
+    return count;
+  endfunction
+
   function automatic void check_status(logic [239:0] v, int t_cap, int epoch, string tag);
     logic [127:0] top = st_top(v);
     int bad = 0;
@@ -916,8 +938,6 @@ module cid_tb;
     string got;
     last_status = v;
 
-    if (!check_quiet(top[63:62] == 2'b00, $sformatf("%s: status bits 63:62 %b", tag, top[63:62])))
-      bad++;
     if (!check_quiet(top[58] == 1'b0, $sformatf("%s: xbar_conflict set", tag))) bad++;
     if (!check_quiet(top[60] == upd_lost_model,
                      $sformatf("%s: upd_lost %b, expected %b", tag, top[60], upd_lost_model)))
@@ -957,6 +977,11 @@ module cid_tb;
                                              tag, b, lo, hi, UPDATE_LATENCY)))
           bad++;
       end
+      e = applies_at(t_cap);
+      if (e >= 0 && !check_quiet(top[63:62] == 2'(e),
+                                 $sformatf("%s: apply_count %0d, expected %0d", tag, top[63:62],
+                                           e % 4)))
+        bad++;
       if (working_at(t_cap, work)
           && !check_quiet(top[21:0] == working_image(work),
                           $sformatf("%s: working configuration %h, expected %h", tag, top[21:0],
@@ -1377,7 +1402,8 @@ module cid_tb;
   // index of the configuration, or -1 when the top is on neither candidate or the slices are not
   // on the top's.
   function automatic int sweep_outcome(logic [239:0] v, int old_index, int new_index,
-                                       config_t cfg [3], int winner [3], string tag);
+                                       config_t cfg [3], int winner [3], int applies,
+                                       string tag);
     logic [127:0] top = st_top(v);
     int found = -1;
     bit ok = 1'b1;
@@ -1391,6 +1417,11 @@ module cid_tb;
     else if (!check_quiet(top[31:22] == 10'(winner[found]),
                           $sformatf("%s: winner_h %0d on a top in configuration %0d, expected %0d: the slices run on other settings",
                                     tag, top[31:22], found, winner[found])))
+      ok = 1'b0;
+    if (found >= 0 && !check_quiet(top[63:62] == 2'(applies + (found == new_index ? 1 : 0)),
+                                   $sformatf("%s: apply_count %0d after %0d, on the %s configuration",
+                                             tag, top[63:62], applies % 4,
+                                             found == new_index ? "new" : "old")))
       ok = 1'b0;
     if (!check_quiet(top[61:60] == 2'b00,
                      $sformatf("%s: upd_busy %b upd_lost %b after the ring reset", tag, top[61],
@@ -1406,12 +1437,11 @@ module cid_tb;
 
   // One update of the idle core with a ring reset at the given step, then a carrier on whatever
   // configuration the core and the slices have kept. The shift register already holds the image.
-  task automatic sweep_trial(int k, bit fine, int step);
+  task automatic sweep_trial(int k, bit fine, int step, output int t_upd);
     realtime now;
     realtime upd_edge;
     realtime stage_edge;
     realtime reset_at;
-    int t_upd;
     int t_reset;
 
     @(negedge ring_clock);
@@ -1470,6 +1500,8 @@ module cid_tb;
     int found;
     int olds = 0;
     int news = 0;
+    int applies = 0;
+    int t_trial = 0;
     string tag;
 
     for (int i = 0; i < 3; i++) begin
@@ -1488,34 +1520,40 @@ module cid_tb;
       ring_exchange(ring_image(cfg[next_index]), v, t_cap);
       if (t > 0) begin
         tag = $sformatf("sweep trial %0d", t - 1);
-        found = sweep_outcome(v, old_index, new_index, cfg, winner, tag);
+        found = sweep_outcome(v, old_index, new_index, cfg, winner, applies, tag);
+        applies = int'(st_top(v)[63:62]);
         if (found >= 0) begin
           $display("[%0d] %s: core and slices on the %s configuration", cycle, tag,
                    found == old_index ? "old" : "new");
           if (found == old_index) olds++;
-          else news++;
+          else begin
+            news++;
+            add_change(t_trial, t_trial + TAKE_CYCLES, -1, cfg[found]);
+          end
           old_index = found;
         end else begin
           // an update with no reset puts the core and the slices back on a known configuration
           ring_update(t_upd);
+          add_change(t_upd, t_upd + TAKE_CYCLES, -1, cfg[next_index]);
+          applies++;
           repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
           old_index = next_index;
           next_index = (next_index + 1) % 3;
           ring_shift_in(ring_image(cfg[next_index]), 1'b0);
         end
       end else begin
+        applies = int'(st_top(v)[63:62]);
         check(st_top(v)[21:0] == working_image(cfg[0]) && st_top(v)[61] == 1'b0,
               "configuration A in force ahead of the sweep");
       end
       if (t == SWEEP_TRIALS) break;
       new_index = next_index;
-      if (t < SWEEP_COARSE) sweep_trial(sweep_first + t, 1'b0, t);
-      else sweep_trial(sweep_first + t, 1'b1, SWEEP_FINE_FIRST + t - SWEEP_COARSE);
+      if (t < SWEEP_COARSE) sweep_trial(sweep_first + t, 1'b0, t, t_trial);
+      else sweep_trial(sweep_first + t, 1'b1, SWEEP_FINE_FIRST + t - SWEEP_COARSE, t_trial);
     end
     check(olds + news == SWEEP_TRIALS,
           $sformatf("ring reset sweep: %0d trials, %0d on the old configuration, %0d on the new",
                     SWEEP_TRIALS, olds, news));
-    add_change(t_cap, t_cap, -1, cfg[old_index]);
     ring_release();
   endtask
 
