@@ -156,6 +156,15 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,012,983 (top cells), 385,047 (slice)
+   * - 13
+     - both
+     - bench: mutants (top 29 of 30, slice 28 of 30), switch_cycles 123 at most, ring reset sweep over an update
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - 16
      - both
      - static IR drop on the bump plan (top) and the top's vias (slice): top 0.240%, slice 0.036%

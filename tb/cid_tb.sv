@@ -1443,6 +1443,7 @@ module cid_tb;
     realtime stage_edge;
     realtime reset_at;
     int t_reset;
+    string unit;
 
     @(negedge ring_clock);
     now = $realtime;
@@ -1468,10 +1469,9 @@ module cid_tb;
     upd_lost_model = 1'b0;
     repeat (RING_RESET_HOLD) @(negedge ring_clock);
     ring_rst_n = 1'b1;
+    unit = fine ? "core cycles from the staging edge" : "ring cycles from the ring_upd edge";
     $display("[%0d] sweep trial %0d: ring_upd taken in cycle %0d, ring reset in cycle %0d (%s %0d)",
-             cycle, k - sweep_first, t_upd, t_reset, fine ? "core cycles from the staging edge"
-                                                          : "ring cycles from the ring_upd edge",
-             step);
+             cycle, k - sweep_first, t_upd, t_reset, unit, step);
     repeat (reset_sync + RELOAD_RING_CYCLES) @(negedge ring_clock);
 
     cfg_done[k] = 1'b1;
