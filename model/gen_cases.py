@@ -2,6 +2,7 @@
 """Write the testbench cases in tests/cases from the reference model."""
 
 import argparse
+import math
 import sys
 import time
 from dataclasses import dataclass, replace
@@ -27,6 +28,56 @@ class Carrier:
     end_state: int = 0
     soft_shift: int = None
     gap: tuple = None
+    interferer: sig.CarrierSignal = None
+
+
+@dataclass
+class Boundary:
+    """A carrier whose winner sum lands just above 2^20 on I, with a small Q sum.
+
+    The burst at the start of the snapshot carries almost all of the winner's sum, and its
+    amplitude and the carrier phase are tuned until the sum lies in sum_i and sum_q. The weak
+    part after the burst carries most of the frame at a low SNR, so the decode fails with the
+    carrier phase 40 degrees (28 table steps) off either way.
+    """
+    signal: sig.CarrierSignal
+    phase_count: int
+    steps: tuple
+    winner_slice: int
+    soft_shift: int
+    sum_i: tuple = (1 << 20, (1 << 20) + 1500)
+    sum_q: tuple = (-40000, -20000)
+    check: str = "boundary"
+
+
+@dataclass
+class Sweep:
+    """One of three configurations that share a snapshot, for the ring reset run.
+
+    The snapshot holds one carrier for each configuration, in a slice of its own and on its
+    own code seed and step, and a stronger one on the ring's reset settings (seed 1023, step 0).
+    Each configuration's winner is its own carrier. A top on one configuration with all
+    slices on another, with any one slice on the reset settings, or with the slice of its own
+    carrier on another configuration, gives some other winner.
+    """
+    index: int
+    length: int = 64
+    check: str = "sweep"
+
+
+# top fields and slice settings of the sweep configurations and the ring's reset settings
+SWEEP_CONFIGS = [
+    dict(sym_windows=2, soft_shift=3, window_offset=5, code_seed=0x0B3,
+         doppler_steps=(-6000, -2000, 2000, 6000)),
+    dict(sym_windows=3, soft_shift=4, window_offset=13, code_seed=0x1E6,
+         doppler_steps=(-7000, -1000, 3000, 9000)),
+    dict(sym_windows=4, soft_shift=5, window_offset=21, code_seed=0x34D,
+         doppler_steps=(-5000, -3000, 1000, 7000)),
+]
+RESET_SETTINGS = dict(sym_windows=1, soft_shift=8, window_offset=0, code_seed=1023,
+                      doppler_steps=(0, 0, 0, 0))
+SWEEP_CARRIERS = [(1, 40, 60.0), (2, 90, 60.0), (3, 150, 60.0)]
+SWEEP_RESET_CARRIER = (200, 120.0)
 
 
 @dataclass
@@ -85,6 +136,11 @@ def noise(seed, *, code_seed, steps, phase_count, length, window_offset, gap, si
     return Carrier(signal, phase_count, steps, None, "near", gap=gap)
 
 
+def interfered(entry, interferer):
+    entry.interferer = interferer
+    return entry
+
+
 def frame_balance(ident):
     _, coded = cid.frame_symbols(ident)
     return coded.count(0)
@@ -139,8 +195,14 @@ def build_cases():
     ])
 
     switch_worst = Case("switch_worst", "Passes of one 32-beat window, then of 24 beats, at "
-                        "phase_count 256, the longest drain at the context switch. The single window "
-                        "leaves 265 of the 266 soft values at zero, so the decoders return the "
+                        "phase_count 256, the longest drain at the context switch. The third "
+                        "carrier's passes of 33 beats end on a window of one beat, which the "
+                        "ingress holds until 32 cycles after the window before it. The fourth "
+                        "has passes of 3 beats with window_offset 30, so the middle beat ends a "
+                        "window and is held as well, and the last beat waits behind it in the "
+                        "link's skid. Its winner is the model's, not the carrier's true "
+                        "hypothesis, since 3 beats hold too little signal. So few windows leave "
+                        "almost all of the 266 soft values at zero, and the decoders return the "
                         "all-zero codeword (ID 0 with res_fail 0).", [
         carrier(ident(), 201, code_seed=0x0F3, tau=250, first_bin=0, winner_slice=1,
                 phase_count=256, theta=60.0, amplitude=80.0, sigma=10.0, host=150.0,
@@ -199,9 +261,16 @@ def build_cases():
                 phase_count=32, theta=140.0, flips=failing_flips(rng, base, 14), check="fail"),
     ])
 
-    inverted = Case("inverted", "Carrier phase 250 degrees, so the winner phase is 180 degrees "
-                    "off. The frame has 122 symbols of +1 and 144 of -1 and decodes through end "
-                    "state 63.", [
+    inverted = Case("inverted", "Three carriers whose winner phase is hard to get right. The "
+                    "first has carrier phase 250 degrees, so the winner phase is 180 degrees off. "
+                    "Its frame has 122 symbols of +1 and 144 of -1 and decodes through end state "
+                    "63. The second, at 45 degrees, wins in bank 2 with its sum on Q, and an "
+                    "interferer at -45 degrees and half its amplitude gives the best entry of "
+                    "banks 4 to 7, with a Q sum of the opposite sign. The third fades after a "
+                    "burst of 70 windows, which puts the winner sum just above 2^20 on I with "
+                    "about -30,000 on Q. Its weak "
+                    "part fails to decode with the carrier phase 40 degrees off either way, and "
+                    "the second carrier's 90 degrees off.", [
         carrier(pick_ident(rng, want_plus=122), 601, code_seed=0x2E7, tau=12, first_bin=-6000,
                 winner_slice=1, phase_count=24, theta=250.0, end_state=63),
     ])
@@ -209,7 +278,14 @@ def build_cases():
     reset = Case("reset", "Two carriers that decode and a short one (96 beats, winner only) for "
                  "the reset and test clock runs. A fourth runs on the ring's reset settings "
                  "(phase_count 256, code seed 1023, steps 0) in 64-beat passes, and its winner is "
-                 "slice 0 at phase 37 by the tie rule, since the four bins are alike.", [
+                 "slice 0 at phase 37 by the tie rule, since the four bins are alike. Three "
+                 "more share one 64-beat snapshot for the ring reset sweep, on configurations A, "
+                 "B and C (phase_count 256, each with its own window offset, soft shift, symbol "
+                 "length, code seed and steps). The snapshot holds a carrier for each in slice "
+                 "1, 2 or 3 and a stronger one on the reset settings, so each configuration wins "
+                 "at its own carrier (h = 296, 602 and 918). A top on one configuration with all "
+                 "slices on another, with any one slice on the reset settings, or with its "
+                 "carrier's slice on another configuration, gives another winner.", [
         carrier(ident(), 701, code_seed=0x0A6, tau=11, first_bin=-4000, winner_slice=3,
                 phase_count=16, theta=55.0),
         carrier(ident(), 702, code_seed=0x39C, tau=28, first_bin=2500, winner_slice=0,
@@ -241,6 +317,30 @@ def build_cases():
         carrier(ident(), 704, code_seed=1023, tau=37, first_bin=None, winner_slice=0,
                 phase_count=256, theta=30.0, length=64, steps=(0, 0, 0, 0), soft_shift=8,
                 **short))
+
+    # carriers for the winner phase, drawn after all the others
+    steps, doppler = bins(-3000, 1)
+    inverted.carriers += [
+        interfered(carrier(ident(), 602, code_seed=0x2E7, tau=10, first_bin=-3000, winner_slice=1,
+                           phase_count=16, theta=45.0),
+                   sig.CarrierSignal(ident=ident(), code_seed=0x2E7, tau=5, doppler=doppler,
+                                     theta=-45.0, amplitude=22.0, sigma=0.0, host=0.0,
+                                     seed=603)),
+        Boundary(sig.CarrierSignal(ident=ident(), code_seed=0x2E7, tau=9, doppler=doppler,
+                                   theta=-1.5, amplitude=20.0, sigma=90.0, host=0.0,
+                                   burst_windows=70, burst_amplitude=980.0, seed=610),
+                 phase_count=16, steps=steps, winner_slice=1, soft_shift=6),
+    ]
+    switch_worst.carriers += [
+        carrier(ident(), 203, code_seed=0x1D9, tau=228, first_bin=-700, winner_slice=3,
+                phase_count=256, theta=100.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=33, check="winner"),
+        carrier(ident(), 204, code_seed=0x1D9, tau=228, first_bin=-700, winner_slice=3,
+                phase_count=256, theta=100.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=3, window_offset=30, check="switch"),
+    ]
+
+    reset.carriers += [Sweep(index) for index in range(len(SWEEP_CONFIGS))]
 
     tie_steps = (0, 3000, -9000, 20000)
     short_passes.carriers += [
@@ -336,7 +436,99 @@ def near_transmission(entry, config):
     raise RuntimeError("no near tie in the noise")
 
 
+def boundary_transmission(entry, config):
+    """Burst amplitude by bisection for the I sum, then the carrier phase for the Q sum."""
+    signal = entry.signal
+    for _ in range(8):
+        low, high = 0.5 * signal.burst_amplitude, 1.1 * signal.burst_amplitude
+        for _ in range(60):
+            signal = replace(signal, burst_amplitude=(low + high) / 2)
+            transmission = sig.generate(signal)
+            acquisition = cid.acquire(config, transmission.snapshot)
+            winner = acquisition.winner_h
+            sum_i, sum_q = acquisition.bank_i[winner], acquisition.bank_q[winner]
+            if sum_i < entry.sum_i[0]:
+                low = signal.burst_amplitude
+            elif sum_i > entry.sum_i[1]:
+                high = signal.burst_amplitude
+            else:
+                break
+        if entry.sum_q[0] <= sum_q <= entry.sum_q[1]:
+            return transmission
+        target = (entry.sum_q[0] + entry.sum_q[1]) / 2
+        signal = replace(signal, theta=signal.theta + math.degrees((target - sum_q) / sum_i) / 2)
+    raise RuntimeError("no burst amplitude and phase for the winner sum")
+
+
+def sweep_config(settings, length, top=None):
+    top = settings if top is None else top
+    return cid.CarrierConfig(pass_length=length, phase_count=256, sym_windows=top["sym_windows"],
+                             soft_shift=top["soft_shift"], window_offset=top["window_offset"],
+                             code_seed=settings["code_seed"],
+                             doppler_steps=settings["doppler_steps"])
+
+
+def sweep_transmission(length):
+    """The three configurations' carriers and the one on the reset settings, in one snapshot."""
+    tau, amplitude = SWEEP_RESET_CARRIER
+    transmission = sig.generate(sig.CarrierSignal(
+        ident=0, code_seed=1023, tau=tau, doppler=0.0, theta=20.0, amplitude=amplitude,
+        sigma=20.0, host=100.0, length=length, seed=905))
+    for settings, (winner_slice, tau, amplitude) in zip(SWEEP_CONFIGS, SWEEP_CARRIERS):
+        transmission = sig.add_interferer(transmission, sig.CarrierSignal(
+            ident=0, code_seed=settings["code_seed"], tau=tau,
+            doppler=settings["doppler_steps"][winner_slice], theta=70.0 * winner_slice,
+            amplitude=amplitude, sigma=0.0, host=0.0, length=length, seed=905 + winner_slice))
+    return transmission
+
+
+def mixed_winner(top, slices, snapshot):
+    """Winner with the top fields of one configuration and each slice on its own settings."""
+    bank_i = [0] * 1024
+    bank_q = [0] * 1024
+    for s, settings in enumerate(slices):
+        acquisition = cid.acquire(sweep_config(settings, len(snapshot), top), snapshot)
+        for h in range(256 * s, 256 * s + 256):
+            bank_i[h] = acquisition.bank_i[h]
+            bank_q[h] = acquisition.bank_q[h]
+    return cid.peak_search(bank_i, bank_q, 256)
+
+
+def sweep_problems(entry, transmission):
+    """Winners of whole configurations and of mixes that a ring reset could leave."""
+    problems = []
+    snapshot = transmission.snapshot
+    names = "ABC"
+    whole = []
+    for index, settings in enumerate(SWEEP_CONFIGS):
+        winner_slice, tau, _ = SWEEP_CARRIERS[index]
+        winner = mixed_winner(settings, [settings] * 4, snapshot)
+        whole.append(winner)
+        if winner != 256 * winner_slice + tau:
+            problems.append(f"configuration {names[index]} wins at {winner}")
+    others = SWEEP_CONFIGS + [RESET_SETTINGS]
+    for index, top in enumerate(SWEEP_CONFIGS):
+        mixes = []
+        for other in others:
+            if other is not top:
+                mixes.append([other] * 4)
+        for s in range(4):
+            mixes.append([RESET_SETTINGS if j == s else top for j in range(4)])
+        own = SWEEP_CARRIERS[index][0]
+        for other in SWEEP_CONFIGS:
+            if other is not top:
+                mixes.append([other if j == own else top for j in range(4)])
+        for slices in mixes:
+            if mixed_winner(top, slices, snapshot) == whole[index]:
+                problems.append(f"a mix with top {names[index]} still wins at {whole[index]}")
+    return problems
+
+
 def evaluate(entry, lanes):
+    if isinstance(entry, Sweep):
+        config = sweep_config(SWEEP_CONFIGS[entry.index], entry.length)
+        transmission = sweep_transmission(entry.length)
+        return config, transmission, cid.run_carrier(config, transmission.snapshot, lanes)
     if isinstance(entry, Tie):
         assert entry.steps[0] == 0
         config = cid.CarrierConfig(pass_length=entry.length, phase_count=entry.phase_count,
@@ -352,8 +544,12 @@ def evaluate(entry, lanes):
                                    code_seed=signal.code_seed, doppler_steps=entry.steps)
         if entry.check == "near":
             transmission = near_transmission(entry, config)
+        elif entry.check == "boundary":
+            transmission = boundary_transmission(entry, config)
         else:
             transmission = sig.generate(signal)
+        if getattr(entry, "interferer", None) is not None:
+            transmission = sig.add_interferer(transmission, entry.interferer)
     if getattr(entry, "soft_shift", None) is not None:
         config = replace(config, soft_shift=entry.soft_shift)
     else:
@@ -366,6 +562,8 @@ def check(entry, config, transmission, result):
     problems = []
     if result.acquisition.lane_saturations or result.acquisition.dump_saturations:
         problems.append("saturation in a lane or a dump")
+    if isinstance(entry, Sweep):
+        return problems + (sweep_problems(entry, transmission) if entry.index == 0 else [])
     if isinstance(entry, Tie):
         gap = tie_gap(entry, config, transmission.snapshot)
         if not entry.gap[0] <= gap <= entry.gap[1]:
@@ -380,6 +578,10 @@ def check(entry, config, transmission, result):
         return problems
 
     signal = entry.signal
+    if entry.check == "boundary":
+        return problems + boundary_problems(entry, config, transmission, result)
+    if entry.check == "switch":
+        return problems
     true_h = 256 * entry.winner_slice + signal.tau
     if result.winner_h != true_h:
         problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
@@ -397,6 +599,57 @@ def check(entry, config, transmission, result):
         problems.append("ID not recovered")
     if entry.check == "fail" and not result.fail:
         problems.append("BCH decoder did not fail")
+    if getattr(entry, "interferer", None) is not None:
+        problems += interferer_problems(entry, config, transmission, result)
+    return problems
+
+
+def decode_at(config, transmission, result, phase_index):
+    dumps_i, dumps_q = cid.despread(config, transmission.snapshot, result.winner_h)
+    v_i, v_q = cid.symbol_sums(dumps_i, dumps_q, config.sym_windows)
+    soft = cid.soft_values(v_i, v_q, phase_index % 256, config.soft_shift)
+    decoded = cid.viterbi(soft)
+    return cid.bch_decode(cid.bits_to_frame(decoded.bits))
+
+
+def wrong_phase_decodes(config, transmission, result, turn):
+    """Whether the frame still decodes with the carrier phase turned by turn table steps either way."""
+    for phase_index in (result.phase_index + turn, result.phase_index - turn):
+        bch = decode_at(config, transmission, result, phase_index)
+        if not bch.fail and bch.ident == result.ident:
+            return True
+    return False
+
+
+def boundary_problems(entry, config, transmission, result):
+    problems = []
+    signal = entry.signal
+    winner = result.winner_h
+    sum_i = result.acquisition.bank_i[winner]
+    sum_q = result.acquisition.bank_q[winner]
+    if winner != 256 * entry.winner_slice + signal.tau:
+        problems.append(f"winner {winner} is not the true hypothesis")
+    if not entry.sum_i[0] <= sum_i <= entry.sum_i[1] or not entry.sum_q[0] <= sum_q <= entry.sum_q[1]:
+        problems.append(f"winner sum ({sum_i}, {sum_q}) outside its window")
+    if result.fail or result.ident != signal.ident or result.viterbi_frame != transmission.frame:
+        problems.append("ID not recovered without channel errors")
+    if wrong_phase_decodes(config, transmission, result, 28):
+        problems.append("the frame still decodes 40 degrees off")
+    return problems
+
+
+def interferer_problems(entry, config, transmission, result):
+    """The winner in banks 0 to 3, the best of banks 4 to 7 from the interferer, with its Q sum
+    against the winner's, and no decode 90 degrees off."""
+    problems = []
+    acquisition = result.acquisition
+    other = 256 * entry.winner_slice + entry.interferer.tau
+    if result.winner_h % 8 >= 4 or other % 8 < 4 or result.runner_h != other:
+        problems.append(f"winner {result.winner_h} and runner-up {result.runner_h} in the wrong banks")
+    if acquisition.bank_q[result.winner_h] * acquisition.bank_q[other] >= 0:
+        problems.append("the Q sums of the winner and the interferer have one sign")
+    if wrong_phase_decodes(config, transmission, result, 64):
+        problems.append("the frame still decodes 90 degrees off")
     return problems
 
 
