@@ -173,11 +173,14 @@ runs of the top-level testbench. Figures come from the runs recorded in
        previous one, which restores the idle cycles the drain needs.
      - ``test=switch_worst`` (24-beat passes at 256 phases), ``test=short_passes``
 
-Configuration copy across a ring reset
-======================================
+Review of the implemented design
+================================
 
-A later review of the implemented design found that a ring reset could tear
-the configuration copy (case 19). Its fix changed the architecture, so the
+A later review of the signed-off design found five faults: a ring reset could
+tear the configuration copy (case 19), the switch budget missed the real
+worst case (case 25), six mutants survived (case 26), the layout figures came
+from a build that a checkout does not give (case 27), and the IR figures fed
+every strap (case 28). The fix of case 19 changed the architecture, so the
 changed plan got one more review by a reader who had only the requirements
 and the plan, which gave cases 20 to 24 before the RTL was written.
 
@@ -247,3 +250,42 @@ and the plan, which gave cases 20 to 24 before the RTL was written.
        configuration, between it and the decision either whole one, after
        the decision the new one.
      - ``test=ring_reset`` accepts either whole outcome
+   * - 25
+     - The switch budget derives about 80 cycles for its worst case and
+       ``test=switch_worst`` measures 73, yet the workload measures 88. The
+       budget counted from the ingress release and left out the wait of the
+       last beat in the link's skid, which the window spacing sets.
+     - medium
+     - The budget now counts from the links. A pass ending on a short window
+       waits up to 51 edges in the skid, and the worst case is 3-beat passes
+       at ``window_offset = 30``: 123 cycles, inside 160.
+     - ``test=switch_worst`` (passes of 32, 24, 33 and 3 beats: 73, 73, 104
+       and 123 cycles), run 13
+   * - 26
+     - Six mutants survived (top 5, 13, 27 and 30, slice 5 and 26), so the
+       bench did not see a wrong winner half, a wrong CORDIC shift or a ring
+       reset ahead of a core reset.
+     - medium
+     - New carriers in ``test=inverted`` and a ring reset one edge ahead of
+       the core reset in ``test=test_clock``. Top 27 and slice 5 and 26 can
+       differ only in cycles that no port or register samples, and the
+       mutant record gives the argument for each.
+     - mutants: top 29 of 30, slice 28 of 30 (run 13)
+   * - 27
+     - The README's layout figures came from runs 10 and 11, whose slice kept
+       a placement from an earlier build, while a clean checkout gives
+       another layout with less setup slack.
+     - medium
+     - Synthesis and the floorplan are redone when the content of their
+       inputs changes, every later stage always runs, and every figure in
+       the README comes from one ``make signoff`` of a clean checkout at a
+       named commit.
+     - the clean-checkout run of the release
+   * - 28
+     - The IR figures fed every TopMetal2 strap, which is the best case and
+       says nothing about how the chip feeds the block.
+     - low
+     - The integration notes state the supply plan (bumps on a 200 um lattice
+       a rail, the slices fed at the top's TopVia1 arrays), and sign-off's
+       IR check is fed at those points.
+     - ``ir`` checks of both levels, run 16 and the release run
