@@ -216,7 +216,8 @@ configuration that the core is running on.
      - its context
    * - 40:33
      - ``switch_cycles``
-     - last context switch, saturating at 255
+     - last context switch, saturating at 255, counted from the release of
+       the last acquisition beat, so without its wait in the link's skid
    * - 54:41
      - ``carrier_count``
      - carriers completed since the core reset, wrapping
