@@ -71,6 +71,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CID_ROOT)/flow/hooks/post_cts.tcl
 # Hold into the SRAMs' data and address inputs is tight at the fast corner, so repair keeps 0.1 ns in hand.
 export HOLD_SLACK_MARGIN = 0.1
+# Repair at global route met +0.22 ns, and the hold cells on the SRAMs' data inputs and the routed wires then
+# took 0.43 ns from the bank sum paths (run 18), so setup repair aims that far past zero.
+export SETUP_SLACK_MARGIN = 0.3
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
