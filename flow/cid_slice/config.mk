@@ -57,3 +57,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS = 1
+
+# Views
+# The top's synchronizers release both resets, so the views keep the removal checks that the slice's own SDC drops.
+export CID_VIEW_REMOVAL_PORTS = rst_n ring_rst_n
