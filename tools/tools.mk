@@ -201,12 +201,12 @@ doc-picture-files:
 VIEW_STAGE ?= 6_final
 TOP_VIEWS := $(BUILD)/cid_top/views
 
-# views LEVEL FOLDER NETLIST
+# views LEVEL FOLDER NETLIST [VARIABLES] [LOG STEM]
 define views
 	mkdir -p $(2)
 	for corner in slow fast typ; do \
 	  $(call orfs_make,$(1),$(3)) RUN_SCRIPT=$(CID_ROOT)/flow/views.tcl CORNERS=$$corner \
-	    CID_VIEW_STAGE=$(VIEW_STAGE) CID_VIEW_DIR=$(2) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    CID_VIEW_STAGE=$(VIEW_STAGE) CID_VIEW_DIR=$(2) $(4) RUN_LOG_NAME_STEM=$(or $(5),views)_$$corner run || exit 1; \
 	done
 endef
 
@@ -215,6 +215,35 @@ views-cid_slice:
 
 views-cid_top:
 	$(call views,cid_top,$(TOP_VIEWS),$(TOP_NETLIST))
+
+# Hand-off views: the same sessions on the final database with the sign-off run's extraction of each corner
+# (SIGNOFF_OUT/LEVEL/parasitics). The slice's go to LEVEL/handoff_views/written, and the top's session takes the
+# slice's hand-off views from LEVEL/handoff_views once the guard band is on them.
+HANDOFF_EXTRACTIONS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff_spef = $(abspath $(SIGNOFF_OUT))/$(1)/parasitics/$(word 2,$(subst :, ,$(2))).spef
+handoff_spef_variables = $(foreach pair,$(HANDOFF_EXTRACTIONS),\
+  CID_VIEW_SPEF_$(word 1,$(subst :, ,$(pair)))=$(call handoff_spef,$(1),$(pair)))
+HANDOFF_SLICE_VIEWS = $(BUILD)/cid_slice/handoff_views
+HANDOFF_TOP_VIEWS = $(BUILD)/cid_top/handoff_views
+
+.PHONY: handoff-views-cid_slice handoff-views-cid_top
+
+define handoff_views
+	for spef in $(foreach pair,$(HANDOFF_EXTRACTIONS),$(call handoff_spef,$(1),$(pair))); do \
+	  test -f $$spef || { echo "missing sign-off extraction $$spef" >&2; exit 1; }; \
+	done
+	rm -rf $(2)
+	$(call views,$(1),$(2),$(3),CID_VIEW_STAGE=6_final $(call handoff_spef_variables,$(1)) $(4),handoff_views)
+endef
+
+handoff-views-cid_slice:
+	$(call handoff_views,cid_slice,$(HANDOFF_SLICE_VIEWS)/written,$(SLICE_NETLIST))
+
+handoff-views-cid_top:
+	for corner in slow typ fast; do \
+	  test -f $(HANDOFF_SLICE_VIEWS)/cid_slice_$$corner.lib || { echo "missing slice view for $$corner" >&2; exit 1; }; \
+	done
+	$(call handoff_views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS))
 
 # Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final
 FLOORPLAN_STAGE ?= 3_place
