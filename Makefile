@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/tests.mk
 include tools/flat.mk
+include tools/handoff.mk
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
@@ -28,7 +29,7 @@ help:
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
 	@echo "make layout             both levels from the RTL to GDS, the slice's views, the merged GDS, pictures"
 	@echo "make signoff            make layout, then the sign-off command and the project's checks on it"
-	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff"
+	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff, and their checks"
 
 # Reference model
 model-test:
@@ -84,28 +85,82 @@ signoff: layout
 
 # Hand-off views for chip integration, from the final databases and the sign-off runs' exports and
 # extractions (netlists with the antenna diodes, parasitics at each sign-off corner). The top's abstract
-# leaves the PLL keep-out open. Nothing here is rebuilt: a missing file fails the target.
+# leaves the PLL keep-out open. Nothing of the layout is rebuilt: a missing file fails the target.
 HANDOFF := build/handoff
+HANDOFF_CHECKS := build/handoff_checks
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+STA ?= sta
+CELL_LIB_DIR := $(PLATFORM_DIR)/lib
+SRAM_LIB_DIR := $(SRAM_DIR)/lib
 
-handoff: views-cid_top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+# The views' tables err by up to 20 ps where a pin's slew falls far between two index points (run 15), so
+# every check and arc of the slice's hand-off views carries 25 ps. The top times the bypassed resets in shift
+# mode and the scan inputs in functional mode with -ignore_clock_latency, while a check of the view has the
+# slice's insertion delay taken off already, so the setup checks of those pins get it back.
+VIEW_GUARD_NS := 0.025
+VIEW_LATENCY_FREE := rst_n ring_rst_n scan_in*
+
+# Self-standing SDC of each level and mode, from the committed constraints, and the slice's budgets. The
+# functional budgets are the sign-off constraints themselves; in shift mode the budget adds the skew
+# between the slice's two clock ports.
+handoff_libs = $(CELL_LIB_DIR)/sg13g2_stdcell_$(2).lib \
+  $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(SRAM_LIB_DIR)/$(sram)_$(3).lib) \
+  $(if $(filter cid_top,$(1)),$(SLICE_VIEWS)/cid_slice_$(4).lib)
+
+# handoff_sdc LEVEL SOURCE TARGET: all three corners in one session, the top with the views it was signed off on
+define handoff_sdc
+	CID_SDC_LEVEL=$(1) CID_SDC_NETLIST=$(HANDOFF)/netlist/$(1).v CID_SDC_SOURCE=constraints/$(2).sdc \
+	  CID_SDC_TARGET=$(HANDOFF)/sdc/$(3).sdc CID_SDC_CORNERS="slow typ fast" \
+	  CID_SDC_LIBS_slow="$(call handoff_libs,$(1),slow_1p08V_125C,slow_1p08V_125C,slow)" \
+	  CID_SDC_LIBS_typ="$(call handoff_libs,$(1),typ_1p20V_25C,typ_1p20V_25C,typ)" \
+	  CID_SDC_LIBS_fast="$(call handoff_libs,$(1),fast_1p32V_m40C,fast_1p32V_m55C,fast)" \
+	  CID_SDC_SPEF_slow=$(HANDOFF)/spef/$(1).slow_1p08V_125C.spef CID_SDC_SPEF_typ=$(HANDOFF)/spef/$(1).typ_1p20V_25C.spef \
+	  CID_SDC_SPEF_fast=$(HANDOFF)/spef/$(1).fast_1p32V_m40C.spef \
+	  $(STA) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(3).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECKS)/sdc_$(3).log; exit 1; }
+endef
+
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF_CHECKS)
+	$(MAKE) handoff-views-cid_slice
+	for corner in slow typ fast; do \
+	  $(PYTHON) flow/view_guard.py --lib $(HANDOFF_SLICE_VIEWS)/written/cid_slice_$$corner.lib \
+	    --out $(HANDOFF_SLICE_VIEWS)/cid_slice_$$corner.lib --guard-ns $(VIEW_GUARD_NS) \
+	    --latency-free $(foreach pin,$(VIEW_LATENCY_FREE),'$(pin)') || exit 1; \
+	done
+	cp $(HANDOFF_SLICE_VIEWS)/written/cid_slice.lef $(HANDOFF_SLICE_VIEWS)/
+	$(MAKE) handoff-views-cid_top
 	cp $(BUILD)/cid_top/final/cid_top_flat.gds $(BUILD)/cid_top/final/cid_top.gds \
 	  $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
-	$(PYTHON) flow/abstract_keepout.py --lef $(TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
+	$(PYTHON) flow/abstract_keepout.py --lef $(HANDOFF_TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
 	  --out $(HANDOFF)/lef/cid_top.lef
-	cp $(SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
-	cp $(TOP_VIEWS)/cid_top_slow.lib $(TOP_VIEWS)/cid_top_typ.lib $(TOP_VIEWS)/cid_top_fast.lib \
-	  $(SLICE_VIEWS)/cid_slice_slow.lib $(SLICE_VIEWS)/cid_slice_typ.lib $(SLICE_VIEWS)/cid_slice_fast.lib \
-	  $(HANDOFF)/lib/
+	cp $(HANDOFF_SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
+	for corner in slow typ fast; do \
+	  cp $(HANDOFF_TOP_VIEWS)/cid_top_$$corner.lib $(HANDOFF_SLICE_VIEWS)/cid_slice_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
+	done
 	for level in $(LEVELS); do \
 	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
 	  cp $(SIGNOFF_OUT)/$$level/layout/final.pg.v $(HANDOFF)/netlist/$$level.pg.v || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level.$$corner.spef || exit 1; \
 	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
 	done
+	$(call handoff_sdc,cid_slice,cid_slice.func,cid_slice.func)
+	$(call handoff_sdc,cid_slice,cid_slice.shift,cid_slice.shift)
+	$(call handoff_sdc,cid_top,cid_top.func,cid_top.func)
+	$(call handoff_sdc,cid_top,cid_top.shift,cid_top.shift)
+	$(call handoff_sdc,cid_slice,cid_slice.shift.budget,cid_slice.shift.budget)
+	cp $(HANDOFF)/sdc/cid_slice.func.sdc $(HANDOFF)/sdc/cid_slice.func.budget.sdc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
+	$(MAKE) -k handoff-check boundary-timing BOUNDARY_HANDOFF=$(HANDOFF) BOUNDARY_BUILD=$(HANDOFF_CHECKS)/boundary
+
+# The hand-off SDCs timed from the hand-off files alone, in a plain timer: against the sign-off figures within
+# 5 ps with the slice views that sign-off timed the top on, never more optimistic than sign-off with the
+# hand-off views, and the slice against its budgets without a violation
+.PHONY: handoff-check
+handoff-check:
+	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --cell-lib-dir $(CELL_LIB_DIR) \
+	  --sram-lib-dir $(SRAM_LIB_DIR) --slice-views $(SLICE_VIEWS) --logs $(HANDOFF_CHECKS)/sdc_check \
+	  --sta $(STA) --threads $(THREADS) --out $(HANDOFF_CHECKS)/sdc_check.txt

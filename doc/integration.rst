@@ -12,8 +12,9 @@ Hand-off views
 ==============
 
 ``make handoff`` collects the views of the last build and of its sign-off
-runs into ``build/handoff``, with a ``SHA256SUMS`` list. It rebuilds
-nothing: it fails if a view is missing, so ``make signoff`` comes first.
+runs into ``build/handoff``, with a ``SHA256SUMS`` list, and then checks
+them. It rebuilds no layout: it fails if a database, export or extraction is
+missing, so ``make signoff`` comes first.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,8 @@ nothing: it fails if a view is missing, so ``make signoff`` comes first.
        the PLL keep-out open on every layer
    * - Timing views, one per corner, each written in a session of its own
      - ``lib/cid_top_{slow,typ,fast}.lib``, ``lib/cid_slice_{slow,typ,fast}.lib``
-     - final databases, with their own extraction
+     - final databases with the sign-off runs' extraction of that corner,
+       from constraints without the driving cells
    * - Netlists, without and with supply pins
      - ``netlist/LEVEL.v``, ``netlist/LEVEL.pg.v``
      - the sign-off runs' exports, antenna diodes included
@@ -40,14 +42,62 @@ nothing: it fails if a view is missing, so ``make signoff`` comes first.
      - the sign-off runs' extractions
    * - Constraints by mode
      - ``sdc/LEVEL.func.sdc``, ``sdc/LEVEL.shift.sdc``
-     - the repository
+     - the repository's constraints as the timer holds them on the
+       signed-off layout
+   * - Slice budgets by mode
+     - ``sdc/cid_slice.func.budget.sdc``, ``sdc/cid_slice.shift.budget.sdc``
+     - the block specification's slice port budgets
 
-The constraints count port budgets from the mean clock arrival through a
-helper of the sign-off command (``at_mean_arrival``); a chip flow without it
-replaces those lines by its own clock references. The timing views leave out
-path exceptions with ``-through`` or ``-to``, so they may be slightly too
-tight. None of these files is kept in the repository. They are rebuilt from
-the RTL and the scripts.
+None of these files is kept in the repository. They are rebuilt from the RTL
+and the scripts.
+
+Constraints
+-----------
+
+The repository's constraints count every port budget from the mean clock
+arrival at the registers, through a helper of the sign-off command. The
+hand-off constraints need no helper. They are written back by the timer after
+it read the repository's constraints on the signed-off layout with all three
+corners loaded, and each budget counts from the clock pin of the register
+nearest that mean at every corner (``-reference_pin``). Any OpenSTA session
+with the netlist, the Liberty views of the cells, the SRAMs and (for the top)
+the slice, the parasitics and one of these files times the block as sign-off
+did. ``make handoff`` checks that for each level, mode and corner, and fails
+if the worst setup or hold slack is more than 5 ps from the sign-off figure.
+
+The slice's functional budgets are its sign-off constraints, so
+``cid_slice.func.budget.sdc`` is the same file as ``cid_slice.func.sdc``.
+The shift-mode budget also states the skew of up to 0.3 ns between the two
+clock ports. Each port gets a clock of its own with 0.52 ns of setup and
+0.35 ns of hold uncertainty between them, which is the 0.3 ns on top of the
+clocks' own uncertainty.
+
+Slice views
+-----------
+
+The top is signed off with the slice as a Liberty view, so a view must never
+show more slack than the slice timed flat. ``make handoff`` times every pin
+of the four slices both ways, in both modes at the slow and fast corner, and
+fails on a pin where the view is the more optimistic. Three things keep the
+slice's hand-off views on the safe side:
+
+* The views keep the removal checks of ``rst_n`` and ``ring_rst_n``, which
+  the top's synchronizers release. The slice's own constraints drop them.
+* A check in a view counts from the slice's clock pin with the slice's
+  insertion delay taken off. The top times the bypassed resets in shift mode
+  and the scan inputs in functional mode with ``-ignore_clock_latency``,
+  which leaves that delay out. The setup checks of ``rst_n``, ``ring_rst_n``
+  and ``scan_in`` therefore carry the insertion delay again, which makes
+  clocked paths into these pins up to 1.15 ns pessimistic at the slow
+  corner (run 15).
+* Every check and every arc carries 25 ps of guard band, for the tables'
+  interpolation where a pin's slew falls far between two index points.
+
+With these views the top's worst setup slack in shift mode drops at every
+corner (run 15). At the slow corner it is 0.849 ns on the bypassed reset
+into ``u_slice1``, against 1.744 ns with the views that sign-off read, and at
+the typical and fast corners 2.382 and 3.163 ns on ``scan_in[1]`` of
+``u_slice3``. Every other worst slack stays within 5 ps of sign-off.
 
 Placement in the chip
 =====================
