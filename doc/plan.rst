@@ -747,6 +747,12 @@ no RTL change: both levels pass the bench, coverage, mutants, gate-level
 simulation, equivalence and the RTL comparison. A later RTL change needs a
 reason from a report, a review or a failing test, recorded under ``runs/``.
 
+The RTL changed twice after the freeze, both times in the configuration copy:
+the staged copy with its settle check (commit 279b883, design review case 19)
+and the reload that only an apply ends (commit 5e2582f, found by the ring
+model, run 14). They add 22 staging flops and the settle counter at the top
+and 26 staging flops in each slice.
+
 Areas measured at freeze, by the definitions above (run 10, the layout of
 commit 28a90ae):
 
@@ -769,10 +775,11 @@ commit 28a90ae):
      - 56.1% of the 4,715,357 um2 free core
      - 5,085,202 um2 free core at 52%
 
-The outline of the first pass was sized from the synthesized areas, and the
-layout keeps it. The final areas need a slice core 12% larger and a top free
-core 8% larger to meet the targets; moving the outline to them is the first
-step of the next layout pass.
+The outline of the first pass was sized from the synthesized areas. The
+floorplan generator now grows each level's synthesized area by the factor
+measured here (slice 384,105 / 342,205 = 1.1224, top 1,010,858 / 818,523 =
+1.2350) before it sizes the outline, so the routed design lands on the
+targets: 57.8% in the slice and 51.9% at the top (run 18).
 
 Layers and power
 ----------------
