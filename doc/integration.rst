@@ -55,11 +55,11 @@ Constraints
 -----------
 
 The repository's constraints count every port budget from the mean clock
-arrival at the registers, through a helper of the sign-off command. The
-hand-off constraints need no helper. They are written back by the timer after
-it read the repository's constraints on the signed-off layout with all three
-corners loaded, and each budget counts from the clock pin of the register
-nearest that mean at every corner (``-reference_pin``). Any OpenSTA session
+arrival at the registers, through a procedure of the sign-off command
+(``at_mean_arrival``). The hand-off constraints need none. The timer reads
+the repository's constraints on the signed-off layout with all three corners
+loaded and writes them back, and each budget then counts from the clock pin
+of the register nearest that mean at every corner (``-reference_pin``). Any OpenSTA session
 with the netlist, the Liberty views of the cells, the SRAMs and (for the top)
 the slice, the parasitics and one of these files times the block as sign-off
 did. ``make handoff`` checks that for each level, mode and corner, and fails

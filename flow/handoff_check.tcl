@@ -16,7 +16,7 @@ foreach file [concat $libs [list $netlist $spef $sdc_file]] {
     }
 }
 
-# Any message while reading counts as a fault, since the SDC must stand without the sign-off helper.
+# Any message while reading counts as a fault, since the SDC must stand without the sign-off command's procedures.
 proc quietly {label args} {
     sta::redirect_string_begin
     set failed [catch {uplevel #0 $args} message]

@@ -165,6 +165,15 @@ fixes.
      - -
      - -
      - -
+   * - 15
+     - both
+     - hand-off views, self-standing SDCs and slice budgets on the layout of runs 10 and 11; boundary comparison fails on the layout's views (2,615 optimistic pin checks) and passes on the hand-off views
+     - +0.194 top, +0.296 slice (hand-off SDCs, within 2.3 ps of sign-off)
+     - -
+     - +0.048 top, +0.065 slice
+     - -
+     - -
+     - -
    * - 16
      - both
      - static IR drop on the bump plan (top) and the top's vias (slice): top 0.240%, slice 0.036%

@@ -103,5 +103,5 @@ reason = "strapped by tie cells at the top and never changes"
 [[crossing]]
 scheme = "other"
 from = ["u_ring.shadow"]
-to = ["u_input.work_seed", "u_input.work_step"]
-reason = "the update handshake holds the ring shadow stable from before the top's synchronizer sees the request until after this copy, which ctl_load enables; the ring handshake model checks the order"
+to = ["u_input.stage_seed", "u_input.stage_step"]
+reason = "the update handshake holds the ring shadow stable from before the top's synchronizer sees the request until after this copy, which ctl_load enables; a ring reset that meets the copy makes the top withhold ctl_apply, so a torn copy never reaches the working registers; the ring handshake model checks the order"

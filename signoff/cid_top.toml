@@ -95,12 +95,12 @@ reason = "the ring handshake: request, capture request and ring-alive levels int
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow"]
-to = ["u_seq.config_q", "u_seq.ctl_hyp_limit", "u_seq.ctl_offset"]
-reason = "the ring shadow is held from the request until the acknowledge returns; the core copies it only when the synchronized request is seen"
+to = ["u_seq.config_stage"]
+reason = "the ring shadow is held from the request until the acknowledge returns; the core stages it only when the synchronized request is seen, and applies it only if the synchronized request and ring liveness stay high for 16 cycles after, so a copy torn by a ring reset is discarded"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.snapshot_low", "u_ring.snapshot_latency"]
+from = ["u_ring.snapshot_low", "u_ring.snapshot_latency", "u_ring.snapshot_applies"]
 to = ["u_ring.shift_reg"]
 reason = "the status snapshot is held from the capture acknowledge on; the ring loads it only after the synchronized acknowledge"
 
