@@ -165,6 +165,15 @@ fixes.
      - -
      - -
      - -
+   * - 14
+     - both
+     - ring handshake model with a reset at every step of the staged copy: no error (950,132 states, 64 s); settle of 5 fails, 6 passes; found the reload rule of the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - 15
      - both
      - hand-off views, self-standing SDCs and slice budgets on the layout of runs 10 and 11; boundary comparison fails on the layout's views (2,615 optimistic pin checks) and passes on the hand-off views
@@ -192,3 +201,21 @@ fixes.
      - -
      - -
      - 367,282 (slice placed at the new outline)
+   * - 18
+     - top
+     - new outline, first route: sign-off setup fails at the bank 6 sum path
+     - -0.213
+     - -1.284
+     - -
+     - 39 (settings of run 11), 1 with the density caps and smaller reserves
+     - 0
+     - -
+   * - 18
+     - both
+     - new outline, setup margin 0.3 ns and the ECO stage: sign-off timing passes, utilization 57.8% slice and 51.9% top
+     - +0.116 top, +0.378 slice
+     - 0
+     - +0.060 top, +0.054 slice
+     - 7 (before the final reserves)
+     - 0
+     - 379,520 (slice), 1,004,768 (top cells)
