@@ -19,6 +19,7 @@ sources.VDD = [
   ["Metal5", 56.920, 478.800],
   ["Metal5", 56.920, 509.040],
   ["Metal5", 56.920, 539.280],
+  ["Metal5", 56.920, 569.520],
   ["Metal5", 132.520, 25.200],
   ["Metal5", 132.520, 55.440],
   ["Metal5", 132.520, 85.680],
@@ -37,6 +38,7 @@ sources.VDD = [
   ["Metal5", 132.520, 478.800],
   ["Metal5", 132.520, 509.040],
   ["Metal5", 132.520, 539.280],
+  ["Metal5", 132.520, 569.520],
   ["Metal5", 208.120, 25.200],
   ["Metal5", 208.120, 55.440],
   ["Metal5", 208.120, 85.680],
@@ -55,6 +57,7 @@ sources.VDD = [
   ["Metal5", 208.120, 478.800],
   ["Metal5", 208.120, 509.040],
   ["Metal5", 208.120, 539.280],
+  ["Metal5", 208.120, 569.520],
   ["Metal5", 283.720, 25.200],
   ["Metal5", 283.720, 55.440],
   ["Metal5", 283.720, 85.680],
@@ -73,6 +76,7 @@ sources.VDD = [
   ["Metal5", 283.720, 478.800],
   ["Metal5", 283.720, 509.040],
   ["Metal5", 283.720, 539.280],
+  ["Metal5", 283.720, 569.520],
   ["Metal5", 359.320, 25.200],
   ["Metal5", 359.320, 55.440],
   ["Metal5", 359.320, 85.680],
@@ -91,6 +95,7 @@ sources.VDD = [
   ["Metal5", 359.320, 478.800],
   ["Metal5", 359.320, 509.040],
   ["Metal5", 359.320, 539.280],
+  ["Metal5", 359.320, 569.520],
   ["Metal5", 434.920, 25.200],
   ["Metal5", 434.920, 55.440],
   ["Metal5", 434.920, 85.680],
@@ -109,6 +114,7 @@ sources.VDD = [
   ["Metal5", 434.920, 478.800],
   ["Metal5", 434.920, 509.040],
   ["Metal5", 434.920, 539.280],
+  ["Metal5", 434.920, 569.520],
   ["Metal5", 510.520, 25.200],
   ["Metal5", 510.520, 55.440],
   ["Metal5", 510.520, 85.680],
@@ -127,6 +133,7 @@ sources.VDD = [
   ["Metal5", 510.520, 478.800],
   ["Metal5", 510.520, 509.040],
   ["Metal5", 510.520, 539.280],
+  ["Metal5", 510.520, 569.520],
   ["Metal5", 586.120, 25.200],
   ["Metal5", 586.120, 55.440],
   ["Metal5", 586.120, 85.680],
@@ -145,6 +152,7 @@ sources.VDD = [
   ["Metal5", 586.120, 478.800],
   ["Metal5", 586.120, 509.040],
   ["Metal5", 586.120, 539.280],
+  ["Metal5", 586.120, 569.520],
   ["Metal5", 661.720, 25.200],
   ["Metal5", 661.720, 55.440],
   ["Metal5", 661.720, 85.680],
@@ -163,6 +171,7 @@ sources.VDD = [
   ["Metal5", 661.720, 478.800],
   ["Metal5", 661.720, 509.040],
   ["Metal5", 661.720, 539.280],
+  ["Metal5", 661.720, 569.520],
   ["Metal5", 737.320, 25.200],
   ["Metal5", 737.320, 55.440],
   ["Metal5", 737.320, 85.680],
@@ -181,6 +190,7 @@ sources.VDD = [
   ["Metal5", 737.320, 478.800],
   ["Metal5", 737.320, 509.040],
   ["Metal5", 737.320, 539.280],
+  ["Metal5", 737.320, 569.520],
   ["Metal5", 812.920, 25.200],
   ["Metal5", 812.920, 55.440],
   ["Metal5", 812.920, 85.680],
@@ -199,6 +209,7 @@ sources.VDD = [
   ["Metal5", 812.920, 478.800],
   ["Metal5", 812.920, 509.040],
   ["Metal5", 812.920, 539.280],
+  ["Metal5", 812.920, 569.520],
   ["Metal5", 888.520, 25.200],
   ["Metal5", 888.520, 55.440],
   ["Metal5", 888.520, 85.680],
@@ -217,6 +228,7 @@ sources.VDD = [
   ["Metal5", 888.520, 478.800],
   ["Metal5", 888.520, 509.040],
   ["Metal5", 888.520, 539.280],
+  ["Metal5", 888.520, 569.520],
   ["Metal5", 964.120, 25.200],
   ["Metal5", 964.120, 55.440],
   ["Metal5", 964.120, 85.680],
@@ -235,6 +247,7 @@ sources.VDD = [
   ["Metal5", 964.120, 478.800],
   ["Metal5", 964.120, 509.040],
   ["Metal5", 964.120, 539.280],
+  ["Metal5", 964.120, 569.520],
   ["Metal5", 1039.720, 25.200],
   ["Metal5", 1039.720, 55.440],
   ["Metal5", 1039.720, 85.680],
@@ -253,6 +266,26 @@ sources.VDD = [
   ["Metal5", 1039.720, 478.800],
   ["Metal5", 1039.720, 509.040],
   ["Metal5", 1039.720, 539.280],
+  ["Metal5", 1039.720, 569.520],
+  ["Metal5", 1115.320, 25.200],
+  ["Metal5", 1115.320, 55.440],
+  ["Metal5", 1115.320, 85.680],
+  ["Metal5", 1115.320, 115.920],
+  ["Metal5", 1115.320, 146.160],
+  ["Metal5", 1115.320, 176.400],
+  ["Metal5", 1115.320, 206.640],
+  ["Metal5", 1115.320, 236.880],
+  ["Metal5", 1115.320, 267.120],
+  ["Metal5", 1115.320, 297.360],
+  ["Metal5", 1115.320, 327.600],
+  ["Metal5", 1115.320, 357.840],
+  ["Metal5", 1115.320, 388.080],
+  ["Metal5", 1115.320, 418.320],
+  ["Metal5", 1115.320, 448.560],
+  ["Metal5", 1115.320, 478.800],
+  ["Metal5", 1115.320, 509.040],
+  ["Metal5", 1115.320, 539.280],
+  ["Metal5", 1115.320, 569.520],
 ]
 sources.VSS = [
   ["Metal5", 19.120, 10.080],
@@ -274,6 +307,7 @@ sources.VSS = [
   ["Metal5", 19.120, 493.920],
   ["Metal5", 19.120, 524.160],
   ["Metal5", 19.120, 554.400],
+  ["Metal5", 19.120, 584.640],
   ["Metal5", 94.720, 10.080],
   ["Metal5", 94.720, 40.320],
   ["Metal5", 94.720, 70.560],
@@ -293,6 +327,7 @@ sources.VSS = [
   ["Metal5", 94.720, 493.920],
   ["Metal5", 94.720, 524.160],
   ["Metal5", 94.720, 554.400],
+  ["Metal5", 94.720, 584.640],
   ["Metal5", 170.320, 10.080],
   ["Metal5", 170.320, 40.320],
   ["Metal5", 170.320, 70.560],
@@ -312,6 +347,7 @@ sources.VSS = [
   ["Metal5", 170.320, 493.920],
   ["Metal5", 170.320, 524.160],
   ["Metal5", 170.320, 554.400],
+  ["Metal5", 170.320, 584.640],
   ["Metal5", 245.920, 10.080],
   ["Metal5", 245.920, 40.320],
   ["Metal5", 245.920, 70.560],
@@ -331,6 +367,7 @@ sources.VSS = [
   ["Metal5", 245.920, 493.920],
   ["Metal5", 245.920, 524.160],
   ["Metal5", 245.920, 554.400],
+  ["Metal5", 245.920, 584.640],
   ["Metal5", 321.520, 10.080],
   ["Metal5", 321.520, 40.320],
   ["Metal5", 321.520, 70.560],
@@ -350,6 +387,7 @@ sources.VSS = [
   ["Metal5", 321.520, 493.920],
   ["Metal5", 321.520, 524.160],
   ["Metal5", 321.520, 554.400],
+  ["Metal5", 321.520, 584.640],
   ["Metal5", 397.120, 10.080],
   ["Metal5", 397.120, 40.320],
   ["Metal5", 397.120, 70.560],
@@ -369,6 +407,7 @@ sources.VSS = [
   ["Metal5", 397.120, 493.920],
   ["Metal5", 397.120, 524.160],
   ["Metal5", 397.120, 554.400],
+  ["Metal5", 397.120, 584.640],
   ["Metal5", 472.720, 10.080],
   ["Metal5", 472.720, 40.320],
   ["Metal5", 472.720, 70.560],
@@ -388,6 +427,7 @@ sources.VSS = [
   ["Metal5", 472.720, 493.920],
   ["Metal5", 472.720, 524.160],
   ["Metal5", 472.720, 554.400],
+  ["Metal5", 472.720, 584.640],
   ["Metal5", 548.320, 10.080],
   ["Metal5", 548.320, 40.320],
   ["Metal5", 548.320, 70.560],
@@ -407,6 +447,7 @@ sources.VSS = [
   ["Metal5", 548.320, 493.920],
   ["Metal5", 548.320, 524.160],
   ["Metal5", 548.320, 554.400],
+  ["Metal5", 548.320, 584.640],
   ["Metal5", 623.920, 10.080],
   ["Metal5", 623.920, 40.320],
   ["Metal5", 623.920, 70.560],
@@ -426,6 +467,7 @@ sources.VSS = [
   ["Metal5", 623.920, 493.920],
   ["Metal5", 623.920, 524.160],
   ["Metal5", 623.920, 554.400],
+  ["Metal5", 623.920, 584.640],
   ["Metal5", 699.520, 10.080],
   ["Metal5", 699.520, 40.320],
   ["Metal5", 699.520, 70.560],
@@ -445,6 +487,7 @@ sources.VSS = [
   ["Metal5", 699.520, 493.920],
   ["Metal5", 699.520, 524.160],
   ["Metal5", 699.520, 554.400],
+  ["Metal5", 699.520, 584.640],
   ["Metal5", 775.120, 10.080],
   ["Metal5", 775.120, 40.320],
   ["Metal5", 775.120, 70.560],
@@ -464,6 +507,7 @@ sources.VSS = [
   ["Metal5", 775.120, 493.920],
   ["Metal5", 775.120, 524.160],
   ["Metal5", 775.120, 554.400],
+  ["Metal5", 775.120, 584.640],
   ["Metal5", 850.720, 10.080],
   ["Metal5", 850.720, 40.320],
   ["Metal5", 850.720, 70.560],
@@ -483,6 +527,7 @@ sources.VSS = [
   ["Metal5", 850.720, 493.920],
   ["Metal5", 850.720, 524.160],
   ["Metal5", 850.720, 554.400],
+  ["Metal5", 850.720, 584.640],
   ["Metal5", 926.320, 10.080],
   ["Metal5", 926.320, 40.320],
   ["Metal5", 926.320, 70.560],
@@ -502,6 +547,7 @@ sources.VSS = [
   ["Metal5", 926.320, 493.920],
   ["Metal5", 926.320, 524.160],
   ["Metal5", 926.320, 554.400],
+  ["Metal5", 926.320, 584.640],
   ["Metal5", 1001.920, 10.080],
   ["Metal5", 1001.920, 40.320],
   ["Metal5", 1001.920, 70.560],
@@ -521,4 +567,25 @@ sources.VSS = [
   ["Metal5", 1001.920, 493.920],
   ["Metal5", 1001.920, 524.160],
   ["Metal5", 1001.920, 554.400],
+  ["Metal5", 1001.920, 584.640],
+  ["Metal5", 1077.520, 10.080],
+  ["Metal5", 1077.520, 40.320],
+  ["Metal5", 1077.520, 70.560],
+  ["Metal5", 1077.520, 100.800],
+  ["Metal5", 1077.520, 131.040],
+  ["Metal5", 1077.520, 161.280],
+  ["Metal5", 1077.520, 191.520],
+  ["Metal5", 1077.520, 221.760],
+  ["Metal5", 1077.520, 252.000],
+  ["Metal5", 1077.520, 282.240],
+  ["Metal5", 1077.520, 312.480],
+  ["Metal5", 1077.520, 342.720],
+  ["Metal5", 1077.520, 372.960],
+  ["Metal5", 1077.520, 403.200],
+  ["Metal5", 1077.520, 433.440],
+  ["Metal5", 1077.520, 463.680],
+  ["Metal5", 1077.520, 493.920],
+  ["Metal5", 1077.520, 524.160],
+  ["Metal5", 1077.520, 554.400],
+  ["Metal5", 1077.520, 584.640],
 ]

@@ -1,366 +1,394 @@
 # Bumps of cid_top on a 200 um pitch a rail, from flow/supply_sources.py (make supply-sources)
 [power]
 sources.VDD = [
-  ["TopMetal2", 60.480, 66.520],
-  ["TopMetal2", 60.480, 217.720],
-  ["TopMetal2", 60.480, 444.520],
-  ["TopMetal2", 60.480, 671.320],
-  ["TopMetal2", 60.480, 822.520],
-  ["TopMetal2", 60.480, 1049.320],
-  ["TopMetal2", 60.480, 1276.120],
-  ["TopMetal2", 60.480, 1427.320],
-  ["TopMetal2", 60.480, 1654.120],
-  ["TopMetal2", 60.480, 1880.920],
-  ["TopMetal2", 60.480, 2032.120],
-  ["TopMetal2", 60.480, 2258.920],
-  ["TopMetal2", 260.480, 66.520],
-  ["TopMetal2", 260.480, 217.720],
-  ["TopMetal2", 260.480, 444.520],
-  ["TopMetal2", 260.480, 671.320],
-  ["TopMetal2", 260.480, 822.520],
-  ["TopMetal2", 260.480, 1049.320],
-  ["TopMetal2", 260.480, 1276.120],
-  ["TopMetal2", 260.480, 1427.320],
-  ["TopMetal2", 260.480, 1654.120],
-  ["TopMetal2", 260.480, 1880.920],
-  ["TopMetal2", 260.480, 2032.120],
-  ["TopMetal2", 260.480, 2258.920],
-  ["TopMetal2", 460.480, 66.520],
-  ["TopMetal2", 460.480, 217.720],
-  ["TopMetal2", 460.480, 444.520],
-  ["TopMetal2", 460.480, 671.320],
-  ["TopMetal2", 460.480, 822.520],
-  ["TopMetal2", 460.480, 1049.320],
-  ["TopMetal2", 460.480, 1276.120],
-  ["TopMetal2", 460.480, 1427.320],
-  ["TopMetal2", 460.480, 1654.120],
-  ["TopMetal2", 460.480, 1880.920],
-  ["TopMetal2", 460.480, 2032.120],
-  ["TopMetal2", 460.480, 2258.920],
-  ["TopMetal2", 660.480, 66.520],
-  ["TopMetal2", 660.480, 217.720],
-  ["TopMetal2", 660.480, 444.520],
-  ["TopMetal2", 660.480, 671.320],
-  ["TopMetal2", 660.480, 822.520],
-  ["TopMetal2", 660.480, 1049.320],
-  ["TopMetal2", 660.480, 1276.120],
-  ["TopMetal2", 660.480, 1427.320],
-  ["TopMetal2", 660.480, 1654.120],
-  ["TopMetal2", 660.480, 1880.920],
-  ["TopMetal2", 660.480, 2032.120],
-  ["TopMetal2", 660.480, 2258.920],
-  ["TopMetal2", 860.480, 66.520],
-  ["TopMetal2", 860.480, 217.720],
-  ["TopMetal2", 860.480, 444.520],
-  ["TopMetal2", 860.480, 671.320],
-  ["TopMetal2", 860.480, 822.520],
-  ["TopMetal2", 860.480, 1049.320],
-  ["TopMetal2", 860.480, 1276.120],
-  ["TopMetal2", 860.480, 1427.320],
-  ["TopMetal2", 860.480, 1654.120],
-  ["TopMetal2", 860.480, 1880.920],
-  ["TopMetal2", 860.480, 2032.120],
-  ["TopMetal2", 860.480, 2258.920],
-  ["TopMetal2", 1060.480, 66.520],
-  ["TopMetal2", 1060.480, 217.720],
-  ["TopMetal2", 1060.480, 444.520],
-  ["TopMetal2", 1060.480, 671.320],
-  ["TopMetal2", 1060.480, 822.520],
-  ["TopMetal2", 1060.480, 1049.320],
-  ["TopMetal2", 1060.480, 1276.120],
-  ["TopMetal2", 1060.480, 1427.320],
-  ["TopMetal2", 1060.480, 1654.120],
-  ["TopMetal2", 1060.480, 1880.920],
-  ["TopMetal2", 1060.480, 2032.120],
-  ["TopMetal2", 1060.480, 2258.920],
-  ["TopMetal2", 1260.480, 66.520],
-  ["TopMetal2", 1260.480, 217.720],
-  ["TopMetal2", 1260.480, 444.520],
-  ["TopMetal2", 1260.480, 671.320],
-  ["TopMetal2", 1260.480, 822.520],
-  ["TopMetal2", 1260.480, 1049.320],
-  ["TopMetal2", 1260.480, 1276.120],
-  ["TopMetal2", 1260.480, 1427.320],
-  ["TopMetal2", 1260.480, 1654.120],
-  ["TopMetal2", 1260.480, 1880.920],
-  ["TopMetal2", 1260.480, 2032.120],
-  ["TopMetal2", 1260.480, 2258.920],
-  ["TopMetal2", 1460.480, 66.520],
-  ["TopMetal2", 1460.480, 217.720],
-  ["TopMetal2", 1460.480, 444.520],
-  ["TopMetal2", 1460.480, 671.320],
-  ["TopMetal2", 1460.480, 822.520],
-  ["TopMetal2", 1460.480, 1049.320],
-  ["TopMetal2", 1460.480, 1276.120],
-  ["TopMetal2", 1460.480, 1427.320],
-  ["TopMetal2", 1460.480, 1654.120],
-  ["TopMetal2", 1460.480, 1880.920],
-  ["TopMetal2", 1460.480, 2032.120],
-  ["TopMetal2", 1460.480, 2258.920],
-  ["TopMetal2", 1660.480, 66.520],
-  ["TopMetal2", 1660.480, 217.720],
-  ["TopMetal2", 1660.480, 444.520],
-  ["TopMetal2", 1660.480, 671.320],
-  ["TopMetal2", 1660.480, 822.520],
-  ["TopMetal2", 1660.480, 1049.320],
-  ["TopMetal2", 1660.480, 1276.120],
-  ["TopMetal2", 1660.480, 1427.320],
-  ["TopMetal2", 1660.480, 1654.120],
-  ["TopMetal2", 1660.480, 1880.920],
-  ["TopMetal2", 1660.480, 2032.120],
-  ["TopMetal2", 1660.480, 2258.920],
-  ["TopMetal2", 1860.480, 66.520],
-  ["TopMetal2", 1860.480, 217.720],
-  ["TopMetal2", 1860.480, 444.520],
-  ["TopMetal2", 1860.480, 671.320],
-  ["TopMetal2", 1860.480, 822.520],
-  ["TopMetal2", 1860.480, 1049.320],
-  ["TopMetal2", 1860.480, 1276.120],
-  ["TopMetal2", 1860.480, 1427.320],
-  ["TopMetal2", 1860.480, 1654.120],
-  ["TopMetal2", 1860.480, 1880.920],
-  ["TopMetal2", 1860.480, 2032.120],
-  ["TopMetal2", 1860.480, 2258.920],
-  ["TopMetal2", 2060.480, 66.520],
-  ["TopMetal2", 2060.480, 217.720],
-  ["TopMetal2", 2060.480, 444.520],
-  ["TopMetal2", 2060.480, 671.320],
-  ["TopMetal2", 2060.480, 822.520],
-  ["TopMetal2", 2060.480, 1049.320],
-  ["TopMetal2", 2060.480, 1276.120],
-  ["TopMetal2", 2060.480, 1427.320],
-  ["TopMetal2", 2060.480, 1654.120],
-  ["TopMetal2", 2060.480, 1880.920],
-  ["TopMetal2", 2060.480, 2032.120],
-  ["TopMetal2", 2060.480, 2258.920],
-  ["TopMetal2", 2260.480, 66.520],
-  ["TopMetal2", 2260.480, 217.720],
-  ["TopMetal2", 2260.480, 444.520],
-  ["TopMetal2", 2260.480, 671.320],
-  ["TopMetal2", 2260.480, 822.520],
-  ["TopMetal2", 2260.480, 1049.320],
-  ["TopMetal2", 2260.480, 1276.120],
-  ["TopMetal2", 2260.480, 1427.320],
-  ["TopMetal2", 2260.480, 1654.120],
-  ["TopMetal2", 2260.480, 1880.920],
-  ["TopMetal2", 2260.480, 2032.120],
-  ["TopMetal2", 2260.480, 2258.920],
-  ["TopMetal2", 2460.480, 66.520],
-  ["TopMetal2", 2460.480, 217.720],
-  ["TopMetal2", 2460.480, 444.520],
-  ["TopMetal2", 2460.480, 671.320],
-  ["TopMetal2", 2460.480, 822.520],
-  ["TopMetal2", 2460.480, 1049.320],
-  ["TopMetal2", 2460.480, 1276.120],
-  ["TopMetal2", 2460.480, 1427.320],
-  ["TopMetal2", 2460.480, 1654.120],
-  ["TopMetal2", 2460.480, 1880.920],
-  ["TopMetal2", 2460.480, 2032.120],
-  ["TopMetal2", 2460.480, 2258.920],
-  ["TopMetal2", 2660.480, 66.520],
-  ["TopMetal2", 2660.480, 217.720],
-  ["TopMetal2", 2660.480, 444.520],
-  ["TopMetal2", 2660.480, 671.320],
-  ["TopMetal2", 2660.480, 822.520],
-  ["TopMetal2", 2660.480, 1049.320],
-  ["TopMetal2", 2660.480, 1276.120],
-  ["TopMetal2", 2660.480, 1427.320],
-  ["TopMetal2", 2660.480, 1654.120],
-  ["TopMetal2", 2660.480, 1880.920],
-  ["TopMetal2", 2860.480, 66.520],
-  ["TopMetal2", 2860.480, 217.720],
-  ["TopMetal2", 2860.480, 444.520],
-  ["TopMetal2", 2860.480, 671.320],
-  ["TopMetal2", 2860.480, 822.520],
-  ["TopMetal2", 2860.480, 1049.320],
-  ["TopMetal2", 2860.480, 1276.120],
-  ["TopMetal2", 2860.480, 1427.320],
-  ["TopMetal2", 2860.480, 1654.120],
-  ["TopMetal2", 2860.480, 1880.920],
-  ["TopMetal2", 3060.480, 66.520],
-  ["TopMetal2", 3060.480, 217.720],
-  ["TopMetal2", 3060.480, 444.520],
-  ["TopMetal2", 3060.480, 671.320],
-  ["TopMetal2", 3060.480, 822.520],
-  ["TopMetal2", 3060.480, 1049.320],
-  ["TopMetal2", 3060.480, 1276.120],
-  ["TopMetal2", 3060.480, 1427.320],
-  ["TopMetal2", 3060.480, 1654.120],
-  ["TopMetal2", 3060.480, 1880.920],
+  ["TopMetal2", 83.920, 66.520],
+  ["TopMetal2", 83.920, 293.320],
+  ["TopMetal2", 83.920, 444.520],
+  ["TopMetal2", 83.920, 671.320],
+  ["TopMetal2", 83.920, 822.520],
+  ["TopMetal2", 83.920, 1049.320],
+  ["TopMetal2", 83.920, 1276.120],
+  ["TopMetal2", 83.920, 1427.320],
+  ["TopMetal2", 83.920, 1654.120],
+  ["TopMetal2", 83.920, 1880.920],
+  ["TopMetal2", 83.920, 2032.120],
+  ["TopMetal2", 83.920, 2258.920],
+  ["TopMetal2", 83.920, 2485.720],
+  ["TopMetal2", 283.920, 66.520],
+  ["TopMetal2", 283.920, 293.320],
+  ["TopMetal2", 283.920, 444.520],
+  ["TopMetal2", 283.920, 671.320],
+  ["TopMetal2", 283.920, 822.520],
+  ["TopMetal2", 283.920, 1049.320],
+  ["TopMetal2", 283.920, 1276.120],
+  ["TopMetal2", 283.920, 1427.320],
+  ["TopMetal2", 283.920, 1654.120],
+  ["TopMetal2", 283.920, 1880.920],
+  ["TopMetal2", 283.920, 2032.120],
+  ["TopMetal2", 283.920, 2258.920],
+  ["TopMetal2", 283.920, 2485.720],
+  ["TopMetal2", 483.920, 66.520],
+  ["TopMetal2", 483.920, 293.320],
+  ["TopMetal2", 483.920, 444.520],
+  ["TopMetal2", 483.920, 671.320],
+  ["TopMetal2", 483.920, 822.520],
+  ["TopMetal2", 483.920, 1049.320],
+  ["TopMetal2", 483.920, 1276.120],
+  ["TopMetal2", 483.920, 1427.320],
+  ["TopMetal2", 483.920, 1654.120],
+  ["TopMetal2", 483.920, 1880.920],
+  ["TopMetal2", 483.920, 2032.120],
+  ["TopMetal2", 483.920, 2258.920],
+  ["TopMetal2", 483.920, 2485.720],
+  ["TopMetal2", 683.920, 66.520],
+  ["TopMetal2", 683.920, 293.320],
+  ["TopMetal2", 683.920, 444.520],
+  ["TopMetal2", 683.920, 671.320],
+  ["TopMetal2", 683.920, 822.520],
+  ["TopMetal2", 683.920, 1049.320],
+  ["TopMetal2", 683.920, 1276.120],
+  ["TopMetal2", 683.920, 1427.320],
+  ["TopMetal2", 683.920, 1654.120],
+  ["TopMetal2", 683.920, 1880.920],
+  ["TopMetal2", 683.920, 2032.120],
+  ["TopMetal2", 683.920, 2258.920],
+  ["TopMetal2", 683.920, 2485.720],
+  ["TopMetal2", 883.920, 66.520],
+  ["TopMetal2", 883.920, 293.320],
+  ["TopMetal2", 883.920, 444.520],
+  ["TopMetal2", 883.920, 671.320],
+  ["TopMetal2", 883.920, 822.520],
+  ["TopMetal2", 883.920, 1049.320],
+  ["TopMetal2", 883.920, 1276.120],
+  ["TopMetal2", 883.920, 1427.320],
+  ["TopMetal2", 883.920, 1654.120],
+  ["TopMetal2", 883.920, 1880.920],
+  ["TopMetal2", 883.920, 2032.120],
+  ["TopMetal2", 883.920, 2258.920],
+  ["TopMetal2", 883.920, 2485.720],
+  ["TopMetal2", 1083.920, 66.520],
+  ["TopMetal2", 1083.920, 293.320],
+  ["TopMetal2", 1083.920, 444.520],
+  ["TopMetal2", 1083.920, 671.320],
+  ["TopMetal2", 1083.920, 822.520],
+  ["TopMetal2", 1083.920, 1049.320],
+  ["TopMetal2", 1083.920, 1276.120],
+  ["TopMetal2", 1083.920, 1427.320],
+  ["TopMetal2", 1083.920, 1654.120],
+  ["TopMetal2", 1083.920, 1880.920],
+  ["TopMetal2", 1083.920, 2032.120],
+  ["TopMetal2", 1083.920, 2258.920],
+  ["TopMetal2", 1083.920, 2485.720],
+  ["TopMetal2", 1283.920, 66.520],
+  ["TopMetal2", 1283.920, 293.320],
+  ["TopMetal2", 1283.920, 444.520],
+  ["TopMetal2", 1283.920, 671.320],
+  ["TopMetal2", 1283.920, 822.520],
+  ["TopMetal2", 1283.920, 1049.320],
+  ["TopMetal2", 1283.920, 1276.120],
+  ["TopMetal2", 1283.920, 1427.320],
+  ["TopMetal2", 1283.920, 1654.120],
+  ["TopMetal2", 1283.920, 1880.920],
+  ["TopMetal2", 1283.920, 2032.120],
+  ["TopMetal2", 1283.920, 2258.920],
+  ["TopMetal2", 1283.920, 2485.720],
+  ["TopMetal2", 1483.920, 66.520],
+  ["TopMetal2", 1483.920, 293.320],
+  ["TopMetal2", 1483.920, 444.520],
+  ["TopMetal2", 1483.920, 671.320],
+  ["TopMetal2", 1483.920, 822.520],
+  ["TopMetal2", 1483.920, 1049.320],
+  ["TopMetal2", 1483.920, 1276.120],
+  ["TopMetal2", 1483.920, 1427.320],
+  ["TopMetal2", 1483.920, 1654.120],
+  ["TopMetal2", 1483.920, 1880.920],
+  ["TopMetal2", 1483.920, 2032.120],
+  ["TopMetal2", 1483.920, 2258.920],
+  ["TopMetal2", 1483.920, 2485.720],
+  ["TopMetal2", 1683.920, 66.520],
+  ["TopMetal2", 1683.920, 293.320],
+  ["TopMetal2", 1683.920, 444.520],
+  ["TopMetal2", 1683.920, 671.320],
+  ["TopMetal2", 1683.920, 822.520],
+  ["TopMetal2", 1683.920, 1049.320],
+  ["TopMetal2", 1683.920, 1276.120],
+  ["TopMetal2", 1683.920, 1427.320],
+  ["TopMetal2", 1683.920, 1654.120],
+  ["TopMetal2", 1683.920, 1880.920],
+  ["TopMetal2", 1683.920, 2032.120],
+  ["TopMetal2", 1683.920, 2258.920],
+  ["TopMetal2", 1683.920, 2485.720],
+  ["TopMetal2", 1883.920, 66.520],
+  ["TopMetal2", 1883.920, 293.320],
+  ["TopMetal2", 1883.920, 444.520],
+  ["TopMetal2", 1883.920, 671.320],
+  ["TopMetal2", 1883.920, 822.520],
+  ["TopMetal2", 1883.920, 1049.320],
+  ["TopMetal2", 1883.920, 1276.120],
+  ["TopMetal2", 1883.920, 1427.320],
+  ["TopMetal2", 1883.920, 1654.120],
+  ["TopMetal2", 1883.920, 1880.920],
+  ["TopMetal2", 1883.920, 2032.120],
+  ["TopMetal2", 1883.920, 2258.920],
+  ["TopMetal2", 1883.920, 2485.720],
+  ["TopMetal2", 2083.920, 66.520],
+  ["TopMetal2", 2083.920, 293.320],
+  ["TopMetal2", 2083.920, 444.520],
+  ["TopMetal2", 2083.920, 671.320],
+  ["TopMetal2", 2083.920, 822.520],
+  ["TopMetal2", 2083.920, 1049.320],
+  ["TopMetal2", 2083.920, 1276.120],
+  ["TopMetal2", 2083.920, 1427.320],
+  ["TopMetal2", 2083.920, 1654.120],
+  ["TopMetal2", 2083.920, 1880.920],
+  ["TopMetal2", 2083.920, 2032.120],
+  ["TopMetal2", 2083.920, 2258.920],
+  ["TopMetal2", 2083.920, 2485.720],
+  ["TopMetal2", 2283.920, 66.520],
+  ["TopMetal2", 2283.920, 293.320],
+  ["TopMetal2", 2283.920, 444.520],
+  ["TopMetal2", 2283.920, 671.320],
+  ["TopMetal2", 2283.920, 822.520],
+  ["TopMetal2", 2283.920, 1049.320],
+  ["TopMetal2", 2283.920, 1276.120],
+  ["TopMetal2", 2283.920, 1427.320],
+  ["TopMetal2", 2283.920, 1654.120],
+  ["TopMetal2", 2283.920, 1880.920],
+  ["TopMetal2", 2283.920, 2032.120],
+  ["TopMetal2", 2283.920, 2258.920],
+  ["TopMetal2", 2283.920, 2485.720],
+  ["TopMetal2", 2483.920, 66.520],
+  ["TopMetal2", 2483.920, 293.320],
+  ["TopMetal2", 2483.920, 444.520],
+  ["TopMetal2", 2483.920, 671.320],
+  ["TopMetal2", 2483.920, 822.520],
+  ["TopMetal2", 2483.920, 1049.320],
+  ["TopMetal2", 2483.920, 1276.120],
+  ["TopMetal2", 2483.920, 1427.320],
+  ["TopMetal2", 2483.920, 1654.120],
+  ["TopMetal2", 2483.920, 1880.920],
+  ["TopMetal2", 2483.920, 2032.120],
+  ["TopMetal2", 2483.920, 2258.920],
+  ["TopMetal2", 2483.920, 2485.720],
+  ["TopMetal2", 2683.920, 66.520],
+  ["TopMetal2", 2683.920, 293.320],
+  ["TopMetal2", 2683.920, 444.520],
+  ["TopMetal2", 2683.920, 671.320],
+  ["TopMetal2", 2683.920, 822.520],
+  ["TopMetal2", 2683.920, 1049.320],
+  ["TopMetal2", 2683.920, 1276.120],
+  ["TopMetal2", 2683.920, 1427.320],
+  ["TopMetal2", 2683.920, 1654.120],
+  ["TopMetal2", 2683.920, 1880.920],
+  ["TopMetal2", 2683.920, 2032.120],
+  ["TopMetal2", 2683.920, 2258.920],
+  ["TopMetal2", 2683.920, 2485.720],
+  ["TopMetal2", 2883.920, 66.520],
+  ["TopMetal2", 2883.920, 293.320],
+  ["TopMetal2", 2883.920, 444.520],
+  ["TopMetal2", 2883.920, 671.320],
+  ["TopMetal2", 2883.920, 822.520],
+  ["TopMetal2", 2883.920, 1049.320],
+  ["TopMetal2", 2883.920, 1276.120],
+  ["TopMetal2", 2883.920, 1427.320],
+  ["TopMetal2", 2883.920, 1654.120],
+  ["TopMetal2", 2883.920, 1880.920],
+  ["TopMetal2", 3083.920, 66.520],
+  ["TopMetal2", 3083.920, 293.320],
+  ["TopMetal2", 3083.920, 444.520],
+  ["TopMetal2", 3083.920, 671.320],
+  ["TopMetal2", 3083.920, 822.520],
+  ["TopMetal2", 3083.920, 1049.320],
+  ["TopMetal2", 3083.920, 1276.120],
+  ["TopMetal2", 3083.920, 1427.320],
+  ["TopMetal2", 3083.920, 1654.120],
+  ["TopMetal2", 3083.920, 1880.920],
 ]
 sources.VSS = [
-  ["TopMetal2", 160.480, 179.920],
-  ["TopMetal2", 160.480, 331.120],
-  ["TopMetal2", 160.480, 557.920],
-  ["TopMetal2", 160.480, 784.720],
-  ["TopMetal2", 160.480, 935.920],
-  ["TopMetal2", 160.480, 1162.720],
-  ["TopMetal2", 160.480, 1313.920],
-  ["TopMetal2", 160.480, 1540.720],
-  ["TopMetal2", 160.480, 1767.520],
-  ["TopMetal2", 160.480, 1918.720],
-  ["TopMetal2", 160.480, 2145.520],
-  ["TopMetal2", 160.480, 2372.320],
-  ["TopMetal2", 360.480, 179.920],
-  ["TopMetal2", 360.480, 331.120],
-  ["TopMetal2", 360.480, 557.920],
-  ["TopMetal2", 360.480, 784.720],
-  ["TopMetal2", 360.480, 935.920],
-  ["TopMetal2", 360.480, 1162.720],
-  ["TopMetal2", 360.480, 1313.920],
-  ["TopMetal2", 360.480, 1540.720],
-  ["TopMetal2", 360.480, 1767.520],
-  ["TopMetal2", 360.480, 1918.720],
-  ["TopMetal2", 360.480, 2145.520],
-  ["TopMetal2", 360.480, 2372.320],
-  ["TopMetal2", 560.480, 179.920],
-  ["TopMetal2", 560.480, 331.120],
-  ["TopMetal2", 560.480, 557.920],
-  ["TopMetal2", 560.480, 784.720],
-  ["TopMetal2", 560.480, 935.920],
-  ["TopMetal2", 560.480, 1162.720],
-  ["TopMetal2", 560.480, 1313.920],
-  ["TopMetal2", 560.480, 1540.720],
-  ["TopMetal2", 560.480, 1767.520],
-  ["TopMetal2", 560.480, 1918.720],
-  ["TopMetal2", 560.480, 2145.520],
-  ["TopMetal2", 560.480, 2372.320],
-  ["TopMetal2", 760.480, 179.920],
-  ["TopMetal2", 760.480, 331.120],
-  ["TopMetal2", 760.480, 557.920],
-  ["TopMetal2", 760.480, 784.720],
-  ["TopMetal2", 760.480, 935.920],
-  ["TopMetal2", 760.480, 1162.720],
-  ["TopMetal2", 760.480, 1313.920],
-  ["TopMetal2", 760.480, 1540.720],
-  ["TopMetal2", 760.480, 1767.520],
-  ["TopMetal2", 760.480, 1918.720],
-  ["TopMetal2", 760.480, 2145.520],
-  ["TopMetal2", 760.480, 2372.320],
-  ["TopMetal2", 960.480, 179.920],
-  ["TopMetal2", 960.480, 331.120],
-  ["TopMetal2", 960.480, 557.920],
-  ["TopMetal2", 960.480, 784.720],
-  ["TopMetal2", 960.480, 935.920],
-  ["TopMetal2", 960.480, 1162.720],
-  ["TopMetal2", 960.480, 1313.920],
-  ["TopMetal2", 960.480, 1540.720],
-  ["TopMetal2", 960.480, 1767.520],
-  ["TopMetal2", 960.480, 1918.720],
-  ["TopMetal2", 960.480, 2145.520],
-  ["TopMetal2", 960.480, 2372.320],
-  ["TopMetal2", 1160.480, 179.920],
-  ["TopMetal2", 1160.480, 331.120],
-  ["TopMetal2", 1160.480, 557.920],
-  ["TopMetal2", 1160.480, 784.720],
-  ["TopMetal2", 1160.480, 935.920],
-  ["TopMetal2", 1160.480, 1162.720],
-  ["TopMetal2", 1160.480, 1313.920],
-  ["TopMetal2", 1160.480, 1540.720],
-  ["TopMetal2", 1160.480, 1767.520],
-  ["TopMetal2", 1160.480, 1918.720],
-  ["TopMetal2", 1160.480, 2145.520],
-  ["TopMetal2", 1160.480, 2372.320],
-  ["TopMetal2", 1360.480, 179.920],
-  ["TopMetal2", 1360.480, 331.120],
-  ["TopMetal2", 1360.480, 557.920],
-  ["TopMetal2", 1360.480, 784.720],
-  ["TopMetal2", 1360.480, 935.920],
-  ["TopMetal2", 1360.480, 1162.720],
-  ["TopMetal2", 1360.480, 1313.920],
-  ["TopMetal2", 1360.480, 1540.720],
-  ["TopMetal2", 1360.480, 1767.520],
-  ["TopMetal2", 1360.480, 1918.720],
-  ["TopMetal2", 1360.480, 2145.520],
-  ["TopMetal2", 1360.480, 2372.320],
-  ["TopMetal2", 1560.480, 179.920],
-  ["TopMetal2", 1560.480, 331.120],
-  ["TopMetal2", 1560.480, 557.920],
-  ["TopMetal2", 1560.480, 784.720],
-  ["TopMetal2", 1560.480, 935.920],
-  ["TopMetal2", 1560.480, 1162.720],
-  ["TopMetal2", 1560.480, 1313.920],
-  ["TopMetal2", 1560.480, 1540.720],
-  ["TopMetal2", 1560.480, 1767.520],
-  ["TopMetal2", 1560.480, 1918.720],
-  ["TopMetal2", 1560.480, 2145.520],
-  ["TopMetal2", 1560.480, 2372.320],
-  ["TopMetal2", 1760.480, 179.920],
-  ["TopMetal2", 1760.480, 331.120],
-  ["TopMetal2", 1760.480, 557.920],
-  ["TopMetal2", 1760.480, 784.720],
-  ["TopMetal2", 1760.480, 935.920],
-  ["TopMetal2", 1760.480, 1162.720],
-  ["TopMetal2", 1760.480, 1313.920],
-  ["TopMetal2", 1760.480, 1540.720],
-  ["TopMetal2", 1760.480, 1767.520],
-  ["TopMetal2", 1760.480, 1918.720],
-  ["TopMetal2", 1760.480, 2145.520],
-  ["TopMetal2", 1760.480, 2372.320],
-  ["TopMetal2", 1960.480, 179.920],
-  ["TopMetal2", 1960.480, 331.120],
-  ["TopMetal2", 1960.480, 557.920],
-  ["TopMetal2", 1960.480, 784.720],
-  ["TopMetal2", 1960.480, 935.920],
-  ["TopMetal2", 1960.480, 1162.720],
-  ["TopMetal2", 1960.480, 1313.920],
-  ["TopMetal2", 1960.480, 1540.720],
-  ["TopMetal2", 1960.480, 1767.520],
-  ["TopMetal2", 1960.480, 1918.720],
-  ["TopMetal2", 1960.480, 2145.520],
-  ["TopMetal2", 1960.480, 2372.320],
-  ["TopMetal2", 2160.480, 179.920],
-  ["TopMetal2", 2160.480, 331.120],
-  ["TopMetal2", 2160.480, 557.920],
-  ["TopMetal2", 2160.480, 784.720],
-  ["TopMetal2", 2160.480, 935.920],
-  ["TopMetal2", 2160.480, 1162.720],
-  ["TopMetal2", 2160.480, 1313.920],
-  ["TopMetal2", 2160.480, 1540.720],
-  ["TopMetal2", 2160.480, 1767.520],
-  ["TopMetal2", 2160.480, 1918.720],
-  ["TopMetal2", 2160.480, 2145.520],
-  ["TopMetal2", 2160.480, 2372.320],
-  ["TopMetal2", 2360.480, 179.920],
-  ["TopMetal2", 2360.480, 331.120],
-  ["TopMetal2", 2360.480, 557.920],
-  ["TopMetal2", 2360.480, 784.720],
-  ["TopMetal2", 2360.480, 935.920],
-  ["TopMetal2", 2360.480, 1162.720],
-  ["TopMetal2", 2360.480, 1313.920],
-  ["TopMetal2", 2360.480, 1540.720],
-  ["TopMetal2", 2360.480, 1767.520],
-  ["TopMetal2", 2360.480, 1918.720],
-  ["TopMetal2", 2360.480, 2145.520],
-  ["TopMetal2", 2360.480, 2372.320],
-  ["TopMetal2", 2560.480, 179.920],
-  ["TopMetal2", 2560.480, 331.120],
-  ["TopMetal2", 2560.480, 557.920],
-  ["TopMetal2", 2560.480, 784.720],
-  ["TopMetal2", 2560.480, 935.920],
-  ["TopMetal2", 2560.480, 1162.720],
-  ["TopMetal2", 2560.480, 1313.920],
-  ["TopMetal2", 2560.480, 1540.720],
-  ["TopMetal2", 2560.480, 1767.520],
-  ["TopMetal2", 2560.480, 1918.720],
-  ["TopMetal2", 2560.480, 2145.520],
-  ["TopMetal2", 2560.480, 2372.320],
-  ["TopMetal2", 2760.480, 179.920],
-  ["TopMetal2", 2760.480, 331.120],
-  ["TopMetal2", 2760.480, 557.920],
-  ["TopMetal2", 2760.480, 784.720],
-  ["TopMetal2", 2760.480, 935.920],
-  ["TopMetal2", 2760.480, 1162.720],
-  ["TopMetal2", 2760.480, 1313.920],
-  ["TopMetal2", 2760.480, 1540.720],
-  ["TopMetal2", 2760.480, 1767.520],
-  ["TopMetal2", 2960.480, 179.920],
-  ["TopMetal2", 2960.480, 331.120],
-  ["TopMetal2", 2960.480, 557.920],
-  ["TopMetal2", 2960.480, 784.720],
-  ["TopMetal2", 2960.480, 935.920],
-  ["TopMetal2", 2960.480, 1162.720],
-  ["TopMetal2", 2960.480, 1313.920],
-  ["TopMetal2", 2960.480, 1540.720],
-  ["TopMetal2", 2960.480, 1767.520],
+  ["TopMetal2", 183.920, 179.920],
+  ["TopMetal2", 183.920, 331.120],
+  ["TopMetal2", 183.920, 557.920],
+  ["TopMetal2", 183.920, 784.720],
+  ["TopMetal2", 183.920, 935.920],
+  ["TopMetal2", 183.920, 1162.720],
+  ["TopMetal2", 183.920, 1389.520],
+  ["TopMetal2", 183.920, 1540.720],
+  ["TopMetal2", 183.920, 1767.520],
+  ["TopMetal2", 183.920, 1994.320],
+  ["TopMetal2", 183.920, 2145.520],
+  ["TopMetal2", 183.920, 2372.320],
+  ["TopMetal2", 383.920, 179.920],
+  ["TopMetal2", 383.920, 331.120],
+  ["TopMetal2", 383.920, 557.920],
+  ["TopMetal2", 383.920, 784.720],
+  ["TopMetal2", 383.920, 935.920],
+  ["TopMetal2", 383.920, 1162.720],
+  ["TopMetal2", 383.920, 1389.520],
+  ["TopMetal2", 383.920, 1540.720],
+  ["TopMetal2", 383.920, 1767.520],
+  ["TopMetal2", 383.920, 1994.320],
+  ["TopMetal2", 383.920, 2145.520],
+  ["TopMetal2", 383.920, 2372.320],
+  ["TopMetal2", 583.920, 179.920],
+  ["TopMetal2", 583.920, 331.120],
+  ["TopMetal2", 583.920, 557.920],
+  ["TopMetal2", 583.920, 784.720],
+  ["TopMetal2", 583.920, 935.920],
+  ["TopMetal2", 583.920, 1162.720],
+  ["TopMetal2", 583.920, 1389.520],
+  ["TopMetal2", 583.920, 1540.720],
+  ["TopMetal2", 583.920, 1767.520],
+  ["TopMetal2", 583.920, 1994.320],
+  ["TopMetal2", 583.920, 2145.520],
+  ["TopMetal2", 583.920, 2372.320],
+  ["TopMetal2", 783.920, 179.920],
+  ["TopMetal2", 783.920, 331.120],
+  ["TopMetal2", 783.920, 557.920],
+  ["TopMetal2", 783.920, 784.720],
+  ["TopMetal2", 783.920, 935.920],
+  ["TopMetal2", 783.920, 1162.720],
+  ["TopMetal2", 783.920, 1389.520],
+  ["TopMetal2", 783.920, 1540.720],
+  ["TopMetal2", 783.920, 1767.520],
+  ["TopMetal2", 783.920, 1994.320],
+  ["TopMetal2", 783.920, 2145.520],
+  ["TopMetal2", 783.920, 2372.320],
+  ["TopMetal2", 983.920, 179.920],
+  ["TopMetal2", 983.920, 331.120],
+  ["TopMetal2", 983.920, 557.920],
+  ["TopMetal2", 983.920, 784.720],
+  ["TopMetal2", 983.920, 935.920],
+  ["TopMetal2", 983.920, 1162.720],
+  ["TopMetal2", 983.920, 1389.520],
+  ["TopMetal2", 983.920, 1540.720],
+  ["TopMetal2", 983.920, 1767.520],
+  ["TopMetal2", 983.920, 1994.320],
+  ["TopMetal2", 983.920, 2145.520],
+  ["TopMetal2", 983.920, 2372.320],
+  ["TopMetal2", 1183.920, 179.920],
+  ["TopMetal2", 1183.920, 331.120],
+  ["TopMetal2", 1183.920, 557.920],
+  ["TopMetal2", 1183.920, 784.720],
+  ["TopMetal2", 1183.920, 935.920],
+  ["TopMetal2", 1183.920, 1162.720],
+  ["TopMetal2", 1183.920, 1389.520],
+  ["TopMetal2", 1183.920, 1540.720],
+  ["TopMetal2", 1183.920, 1767.520],
+  ["TopMetal2", 1183.920, 1994.320],
+  ["TopMetal2", 1183.920, 2145.520],
+  ["TopMetal2", 1183.920, 2372.320],
+  ["TopMetal2", 1383.920, 179.920],
+  ["TopMetal2", 1383.920, 331.120],
+  ["TopMetal2", 1383.920, 557.920],
+  ["TopMetal2", 1383.920, 784.720],
+  ["TopMetal2", 1383.920, 935.920],
+  ["TopMetal2", 1383.920, 1162.720],
+  ["TopMetal2", 1383.920, 1389.520],
+  ["TopMetal2", 1383.920, 1540.720],
+  ["TopMetal2", 1383.920, 1767.520],
+  ["TopMetal2", 1383.920, 1994.320],
+  ["TopMetal2", 1383.920, 2145.520],
+  ["TopMetal2", 1383.920, 2372.320],
+  ["TopMetal2", 1583.920, 179.920],
+  ["TopMetal2", 1583.920, 331.120],
+  ["TopMetal2", 1583.920, 557.920],
+  ["TopMetal2", 1583.920, 784.720],
+  ["TopMetal2", 1583.920, 935.920],
+  ["TopMetal2", 1583.920, 1162.720],
+  ["TopMetal2", 1583.920, 1389.520],
+  ["TopMetal2", 1583.920, 1540.720],
+  ["TopMetal2", 1583.920, 1767.520],
+  ["TopMetal2", 1583.920, 1994.320],
+  ["TopMetal2", 1583.920, 2145.520],
+  ["TopMetal2", 1583.920, 2372.320],
+  ["TopMetal2", 1783.920, 179.920],
+  ["TopMetal2", 1783.920, 331.120],
+  ["TopMetal2", 1783.920, 557.920],
+  ["TopMetal2", 1783.920, 784.720],
+  ["TopMetal2", 1783.920, 935.920],
+  ["TopMetal2", 1783.920, 1162.720],
+  ["TopMetal2", 1783.920, 1389.520],
+  ["TopMetal2", 1783.920, 1540.720],
+  ["TopMetal2", 1783.920, 1767.520],
+  ["TopMetal2", 1783.920, 1994.320],
+  ["TopMetal2", 1783.920, 2145.520],
+  ["TopMetal2", 1783.920, 2372.320],
+  ["TopMetal2", 1983.920, 179.920],
+  ["TopMetal2", 1983.920, 331.120],
+  ["TopMetal2", 1983.920, 557.920],
+  ["TopMetal2", 1983.920, 784.720],
+  ["TopMetal2", 1983.920, 935.920],
+  ["TopMetal2", 1983.920, 1162.720],
+  ["TopMetal2", 1983.920, 1389.520],
+  ["TopMetal2", 1983.920, 1540.720],
+  ["TopMetal2", 1983.920, 1767.520],
+  ["TopMetal2", 1983.920, 1994.320],
+  ["TopMetal2", 1983.920, 2145.520],
+  ["TopMetal2", 1983.920, 2372.320],
+  ["TopMetal2", 2183.920, 179.920],
+  ["TopMetal2", 2183.920, 331.120],
+  ["TopMetal2", 2183.920, 557.920],
+  ["TopMetal2", 2183.920, 784.720],
+  ["TopMetal2", 2183.920, 935.920],
+  ["TopMetal2", 2183.920, 1162.720],
+  ["TopMetal2", 2183.920, 1389.520],
+  ["TopMetal2", 2183.920, 1540.720],
+  ["TopMetal2", 2183.920, 1767.520],
+  ["TopMetal2", 2183.920, 1994.320],
+  ["TopMetal2", 2183.920, 2145.520],
+  ["TopMetal2", 2183.920, 2372.320],
+  ["TopMetal2", 2383.920, 179.920],
+  ["TopMetal2", 2383.920, 331.120],
+  ["TopMetal2", 2383.920, 557.920],
+  ["TopMetal2", 2383.920, 784.720],
+  ["TopMetal2", 2383.920, 935.920],
+  ["TopMetal2", 2383.920, 1162.720],
+  ["TopMetal2", 2383.920, 1389.520],
+  ["TopMetal2", 2383.920, 1540.720],
+  ["TopMetal2", 2383.920, 1767.520],
+  ["TopMetal2", 2383.920, 1994.320],
+  ["TopMetal2", 2383.920, 2145.520],
+  ["TopMetal2", 2383.920, 2372.320],
+  ["TopMetal2", 2583.920, 179.920],
+  ["TopMetal2", 2583.920, 331.120],
+  ["TopMetal2", 2583.920, 557.920],
+  ["TopMetal2", 2583.920, 784.720],
+  ["TopMetal2", 2583.920, 935.920],
+  ["TopMetal2", 2583.920, 1162.720],
+  ["TopMetal2", 2583.920, 1389.520],
+  ["TopMetal2", 2583.920, 1540.720],
+  ["TopMetal2", 2583.920, 1767.520],
+  ["TopMetal2", 2583.920, 1994.320],
+  ["TopMetal2", 2583.920, 2145.520],
+  ["TopMetal2", 2583.920, 2372.320],
+  ["TopMetal2", 2783.920, 179.920],
+  ["TopMetal2", 2783.920, 331.120],
+  ["TopMetal2", 2783.920, 557.920],
+  ["TopMetal2", 2783.920, 784.720],
+  ["TopMetal2", 2783.920, 935.920],
+  ["TopMetal2", 2783.920, 1162.720],
+  ["TopMetal2", 2783.920, 1389.520],
+  ["TopMetal2", 2783.920, 1540.720],
+  ["TopMetal2", 2783.920, 1767.520],
+  ["TopMetal2", 2783.920, 1994.320],
+  ["TopMetal2", 2983.920, 179.920],
+  ["TopMetal2", 2983.920, 331.120],
+  ["TopMetal2", 2983.920, 557.920],
+  ["TopMetal2", 2983.920, 784.720],
+  ["TopMetal2", 2983.920, 935.920],
+  ["TopMetal2", 2983.920, 1162.720],
+  ["TopMetal2", 2983.920, 1389.520],
+  ["TopMetal2", 2983.920, 1540.720],
+  ["TopMetal2", 2983.920, 1767.520],
+  ["TopMetal2", 2983.920, 1994.320],
+  ["TopMetal2", 3183.920, 179.920],
+  ["TopMetal2", 3183.920, 331.120],
+  ["TopMetal2", 3183.920, 557.920],
+  ["TopMetal2", 3183.920, 784.720],
+  ["TopMetal2", 3183.920, 935.920],
+  ["TopMetal2", 3183.920, 1162.720],
+  ["TopMetal2", 3183.920, 1389.520],
+  ["TopMetal2", 3183.920, 1540.720],
+  ["TopMetal2", 3183.920, 1767.520],
+  ["TopMetal2", 3183.920, 1994.320],
 ]
