@@ -117,3 +117,17 @@ The three that stay are equivalent at the ports:
      - 28 of 30, control 20 of 20
      - not run
      - 28 of 30, control 20 of 20
+
+The release build (run 19, RTL of 5e2582f, with the reload rule) draws the
+top's mutants anew. Its whole run catches 28 of 30, with one more proved
+equivalent by the sign-off command, and control 20 of 20. Two survive:
+
+* Top 27, ``u_slice0.u_dump.out_idx`` without its reset, the case argued
+  above.
+* Top 5, ``u_ring.u_request_sync.stable`` (the second stage of the request
+  synchronizer) without its reset. After a core reset the stage holds its
+  old value for at most two edges, then follows the ring's request again. The
+  synchronized request reaches the core only through ``config_pending``,
+  which is held low by ``core_ready`` for the 256-cycle bank clear, and the
+  reload now ends only on an apply, not on a request seen. Nothing samples the
+  stale value, so no port can differ.
