@@ -163,9 +163,8 @@ handoff:
 	done
 	cp $(HANDOFF_SLICE_VIEWS)/written/cid_slice.lef $(HANDOFF_SLICE_VIEWS)/
 	$(MAKE) handoff-views-cid_top
-	# The flat GDS handed over is the one that the top's sign-off DRC and LVS judged, slices and SRAMs merged.
-	cp $(SIGNOFF_OUT)/cid_top/drc/checked.gds $(HANDOFF)/gds/cid_top_flat.gds
-	cp $(BUILD)/cid_top/final/cid_top.gds $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
+	cp $(BUILD)/cid_top/final/cid_top_flat.gds $(BUILD)/cid_top/final/cid_top.gds \
+	  $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
 	$(PYTHON) flow/abstract_keepout.py --lef $(HANDOFF_TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
 	  --out $(HANDOFF)/lef/cid_top.lef
 	cp $(HANDOFF_SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
