@@ -219,3 +219,12 @@ fixes.
      - 7 (before the final reserves)
      - 0
      - 379,520 (slice), 1,004,768 (top cells)
+   * - 19
+     - both
+     - release build: make signoff SIGNOFF_FLAGS=--release from a clean checkout of e442c6b, SIGNOFF PASS on both levels at the release bars, every project check passes; make handoff
+     - +0.309 top, +0.326 slice; +0.309 flat
+     - 0
+     - +0.030 top, +0.055 slice; +0.030 flat
+     - 5 top, 1 slice
+     - 0 (router and kit deck)
+     - 1,027,663 (top cells), 383,974 (slice)
