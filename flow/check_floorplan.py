@@ -572,8 +572,8 @@ def union_area(boxes):
 
 
 def reaches_into(box, keepout):
-    """True if box reaches inside keepout; touching its edge does not count."""
-    return box[2] > keepout[0] and box[0] < keepout[2] and box[3] > keepout[1] and box[1] < keepout[3]
+    """True if box reaches inside keepout by 1 nm or more; touching its edge does not count."""
+    return overlap(box, keepout) > 0
 
 
 def check_abstract(check, level, abstract, plan):
