@@ -125,11 +125,12 @@ STA ?= sta
 CELL_LIB_DIR := $(PLATFORM_DIR)/lib
 SRAM_LIB_DIR := $(SRAM_DIR)/lib
 
-# The views' tables err by up to 20 ps where a pin's slew falls far between two index points (run 15), so
-# every check and arc of the slice's hand-off views carries 25 ps. The top times the bypassed resets in shift
+# The views' tables err by up to 28 ps where a pin's slew falls far between two index points (smp_last, whose
+# slew is 0.89 ns, in run 19; 20 ps in run 15), so every check and arc of the slice's hand-off views carries
+# 40 ps. The top times the bypassed resets in shift
 # mode and the scan inputs in functional mode with -ignore_clock_latency, while a check of the view has the
 # slice's insertion delay taken off already, so the setup checks of those pins get it back.
-VIEW_GUARD_NS := 0.025
+VIEW_GUARD_NS := 0.040
 VIEW_LATENCY_FREE := rst_n ring_rst_n scan_in*
 
 # Self-standing SDC of each level and mode, from the committed constraints, and the slice's budgets. The

@@ -34,9 +34,38 @@ set core_clock [at_mean_arrival scan_clk]
 set ring_clock [at_mean_arrival scan_ring_clk]
 
 # Scan chain ends
-# Both chains start in the ring domain and end in the core domain, so each end counts from its own port's clock.
-set_input_delay {*}$ring_clock -max 22.0 [get_ports scan_in*]
-set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_in*]
+# Stitching by location decides in which domain a chain starts, so each chain's input counts from the port clock
+# of the first register it reaches (the slice's ring node is the ring domain). Every chain ends in the core domain.
+proc scan_in_loads {port} {
+    set loads {}
+    set nets [get_nets -quiet [get_full_name $port]]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^sg13g2_(s?df|dl)} [get_property $cell ref_name]]} {
+                    lappend loads [get_full_name $cell]
+                } else {
+                    lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $loads
+}
+
+foreach port [get_ports scan_in*] {
+    set clock $core_clock
+    foreach name [scan_in_loads $port] {
+        if {[string match u_ring.* $name]} {
+            set clock $ring_clock
+        }
+    }
+    set_input_delay {*}$clock -max 22.0 $port
+    set_input_delay {*}$clock -min 0.0 $port
+}
 set_output_delay {*}$core_clock -max 22.0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
