@@ -280,7 +280,7 @@ and the plan, which gave cases 20 to 24 before the RTL was written.
        inputs changes, every later stage always runs, and every figure in
        the README comes from one ``make signoff`` of a clean checkout at a
        named commit.
-     - the clean-checkout run of the release
+     - run 19 (a second build of the same commit gave the same databases)
    * - 28
      - The IR figures fed every TopMetal2 strap, which is the best case and
        says nothing about how the chip feeds the block.
@@ -288,4 +288,4 @@ and the plan, which gave cases 20 to 24 before the RTL was written.
      - The integration notes state the supply plan (bumps on a 200 um lattice
        a rail, the slices fed at the top's TopVia1 arrays), and sign-off's
        IR check is fed at those points.
-     - ``ir`` checks of both levels, run 16 and the release run
+     - ``ir`` checks of both levels, runs 16 and 19
