@@ -146,6 +146,13 @@ no sign-off run read the merged file as a whole:
          note: the kit's extra rules were not run: this is a release of over 10,000 cells
          note: density was not checked
 
+The hand-off's ``gds/cid_top.gds`` and ``gds/cid_slice.gds`` are byte for
+byte the files that the sign-off runs read (sha256 f984ecf73a6ad179... and
+120231728bcc2652... in both runs' ``report.json`` inputs). The flat file is
+``flow/flatten_gds.py``'s merge of those two, so its parts were judged, but
+neither sign-off's decks nor a flat run of them has judged the merged file as
+a whole; this stays open.
+
 ``SHA256SUMS`` of ``build/handoff``:
 
 .. code-block:: text
