@@ -186,3 +186,7 @@ a whole; this stays open.
    7ae1d9f3fcf6aade74c2ad6ecb54b8827673091be6a154946c9b707f0770f5c2  ./spef/cid_top.fast_1p32V_m40C.spef
    5fe61c27957f4c14fd37f881f1dc431e4baf5ba6080974f3cd6126f8ad5f2f08  ./spef/cid_top.slow_1p08V_125C.spef
    8a89d9f8af3ff6eecab5ed7cf9bbe7371b3ffa0912fec7084d0247fa071cbf19  ./spef/cid_top.typ_1p20V_25C.spef
+
+Continuous integration (``.ci/run`` on a clean clone with an empty home
+folder) passed at commit 9d14056 in 1,060 s; the commits after it change only
+this record and the README.
