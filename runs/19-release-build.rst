@@ -151,7 +151,10 @@ byte the files that the sign-off runs read (sha256 f984ecf73a6ad179... and
 120231728bcc2652... in both runs' ``report.json`` inputs). The flat file is
 ``flow/flatten_gds.py``'s merge of those two, so its parts were judged, but
 neither sign-off's decks nor a flat run of them has judged the merged file as
-a whole; this stays open.
+a whole; this stays open. A run of the kit's main DRC deck on the merged file
+(deep mode, 6 threads) got through its FEOL, metal and pin rules
+but ran into its 100-minute time-out in the off-grid checks, so it gave no
+result.
 
 ``SHA256SUMS`` of ``build/handoff``:
 
