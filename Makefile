@@ -27,10 +27,11 @@ help:
 	@echo "make reset-x-check      no control output unknown after reset, four-state"
 	@echo "make scan-shift-cid_top shift through every chain of the placed netlists"
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
-	@echo "make layout             both levels from the RTL to GDS, the slice's views, the merged GDS, pictures"
+	@echo "make layout             both levels from the RTL to GDS (the top's with the slices in it), views, pictures"
 	@echo "make supply-sources     IR feed points of both levels from their DEFs, into signoff/*.supply.toml"
 	@echo "make signoff            make layout, then the sign-off command and the project's checks on it"
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff, and their checks"
+	@echo "make fullchip-checks    after make handoff: DRC and LVS of the whole hand-off GDS with the kit's decks"
 
 # Reference model
 model-test:
@@ -61,11 +62,11 @@ ci: model-test signoff-function slice-placed
 	$(MAKE) placed-check-cid_slice check-cid_slice equivalence-cid_slice signoff-early
 
 # Every level from the RTL to GDS: synthesis and outlines, the slice and its views, then the top, which
-# places the slice by those views, and the GDS with the slices merged
+# places the slice by those views; the top's GDS holds the slice's GDS as a cell, placed four times
 layout:
 	$(MAKE) synth-cid_slice synth-cid_top plan
 	$(MAKE) place-cid_slice cts-cid_slice grt-cid_slice route-cid_slice eco-cid_slice gds-cid_slice views-cid_slice
-	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top merge pictures
+	$(MAKE) place-cid_top cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top pictures
 
 # Supply feed points of the IR check: the chip's bumps on the top's TopMetal2 straps, and the top's TopMetal1
 # vias over the slice. The grid is fixed at the floorplan, so the placed top serves, and the slice's run can
@@ -98,7 +99,7 @@ signoff:
 	$(MAKE) supply-sources || failed="$$failed supply-sources"; \
 	$(SIGNOFF) run signoff/cid_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) \
 	  > $(SIGNOFF_LOGS)/cid_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top merge pictures || failed="$$failed layout"; \
+	$(MAKE) cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top pictures || failed="$$failed layout"; \
 	wait $$slice || failed="$$failed cid_slice"; \
 	tail -n 1 $(SIGNOFF_LOGS)/cid_slice.log; \
 	( for check in $(SIDE_CHECKS); do \
@@ -164,8 +165,7 @@ handoff:
 	done
 	cp $(HANDOFF_SLICE_VIEWS)/written/cid_slice.lef $(HANDOFF_SLICE_VIEWS)/
 	$(MAKE) handoff-views-cid_top
-	cp $(BUILD)/cid_top/final/cid_top_flat.gds $(BUILD)/cid_top/final/cid_top.gds \
-	  $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
+	cp $(BUILD)/cid_top/final/cid_top.gds $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
 	$(PYTHON) flow/abstract_keepout.py --lef $(HANDOFF_TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
 	  --out $(HANDOFF)/lef/cid_top.lef
 	cp $(HANDOFF_SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
@@ -215,6 +215,68 @@ handoff-reports: latency-report flat-timing check-handoff-lef
 latency-report: latency-log
 	$(PYTHON) tests/latency/latency_report.py --log $(TEST_BUILD)/latency/latency.log \
 	  --files $(TEST_BUILD)/latency/files.f --out $(LATENCY_REPORT)
+
+# Full-chip DRC and LVS of the hand-off GDS (gds/cid_top.gds: the top with the four slices and the SRAMs in
+# it), with the kit's decks. DRC: the kit's KLayout deck through the kit's runner, every main rule table (front
+# and back end, off-grid, angle, pin, forbidden layers) in deep mode, FULLCHIP_DRC_PARTS tables at a time;
+# density and the extra rules are left out, as at sign-off's release of a design over 10,000 cells (there is no
+# metal fill). LVS: Magic's extraction with the kit's technology (flow/fullchip_extract.tcl) against a netlist
+# written from the hand-off netlists of both levels (flow/netlist_cdl.py), compared by netgen with the kit's
+# setup (flow/lvs_setup.tcl). The kit's KLayout LVS deck did not finish on this design (run 20). The kit's SRAMs
+# are black boxes on both sides, compared at their pins, as sign-off takes them; the kit's layout of them does
+# not match the kit's own netlist of them in its KLayout deck. The reports go to build/handoff/reports, and
+# each target fails on its report's FAIL.
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech
+FULLCHIP := $(HANDOFF_CHECKS)/fullchip
+FULLCHIP_GDS ?= $(HANDOFF)/gds/cid_top.gds
+FULLCHIP_NETLISTS ?= $(HANDOFF)/netlist/cid_slice.pg.v $(HANDOFF)/netlist/cid_top.pg.v
+FULLCHIP_DRC_PARTS ?= 8
+KIT_BLOCKS := RM_IHPSG13_*
+FULLCHIP_SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+FULLCHIP_SPICE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+  $(foreach sram,$(FULLCHIP_SRAMS),$(SRAM_DIR)/cdl/$(sram).cdl)
+MAGIC ?= magic
+NETGEN ?= netgen
+
+.PHONY: fullchip-checks fullchip-drc fullchip-lvs
+
+# It runs after make handoff, on its files, DRC and LVS side by side (each one's log in build/handoff_checks),
+# and then writes SHA256SUMS again, so that the list holds the two reports.
+fullchip-checks:
+	@test -f $(FULLCHIP_GDS) || { echo "fullchip-checks: no $(FULLCHIP_GDS); run make handoff first" >&2; exit 1; }
+	@mkdir -p $(HANDOFF_CHECKS); failed=""; \
+	$(MAKE) fullchip-drc > $(HANDOFF_CHECKS)/fullchip-drc.log 2>&1 & drc=$$!; \
+	$(MAKE) fullchip-lvs > $(HANDOFF_CHECKS)/fullchip-lvs.log 2>&1 || failed="$$failed fullchip-lvs"; \
+	wait $$drc || failed="$$failed fullchip-drc"; \
+	for report in fullchip_drc fullchip_lvs; do \
+	  tail -n 1 $(HANDOFF_REPORTS)/$$report.txt 2>/dev/null || echo "$$report: no report"; \
+	done; \
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS; cd $(CURDIR); \
+	if [ -n "$$failed" ]; then echo "fullchip-checks: failed:$$failed" >&2; exit 1; fi
+
+fullchip-drc:
+	rm -rf $(FULLCHIP)/drc
+	mkdir -p $(FULLCHIP)/drc $(HANDOFF_REPORTS)
+	status=0; $(PYTHON) $(KIT_TECH)/klayout/tech/drc/run_drc.py --path=$(abspath $(FULLCHIP_GDS)) --topcell=cid_top \
+	  --run_mode=deep --mp=$(FULLCHIP_DRC_PARTS) --density_thr=2 --no_density --disable_extra_rules \
+	  --run_dir=$(abspath $(FULLCHIP)/drc) > $(FULLCHIP)/drc.log 2>&1 || status=$$?; \
+	$(PYTHON) flow/fullchip_drc_report.py --run-dir $(FULLCHIP)/drc --gds $(FULLCHIP_GDS) --top cid_top \
+	  --deck-dir $(KIT_TECH)/klayout/tech/drc --kit-blocks '$(KIT_BLOCKS)' --runner-exit $$status \
+	  --out $(HANDOFF_REPORTS)/fullchip_drc.txt
+
+fullchip-lvs:
+	rm -rf $(FULLCHIP)/lvs
+	mkdir -p $(FULLCHIP)/lvs $(HANDOFF_REPORTS)
+	$(PYTHON) flow/netlist_cdl.py --verilog $(FULLCHIP_NETLISTS) --cdl $(FULLCHIP_SPICE) --top cid_top \
+	  --blackbox '$(KIT_BLOCKS)' --blackbox-square --out $(FULLCHIP)/lvs/cid_top_ref.spice
+	CID_LVS_GDS=$(abspath $(FULLCHIP_GDS)) CID_LVS_TOP=cid_top CID_LVS_OUT=$(abspath $(FULLCHIP)/lvs) \
+	  CID_LVS_BLACKBOX_LEFS="$(foreach sram,$(FULLCHIP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef)" \
+	  $(MAGIC) -dnull -noconsole -rcfile $(KIT_TECH)/magic/ihp-sg13g2.magicrc flow/fullchip_extract.tcl \
+	  > $(FULLCHIP)/lvs/extract.log 2>&1 </dev/null || true
+	$(NETGEN) -batch lvs "$(FULLCHIP)/lvs/cid_top.spice cid_top" "$(FULLCHIP)/lvs/cid_top_ref.spice cid_top" \
+	  flow/lvs_setup.tcl $(FULLCHIP)/lvs/netgen.out > $(FULLCHIP)/lvs/netgen.log 2>&1 </dev/null || true
+	$(PYTHON) flow/fullchip_lvs_report.py --extract-log $(FULLCHIP)/lvs/extract.log --compare $(FULLCHIP)/lvs/netgen.out \
+	  --top cid_top --blackbox '$(KIT_BLOCKS)' --out $(HANDOFF_REPORTS)/fullchip_lvs.txt
 
 check-handoff-lef:
 	@failed=""; \
