@@ -44,7 +44,7 @@ orfs_make = cd $(BUILD)/$(1)/orfs && $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth-cid_slice synth-cid_top plan place-cid_slice views-cid_slice views-cid_top place-cid_top cts-cid_slice cts-cid_top \
   check-cid_slice check-cid_top eqcheck-cid_slice eqcheck-cid_top grt-cid_slice grt-cid_top route-cid_slice \
-  route-cid_top eco-cid_slice eco-cid_top gds-cid_slice gds-cid_top merge pictures
+  route-cid_top eco-cid_slice eco-cid_top gds-cid_slice gds-cid_top pictures
 
 # A stamp holds the hashes of a step's inputs and is rewritten only when their content changes, so a step
 # is redone on new content and never on a newer date alone: content_stamp NAME FILES
@@ -187,13 +187,6 @@ gds-cid_slice:
 
 gds-cid_top:
 	$(call final,cid_top,$(TOP_NETLIST))
-
-# The top's GDS holds the slices' own GDS as cells; the flat copy merges the four slices into the top cell.
-KLAYOUT ?= klayout
-
-merge:
-	$(KLAYOUT) -b -r $(CID_ROOT)/flow/flatten_gds.py -rd input=$(BUILD)/cid_top/final/cid_top.gds \
-	  -rd output=$(BUILD)/cid_top/final/cid_top_flat.gds -rd block=cid_slice
 
 # Pictures of each level placed and routed, drawn by OpenROAD from the DEF
 OPENROAD ?= openroad
