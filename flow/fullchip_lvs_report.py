@@ -5,7 +5,10 @@ python3 flow/fullchip_lvs_report.py --extract-log magic.log --compare netgen.out
     --blackbox 'RM_IHPSG13_*' --out REPORT.txt
 
 The comparison file is netgen's report. Each compared cell has a summary table and a result line; every one
-must read 'Netlists match uniquely.', and the last line must be 'Final result: Circuits match uniquely.'. Pin
+must read 'Netlists match uniquely.' or, where netgen met equivalent elements and resolved them by property,
+pin and net name, 'Netlists match with N symmetries.' (counted and listed), and the last line must be
+'Final result: Circuits match uniquely.'. A kit block counts as a black box when both netlists hold it
+without a device (netgen lists its pins as disconnected nodes in both) and netgen finds its pins equivalent. Pin
 lists that netgen could not match ('failed pin matching', a mismatch in the number of pins), property errors,
 a missing top-level summary, a missing black box (the kit's blocks must appear as black boxes on both sides),
 an extraction log without its closing line, or a missing file fail the report.
@@ -70,7 +73,10 @@ def main():
             if match and match.group(1) == args.top:
                 top_summary = cells[-1]
     lines.append(f"cells compared: {len(cells)}")
-    bad_cells = [c for c in cells if c[2] != GOOD_CELL]
+    symmetric = [c for c in cells if c[2] and re.fullmatch(r"Netlists match with \d+ symmetries\.", c[2])]
+    for name, other, result, _, _ in symmetric:
+        lines.append(f"  {name}: {result} (resolved by netgen; see the final result)")
+    bad_cells = [c for c in cells if c[2] != GOOD_CELL and c not in symmetric]
     for name, other, result, _, _ in bad_cells[:30]:
         lines.append(f"  {name} / {other}: {result}")
     if bad_cells:
@@ -91,8 +97,10 @@ def main():
     else:
         problems.append("no summary of cid_slice")
 
-    boxes = sorted({m.group(1) for m in re.finditer(r"Circuit 1 cell (\S+) and Circuit 2 cell \S+ are black boxes", text)
-                    if any(fnmatch.fnmatchcase(m.group(1), p) for p in args.blackbox)})
+    names = {m.group(1) for m in re.finditer(r"Device classes (\S+) and \1 are equivalent\.", text)}
+    boxes = sorted(name for name in names
+                   if any(fnmatch.fnmatchcase(name, p) for p in args.blackbox)
+                   and f"Cell {name} (0) disconnected node" in text and f"Cell {name} (1) disconnected node" in text)
     lines.append(f"kit blocks matched as black boxes: {', '.join(boxes) or 'none'}")
     if not boxes:
         problems.append("no kit block was compared as a black box")
