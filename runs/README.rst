@@ -228,3 +228,12 @@ fixes.
      - 5 top, 1 slice
      - 0 (router and kit deck)
      - 1,027,663 (top cells), 383,974 (slice)
+   * - 20
+     - top
+     - full-chip checks of run 19's hand-off GDS: the kit's DRC deck finishes all 37 tables, 0 markers in the block's own layout (1,024 inside the kit's Viterbi SRAM); the kit's KLayout LVS deck gives no result; LVS in Magic and Netgen matches uniquely
+     - -
+     - -
+     - -
+     - -
+     - 0 (kit deck, whole GDS)
+     - -
