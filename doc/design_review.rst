@@ -99,7 +99,11 @@ runs of the top-level testbench. Figures come from the runs recorded in
      - 75 um channels, 349 um tiles, operand delay registers in the spine,
        explicit halos.
      - the floorplan check's channel density, 43% to 54% (run 02), 57% to
-       60% on the final layout (run 10); global route overflow
+       60% on the final layout (run 10); global route of the release
+       build (run 21): four edges across the west end of bank 2's channel
+       one or two tracks over the adjusted capacity, with free tracks, all
+       filled by detailed routing without a marker (open, in
+       ``signoff/pending``)
    * - 11
      - At 58% and 52% the sketched die cannot hold the slices and the top.
      - medium

@@ -237,3 +237,12 @@ fixes.
      - -
      - 0 (kit deck, whole GDS)
      - -
+   * - 21
+     - both
+     - release build: make signoff SIGNOFF_FLAGS=--release from a clean checkout of 4321310, SIGNOFF PASS on both levels at the release bars, every project check passes; make handoff; make fullchip-checks passes DRC and LVS of the whole hand-off GDS
+     - +0.309 top, +0.326 slice; +0.309 flat
+     - 0
+     - +0.030 top, +0.055 slice; +0.030 flat
+     - 6 top, 1 slice
+     - 0 (router, sign-off decks and the whole GDS)
+     - 1,027,663 (top cells), 383,974 (slice)
