@@ -127,6 +127,28 @@ Hand-off
    views optimistic on 0 pin checks, tolerance 0.0 ps
    BOUNDARY PASS
 
+The boundary comparison of the hand-off views against flat timing, func mode
+at the slow corner. A negative excess means that the views are the more
+pessimistic; in the other three tables (func fast, shift slow and fast) no
+excess is positive either, and the largest of all four is -12.1 ps:
+
+.. code-block:: text
+
+   func, slow: worst slack in ns, views / flat, and the largest excess of the views over flat on one pin in ps
+   group    check                     u_slice0                    u_slice1                    u_slice2                    u_slice3
+   sample   setup        +4.900 / +4.962   -37       +4.872 / +4.933   -37       +4.876 / +4.937   -37       +4.728 / +4.797   -37
+   sample   hold         +0.567 / +0.610   -14       +0.509 / +0.552   -12       +0.485 / +0.529   -13       +0.535 / +0.578   -12
+   control  setup        +4.900 / +4.937   -37       +3.278 / +3.315   -37       +3.140 / +3.177   -37       +3.039 / +3.077   -37
+   control  hold         +0.685 / +0.729   -43       +1.040 / +1.083   -43       +1.706 / +1.750   -43       +1.786 / +1.829   -43
+   dumps    setup        +4.678 / +4.723   -44       +5.164 / +5.209   -44       +4.047 / +4.092   -45       +3.192 / +3.237   -42
+   dumps    hold         +0.625 / +0.661   -35       +0.633 / +0.670   -35       +0.669 / +0.705   -34       +0.653 / +0.689   -35
+   ring     setup      +17.541 / +17.623   -36     +17.541 / +17.623   -36     +16.559 / +16.595   -36       +1.751 / +1.798   -36
+   ring     hold         +1.643 / +1.686   -44       +1.854 / +1.897   -43       +2.155 / +2.199   -43       +2.233 / +2.276   -35
+   scan     setup        +2.366 / +2.464   -45       +1.902 / +2.000   -44       +1.492 / +1.591   -45       +1.117 / +1.599   -45
+   scan     hold         +1.177 / +1.214   -36       +1.433 / +1.476   -37       +1.933 / +1.976   -36       +2.475 / +2.519   -36
+   resets   setup        +2.357 / +3.555  -571       +2.179 / +3.378  -572       +2.215 / +3.413  -572       +2.223 / +3.422  -572
+   resets   hold         +1.981 / +2.025   -43       +2.001 / +2.046   -43       +1.931 / +1.976   -43       +1.987 / +2.031   -43
+
 From ``reports/latency.txt`` (the probe starts at core clock edge 32, the
 release of the first core reset):
 
