@@ -220,12 +220,16 @@ doc-picture-files:
 	rm -f $(PICTURES)/cid_slice.log $(PICTURES)/cid_top.log
 
 # Abstract and timing views of a level, one corner a session, from the final database (VIEW_STAGE=4_cts
-# lets the top start before the slice is routed): the slice's for the top, the top's for chip integration
+# lets the top start before the slice is routed): the slice's for the top, the top's for chip integration.
+# flow/views.tcl finishes the slice's views in the same session (CID_VIEW_FINISH in its config), so the
+# views from the layout's extraction, which the top is laid out on, and those from the sign-off extraction,
+# which the top is signed off on and which are handed over, are written the same way.
 VIEW_STAGE ?= 6_final
 TOP_VIEWS := $(BUILD)/cid_top/views
 
 # views LEVEL FOLDER NETLIST [VARIABLES] [LOG STEM]
 define views
+	rm -rf $(2)
 	mkdir -p $(2)
 	for corner in slow fast typ; do \
 	  $(call orfs_make,$(1),$(3)) RUN_SCRIPT=$(CID_ROOT)/flow/views.tcl CORNERS=$$corner \
@@ -239,34 +243,33 @@ views-cid_slice:
 views-cid_top:
 	$(call views,cid_top,$(TOP_VIEWS),$(TOP_NETLIST))
 
-# Hand-off views: the same sessions on the final database with the sign-off run's extraction of each corner
-# (SIGNOFF_OUT/LEVEL/parasitics). The slice's go to LEVEL/handoff_views/written, and the top's session takes the
-# slice's hand-off views from LEVEL/handoff_views once the guard band is on them.
-HANDOFF_EXTRACTIONS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-handoff_spef = $(abspath $(SIGNOFF_OUT))/$(1)/parasitics/$(word 2,$(subst :, ,$(2))).spef
-handoff_spef_variables = $(foreach pair,$(HANDOFF_EXTRACTIONS),\
-  CID_VIEW_SPEF_$(word 1,$(subst :, ,$(pair)))=$(call handoff_spef,$(1),$(pair)))
-HANDOFF_SLICE_VIEWS = $(BUILD)/cid_slice/handoff_views
+# Views from the sign-off run's extraction of each corner (SIGNOFF_OUT/LEVEL/parasitics), on the final
+# database: the slice's once its sign-off run is done, for the top's sign-off and the hand-off, and the top's
+# for the hand-off, with the slice's sign-off views
+SIGNOFF_EXTRACTIONS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+signoff_spef = $(abspath $(SIGNOFF_OUT))/$(1)/parasitics/$(word 2,$(subst :, ,$(2))).spef
+signoff_spef_variables = $(foreach pair,$(SIGNOFF_EXTRACTIONS),\
+  CID_VIEW_SPEF_$(word 1,$(subst :, ,$(pair)))=$(call signoff_spef,$(1),$(pair)))
+SIGNOFF_SLICE_VIEWS = $(BUILD)/cid_slice/signoff_views
 HANDOFF_TOP_VIEWS = $(BUILD)/cid_top/handoff_views
 
-.PHONY: handoff-views-cid_slice handoff-views-cid_top
+.PHONY: signoff-views-cid_slice handoff-views-cid_top
 
-define handoff_views
-	for spef in $(foreach pair,$(HANDOFF_EXTRACTIONS),$(call handoff_spef,$(1),$(pair))); do \
+define signoff_views
+	for spef in $(foreach pair,$(SIGNOFF_EXTRACTIONS),$(call signoff_spef,$(1),$(pair))); do \
 	  test -f $$spef || { echo "missing sign-off extraction $$spef" >&2; exit 1; }; \
 	done
-	rm -rf $(2)
-	$(call views,$(1),$(2),$(3),CID_VIEW_STAGE=6_final $(call handoff_spef_variables,$(1)) $(4),handoff_views)
+	$(call views,$(1),$(2),$(3),CID_VIEW_STAGE=6_final $(call signoff_spef_variables,$(1)) $(4),$(5))
 endef
 
-handoff-views-cid_slice:
-	$(call handoff_views,cid_slice,$(HANDOFF_SLICE_VIEWS)/written,$(SLICE_NETLIST))
+signoff-views-cid_slice:
+	$(call signoff_views,cid_slice,$(SIGNOFF_SLICE_VIEWS),$(SLICE_NETLIST),,signoff_views)
 
 handoff-views-cid_top:
 	for corner in slow typ fast; do \
-	  test -f $(HANDOFF_SLICE_VIEWS)/cid_slice_$$corner.lib || { echo "missing slice view for $$corner" >&2; exit 1; }; \
+	  test -f $(SIGNOFF_SLICE_VIEWS)/cid_slice_$$corner.lib || { echo "missing slice view for $$corner" >&2; exit 1; }; \
 	done
-	$(call handoff_views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS))
+	$(call signoff_views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_SLICE_VIEWS=$(SIGNOFF_SLICE_VIEWS),handoff_views)
 
 # Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final
 FLOORPLAN_STAGE ?= 3_place
