@@ -81,11 +81,13 @@ supply-sources:
 	  --summary $(BUILD)/supply/summary.json
 
 # The sign-off command on both levels, then the project's own checks on the final databases: flat timing,
-# scan shift through every chain, the four-state reset check, the latency log, utilization and channel
-# density. The slice's run goes on while the top is routed, and the top's run starts after it, since its
-# levels check reads the slice's report. The checks that need no sign-off output run beside the top's run,
-# and flat timing, which reads its extraction, after it. Every step runs; the target fails if any step
-# failed, and names them. SIGNOFF_FLAGS=--release holds both runs to the release bars.
+# the slice's views against it, scan shift through every chain, the four-state reset check, the latency log,
+# utilization and channel density. The slice's run goes on while the top is routed. The slice's views are then
+# written again from its sign-off extraction, and the top's run, which times the slices on those views and whose
+# levels check reads the slice's report, starts after that. The checks that need no sign-off output run beside
+# the top's run, and flat timing and the boundary comparison, which read its extraction, after it. Every step
+# runs; the target fails if any step failed, and names them. SIGNOFF_FLAGS=--release holds both runs to the
+# release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_CORES ?= 6
 SIDE_CHECKS := scan-shift-cid_top reset-x-check latency-log check-cid_slice check-cid_top
@@ -102,6 +104,8 @@ signoff:
 	$(MAKE) cts-cid_top grt-cid_top route-cid_top eco-cid_top gds-cid_top pictures || failed="$$failed layout"; \
 	wait $$slice || failed="$$failed cid_slice"; \
 	tail -n 1 $(SIGNOFF_LOGS)/cid_slice.log; \
+	$(MAKE) signoff-views-cid_slice > $(SIGNOFF_LOGS)/signoff-views-cid_slice.log 2>&1 \
+	  || failed="$$failed signoff-views-cid_slice"; \
 	( for check in $(SIDE_CHECKS); do \
 	    $(MAKE) $$check SCAN_STAGE=6_final FLOORPLAN_STAGE=6_final THREADS=2 SIM_THREADS=2 \
 	      > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check; \
@@ -112,13 +116,28 @@ signoff:
 	wait $$side; failed="$$failed $$(cat $(SIGNOFF_LOGS)/side_failed.txt | tr '\n' ' ')"; \
 	$(MAKE) flat-timing > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || failed="$$failed flat-timing"; \
 	tail -n 1 $(SIGNOFF_LOGS)/flat-timing.log; \
+	$(MAKE) boundary-signoff > $(SIGNOFF_LOGS)/boundary-signoff.log 2>&1 || failed="$$failed boundary-signoff"; \
+	tail -n 2 $(SIGNOFF_LOGS)/boundary-signoff.log; \
 	failed=$$(echo $$failed); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed" >&2; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# The slice boundary paths of the top timed on the slice's sign-off views, the files that the top's sign-off
+# read (their hashes are held against its report), and flat with both levels' extractions. It fails where a
+# view is more optimistic than flat timing on any pin check.
+SIGNOFF_SLICE_VIEWS_READ := build/flow/cid_slice/signoff_views
+
+.PHONY: boundary-signoff
+boundary-signoff:
+	$(MAKE) boundary-timing BOUNDARY_BUILD=build/boundary BOUNDARY_VIEWS=$(SIGNOFF_SLICE_VIEWS_READ) \
+	  BOUNDARY_TOP_NETLIST=$(SIGNOFF_OUT)/cid_top/layout/final.v BOUNDARY_SLICE_NETLIST=$(SIGNOFF_OUT)/cid_slice/layout/final.v \
+	  BOUNDARY_SPEF=$(SIGNOFF_OUT)/LEVEL/parasitics/EXTRACTION.spef BOUNDARY_SDC=constraints/cid_top.MODE.sdc \
+	  BOUNDARY_REPORT=$(SIGNOFF_OUT)/cid_top/report.json
+
 # Hand-off views for chip integration, from the final databases and the sign-off runs' exports and
-# extractions (netlists with the antenna diodes, parasitics at each sign-off corner). The top's abstract
-# leaves the PLL keep-out open. Nothing of the layout is rebuilt: a missing file fails the target.
+# extractions (netlists with the antenna diodes, parasitics at each sign-off corner). The slice's timing views
+# are those that the top's sign-off read, and its abstract the one that the top was laid out with. The top's
+# abstract leaves the PLL keep-out open. Nothing of the layout is rebuilt: a missing file fails the target.
 HANDOFF := build/handoff
 HANDOFF_CHECKS := build/handoff_checks
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -126,20 +145,12 @@ STA ?= sta
 CELL_LIB_DIR := $(PLATFORM_DIR)/lib
 SRAM_LIB_DIR := $(SRAM_DIR)/lib
 
-# The views' tables err by up to 28 ps where a pin's slew falls far between two index points (smp_last, whose
-# slew is 0.89 ns, in run 19; 20 ps in run 15), so every check and arc of the slice's hand-off views carries
-# 40 ps. The top times the bypassed resets in shift
-# mode and the scan inputs in functional mode with -ignore_clock_latency, while a check of the view has the
-# slice's insertion delay taken off already, so the setup checks of those pins get it back.
-VIEW_GUARD_NS := 0.040
-VIEW_LATENCY_FREE := rst_n ring_rst_n scan_in*
-
 # Self-standing SDC of each level and mode, from the committed constraints, and the slice's budgets. The
 # functional budgets are the sign-off constraints themselves; in shift mode the budget adds the skew
 # between the slice's two clock ports.
 handoff_libs = $(CELL_LIB_DIR)/sg13g2_stdcell_$(2).lib \
   $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(SRAM_LIB_DIR)/$(sram)_$(3).lib) \
-  $(if $(filter cid_top,$(1)),$(SLICE_VIEWS)/cid_slice_$(4).lib)
+  $(if $(filter cid_top,$(1)),$(SIGNOFF_SLICE_VIEWS)/cid_slice_$(4).lib)
 
 # handoff_sdc LEVEL SOURCE TARGET: all three corners in one session, the top with the views it was signed off on
 define handoff_sdc
@@ -157,20 +168,13 @@ endef
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF_CHECKS)
-	$(MAKE) handoff-views-cid_slice
-	for corner in slow typ fast; do \
-	  $(PYTHON) flow/view_guard.py --lib $(HANDOFF_SLICE_VIEWS)/written/cid_slice_$$corner.lib \
-	    --out $(HANDOFF_SLICE_VIEWS)/cid_slice_$$corner.lib --guard-ns $(VIEW_GUARD_NS) \
-	    --latency-free $(foreach pin,$(VIEW_LATENCY_FREE),'$(pin)') || exit 1; \
-	done
-	cp $(HANDOFF_SLICE_VIEWS)/written/cid_slice.lef $(HANDOFF_SLICE_VIEWS)/
 	$(MAKE) handoff-views-cid_top
 	cp $(BUILD)/cid_top/final/cid_top.gds $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
 	$(PYTHON) flow/abstract_keepout.py --lef $(HANDOFF_TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
 	  --out $(HANDOFF)/lef/cid_top.lef
-	cp $(HANDOFF_SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
+	cp $(SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
 	for corner in slow typ fast; do \
-	  cp $(HANDOFF_TOP_VIEWS)/cid_top_$$corner.lib $(HANDOFF_SLICE_VIEWS)/cid_slice_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
+	  cp $(HANDOFF_TOP_VIEWS)/cid_top_$$corner.lib $(SIGNOFF_SLICE_VIEWS)/cid_slice_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
 	done
 	for level in $(LEVELS); do \
 	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
@@ -196,7 +200,7 @@ handoff:
 .PHONY: handoff-check
 handoff-check:
 	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --cell-lib-dir $(CELL_LIB_DIR) \
-	  --sram-lib-dir $(SRAM_LIB_DIR) --slice-views $(SLICE_VIEWS) --logs $(HANDOFF_CHECKS)/sdc_check \
+	  --sram-lib-dir $(SRAM_LIB_DIR) --slice-views $(SIGNOFF_SLICE_VIEWS) --logs $(HANDOFF_CHECKS)/sdc_check \
 	  --sta $(STA) --threads $(THREADS) --out $(HANDOFF_CHECKS)/sdc_check.txt
 
 # Hand-off reports and the abstracts' check

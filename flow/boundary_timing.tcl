@@ -68,6 +68,8 @@ if {$failed} {
 if {[regexp -line {^\[(WARNING|ERROR) .*} $text line]} {
     fail "[file tail $sdc_file]: $line"
 }
+# The committed constraints leave the clocks ideal, as sign-off's timing propagates them itself.
+set_propagated_clock [all_clocks]
 
 # Port groups of the slice
 set groups {

@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import sys
 from pathlib import Path
 
@@ -29,11 +31,27 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--tolerance-ps", type=float, default=0.0,
                         help="how much more slack the views may show on a pin than flat timing")
+    parser.add_argument("--signoff-report", help="report.json of the sign-off run that timed the top on the views")
+    parser.add_argument("--views", nargs="*", default=[],
+                        help="the views that the sessions read (paths from the project's root), which must be "
+                             "those that the sign-off run read")
     parser.add_argument("--out", help="also write the table here")
     args = parser.parse_args()
 
     lines = []
     faults = []
+    if args.signoff_report:
+        inputs = json.loads(Path(args.signoff_report).read_text()).get("inputs", {})
+        if not args.views:
+            faults.append("no views given to hold against the sign-off run's inputs")
+        for view in args.views:
+            digest = hashlib.sha256(Path(view).read_bytes()).hexdigest() if Path(view).is_file() else None
+            if view not in inputs:
+                faults.append(f"{view}: not among the inputs of {args.signoff_report}")
+            elif digest != inputs[view]:
+                faults.append(f"{view}: not the file that sign-off read (sha256 {digest} against {inputs[view]})")
+            else:
+                lines.append(f"view read by sign-off: {view} sha256 {digest[:16]}")
     largest = None
     for mode in args.modes:
         for corner in args.corners:

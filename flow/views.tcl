@@ -46,8 +46,27 @@ if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
 }
 set_clock_latency -source 0 [all_clocks]
 set design $::env(DESIGN_NAME)
-file mkdir $::env(CID_VIEW_DIR)
-write_timing_model -corner $corner -library_name ${design}_$corner $::env(CID_VIEW_DIR)/${design}_$corner.lib
+set view_dir $::env(CID_VIEW_DIR)
+set finish [expr {[info exists ::env(CID_VIEW_FINISH)] && $::env(CID_VIEW_FINISH) ne ""}]
+set written [expr {$finish ? "$view_dir/written" : $view_dir}]
+file mkdir $written
+write_timing_model -corner $corner -library_name ${design}_$corner $written/${design}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(CID_VIEW_DIR)/$design.lef
+    write_abstract_lef -bloat_occupied_layers $written/$design.lef
+}
+
+# Checks of the pins that the level above times with -ignore_clock_latency in one of its modes. A check in
+# the model has the level's own clock insertion delay taken off, which such a path must not get, so these
+# come from a second model with ideal clocks, and the finishing step selects one of the two by mode.
+if {$finish} {
+    unset_propagated_clock [all_clocks]
+    write_timing_model -corner $corner -library_name ${design}_$corner $written/${design}_${corner}_ideal.lib
+    set command [list {*}$::env(CID_VIEW_FINISH) --lib $written/${design}_$corner.lib \
+        --ideal $written/${design}_${corner}_ideal.lib --out $view_dir/${design}_$corner.lib \
+        --guard-ns $::env(CID_VIEW_GUARD_NS) --input-slew-max-ns $::env(CID_VIEW_INPUT_SLEW_NS) \
+        --latency-free {*}$::env(CID_VIEW_LATENCY_FREE)]
+    puts [exec {*}$command 2>@1]
+    if {$corner eq "slow"} {
+        file copy -force $written/$design.lef $view_dir/$design.lef
+    }
 }

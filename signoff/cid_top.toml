@@ -22,11 +22,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The slice's timing views from its sign-off extraction, written as those that the top was laid out with
+# and handed over as they are
 [[macro]]
 name = "cid_slice"
 lef = "build/flow/cid_slice/views/cid_slice.lef"
 gds = "build/flow/cid_slice/final/cid_slice.gds"
-lib = { slow = "build/flow/cid_slice/views/cid_slice_slow.lib", typical = "build/flow/cid_slice/views/cid_slice_typ.lib", fast = "build/flow/cid_slice/views/cid_slice_fast.lib" }
+lib = { slow = "build/flow/cid_slice/signoff_views/cid_slice_slow.lib", typical = "build/flow/cid_slice/signoff_views/cid_slice_typ.lib", fast = "build/flow/cid_slice/signoff_views/cid_slice_fast.lib" }
 
 # Drive and load of every port, as the constraints set them
 [[timing.port]]
