@@ -42,6 +42,7 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL = $(CID_ROOT)/flow/hooks/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_detail_place.tcl
+export CID_PORT_BUFFERS_AT_PINS = 1
 export CID_TREE_PORTS = scan_en rst_n ring_rst_n
 export CID_TREE_DISTANCE = 800
 
@@ -61,3 +62,13 @@ export SKIP_REPORT_METRICS = 1
 # Views
 # The top's synchronizers release both resets, so the views keep the removal checks that the slice's own SDC drops.
 export CID_VIEW_REMOVAL_PORTS = rst_n ring_rst_n
+export CID_VIEW_FINISH = python3 $(CID_ROOT)/flow/view_guard.py
+# Against flat timing the finished views were at most 1.4 ps optimistic on any pin check (run 22); the rest of
+# the guard band covers the top's layout moving between builds.
+export CID_VIEW_GUARD_NS = 0.003
+# The tables step from 0.33 to 0.64 ns, so the views hold the slew at every input within the last fine step.
+export CID_VIEW_INPUT_SLEW_NS = 0.33
+# The top bounds its bypassed resets in shift mode, and in functional mode its scan inputs where they cross
+# into the ring domain, with -ignore_clock_latency, so those checks come without the slice's insertion delay
+# in that mode.
+export CID_VIEW_LATENCY_FREE = rst_n:test_mode ring_rst_n:test_mode scan_in*@ring_clk:!test_mode

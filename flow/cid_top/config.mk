@@ -59,6 +59,9 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL = $(CID_ROOT)/flow/hooks/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_detail_place.tcl
+# The slice's views limit the slew at its inputs to the range in which their tables are accurate. Sign-off's
+# extraction reads wires about 11% above the flow's estimate, so repair aims 20% below each limit.
+export SLEW_MARGIN = 20
 export CID_TREE_PORTS = scan_en
 export CID_TREE_DISTANCE = 800
 
