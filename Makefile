@@ -117,7 +117,7 @@ signoff:
 	$(MAKE) flat-timing > $(SIGNOFF_LOGS)/flat-timing.log 2>&1 || failed="$$failed flat-timing"; \
 	tail -n 1 $(SIGNOFF_LOGS)/flat-timing.log; \
 	$(MAKE) boundary-signoff > $(SIGNOFF_LOGS)/boundary-signoff.log 2>&1 || failed="$$failed boundary-signoff"; \
-	tail -n 2 $(SIGNOFF_LOGS)/boundary-signoff.log; \
+	grep -E '^(largest excess|views optimistic|BOUNDARY (PASS|FAIL))' $(SIGNOFF_LOGS)/boundary-signoff.log; \
 	failed=$$(echo $$failed); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed" >&2; exit 1; fi; \
 	echo "make signoff: every step passed"
