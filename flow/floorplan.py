@@ -38,6 +38,9 @@ INGRESS_WIDTH = 70.0
 SPINE_MIN_WIDTH = 150.0
 SOUTH_STRIP_MIN_HEIGHT = 250.0
 BANK_CHANNEL = 90.0
+# Global routing cell (15 tracks of 0.48 um), and how far a macro's pin edge lies inside the cell that holds it
+GCELL = 7.2
+PIN_EDGE_INSET = 0.6
 TILE_GAP = 10.08
 COLUMN_GAP = 40.32
 KEEPOUT_GAP = 20.16
@@ -209,14 +212,24 @@ def layout(height, slice_core, top_area, sizes):
     bank_width, bank_height = sizes[BANK_MACRO]
     column_b = snap_down(core[2] - bank_width, TRACK_X)
     column_a = snap_down(column_b - COLUMN_GAP - bank_width, TRACK_X)
-    tile_height = 2 * bank_height + BANK_CHANNEL
     column_top = snap_down(keepout[1] - KEEPOUT_GAP, TRACK_Y)
+
+    # Tiles from the top down. Each macro's pin edge lies just inside a global-routing cell that is otherwise
+    # channel: where an I macro's pins lay 7 um into a cell that the macro filled, the cell had a few vertical
+    # tracks for every pin of the macro, and the first global route overflowed there (run 22).
+    channel_cells = math.ceil((BANK_CHANNEL + 2 * PIN_EDGE_INSET) / GCELL)
+    rows = []
+    limit = column_top
+    for row in range(3, -1, -1):
+        y_q = snap_down(math.floor((limit - bank_height) / GCELL) * GCELL - PIN_EDGE_INSET, TRACK_Y)
+        y_i = snap_down(round((y_q + PIN_EDGE_INSET) / GCELL - channel_cells) * GCELL + PIN_EDGE_INSET - bank_height,
+                        TRACK_Y)
+        rows.append((row, y_i, y_q))
+        limit = y_i - TILE_GAP
     tiles = []
     for bank in range(8):
-        row = bank % 4
+        row, y_i, y_q = next(item for item in rows if item[0] == bank % 4)
         x = column_a if bank < 4 else column_b
-        y_i = snap_down(column_top - (4 - row) * tile_height - (3 - row) * TILE_GAP, TRACK_Y)
-        y_q = snap_up(y_i + bank_height + BANK_CHANNEL, TRACK_Y)
         tiles.append({"bank": bank, "i": [x, y_i, "MX"], "q": [x, y_q, "R0"],
                       "channel": [x, y_i + bank_height, x + bank_width, y_q]})
     column_bottom = min(tile["i"][1] for tile in tiles)

@@ -72,10 +72,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 900
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CID_ROOT)/flow/hooks/post_cts.tcl
-# Hold into the SRAMs' data and address inputs is tight at the fast corner, so repair keeps 0.1 ns in hand.
-export HOLD_SLACK_MARGIN = 0.1
+# Hold into the SRAMs' data and address inputs is tight at the fast corner. With 0.1 ns in hand at repair,
+# routing left 0.00 to 0.02 ns at bank 6's address pins (run 22), so repair keeps 0.15 ns.
+export HOLD_SLACK_MARGIN = 0.15
 # Repair at global route met +0.22 ns, and the hold cells on the SRAMs' data inputs and the routed wires then
-# took 0.43 ns from the bank sum paths (run 18), so setup repair aims that far past zero.
+# took 0.43 ns from the bank sum paths (run 18), so setup repair aims that far past zero. At 0.4 ns it
+# rebuffered the test clock's input with the smallest buffers, which made shift mode miss (run 22).
 export SETUP_SLACK_MARGIN = 0.3
 
 # Finishing
