@@ -156,13 +156,15 @@ route-cid_slice:
 route-cid_top:
 	$(call routing,cid_top,$(TOP_NETLIST),route,5_route,$(FROM_ROUTE))
 
-# Setup ECO on the routed database (flow/eco.tcl): resizing on the paths that miss the margin with extracted
-# wires, the touched nets routed again, 5_2_route.odb replaced, so that filling and the final stage follow it
-ECO_SETUP_MARGIN ?= 0.2
+# Setup ECO on the routed database (flow/eco.tcl): resizing on the paths that miss the margin with the wires
+# extracted as sign-off extracts them, the touched nets routed again, 5_2_route.odb replaced, so that filling
+# and the final stage follow it. laypnr's own extraction gave long nets a quarter of the resistance that
+# sign-off's gave (run 23), so OpenROAD extracts them (flow/extract.tcl) from a DEF of the database.
+ECO_SETUP_MARGIN ?= 0.1
 
 define eco
 	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/eco.tcl CID_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  RUN_LOG_NAME_STEM=5_4_eco run
+	  CID_EXTRACTOR=$(OPENROAD) RUN_LOG_NAME_STEM=5_4_eco run
 endef
 
 eco-cid_slice:
