@@ -97,13 +97,11 @@ runs of the top-level testbench. Figures come from the runs recorded in
        buffers and ties.
      - medium
      - 75 um channels, 349 um tiles, operand delay registers in the spine,
-       explicit halos.
+       explicit halos. The channels are now 92 um and the tiles 366 um
+       (case 30).
      - the floorplan check's channel density, 43% to 54% (run 02), 57% to
-       60% on the final layout (run 10); global route of the release
-       build (run 21): four edges across the west end of bank 2's channel
-       one or two tracks over the adjusted capacity, with free tracks, all
-       filled by detailed routing without a marker (open, in
-       ``signoff/pending``)
+       60% on the final layout (run 10), 48% to 50% with 90 um channels
+       (run 22)
    * - 11
      - At 58% and 52% the sketched die cannot hold the slices and the top.
      - medium
@@ -186,7 +184,10 @@ worst case (case 25), six mutants survived (case 26), the layout figures came
 from a build that a checkout does not give (case 27), and the IR figures fed
 every strap (case 28). The fix of case 19 changed the architecture, so the
 changed plan got one more review by a reader who had only the requirements
-and the plan, which gave cases 20 to 24 before the RTL was written.
+and the plan, which gave cases 20 to 24 before the RTL was written. The
+rebuilt release 1.0 gave two more: the top was signed off on slice views
+that flat timing shows to be optimistic (case 29), and its global route ended
+over capacity at one channel mouth (case 30).
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,44 @@ and the plan, which gave cases 20 to 24 before the RTL was written.
        a rail, the slices fed at the top's TopVia1 arrays), and sign-off's
        IR check is fed at those points.
      - ``ir`` checks of both levels, runs 16 and 19
+   * - 29
+     - The top was signed off on the slice views that its layout wrote. With
+       ``rst_n`` bypassing its synchronizer in shift mode, flat timing gives
+       +0.410 ns of setup from ``rst_n`` into ``u_slice1`` at the slow corner
+       and the top's sign-off +1.432 ns, since a check of the view has the
+       slice's clock insertion delay taken off and the top times that path
+       with ``-ignore_clock_latency``. The corrected views went only to chip
+       integration, and their 40 ps guard band covered a table error on
+       ``smp_last``, whose slew at the slice pin was over 1 ns.
+     - high
+     - One way of writing the views, used for the top's layout (the layout's
+       extraction), the top's sign-off and the hand-off (the slice's
+       sign-off extraction). The checks that the top times with
+       ``-ignore_clock_latency`` in one mode come from a second model with
+       ideal clocks, selected by ``test_mode``. The guard band's error came
+       from the slice's own port nets of ``smp_last`` and ``smp_valid``
+       (0.2 pF of wire behind the pin, lumped into it by the view), so the
+       slice's input buffers now sit at its pins. The views limit the input
+       slew to 0.33 ns, and the guard band is 3 ps for a measured residual
+       of 1.4 ps. ``make signoff`` compares the views that the top's
+       sign-off read with flat timing and fails on any optimistic pin
+       check.
+     - the boundary comparison in ``make signoff``, seen to fail on the views
+       of release 1.0 (2,688 optimistic pin checks, run 22); the release
+       build of run 24
+   * - 30
+     - Global route of the top ended with 6 gcell edges over the adjusted
+       capacity, four across the west end of bank 2's channel, which carries
+       bank 2's transports and read data and about 110 nets of bank 6 on
+       their way to and from the spine. Three attempts with settings (run
+       18) moved the edges about but did not clear them.
+     - low
+     - The bank channels are at least 90 um instead of 75 um, and each
+       macro's pin edge lies just inside a global-routing cell that is
+       otherwise channel, which makes them 92.35 um. The tiles move down
+       into the south strip (460 um left), and the die, the utilization and
+       the update path stay as they were. A reading of the changed plan
+       with only the requirements found no fault from the change, and three
+       older faults of wording in the plan (the ring node's region, the
+       operand registers, the crossing's layers), now fixed.
+     - global route of runs 22 to 24

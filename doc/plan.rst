@@ -698,8 +698,8 @@ beside the result pins. The 135 MHz PLL lies at the northeast corner, so the
    * - South strip
      - Viterbi macro, BCH, result, reset and test logic
 
-A bank tile is the I macro (MX, pins up) below a 90 um logic channel and the
-Q macro (R0, pins down) above it, 703 um by 364 um, with the channel open to
+A bank tile is the I macro (MX, pins up) below a 92 um logic channel and the
+Q macro (R0, pins down) above it, 703 um by 366 um, with the channel open to
 the west. The channel holds the read request, read data and sum registers, the
 hold buffers that the SRAM inputs need and the tie cells, and the operand's
 delay registers from E4 on, beside the address. Macros are never turned by 90
@@ -708,8 +708,12 @@ returns cross column A on Metal5 over the macros, or on Metal3 and Metal5
 through the channel of their row. Routed, about 110 nets of each column-B
 bank took the channel, beside the column-A bank's own 110 or so, and at 75
 um global routing ran a track or two short at the channel's west end, so the
-channels are 90 um (run 22). The columns hang from the keep-out's lower edge,
-and the wider tiles leave a south strip of 489 um. The slices use only R0 and MX,
+channels are now at least 90 um (run 22). Each macro's pin edge lies less
+than a micron inside a global-routing cell (7.2 um) that is otherwise
+channel: where an I macro's pins lay 7 um into a cell that the macro filled,
+that cell had a handful of vertical tracks for all the macro's pins. This
+makes every channel 92.35 um. The columns hang from the keep-out's lower
+edge, and the tiles leave a south strip of 460 um. The slices use only R0 and MX,
 since their sample pins must face the west edge, and their pin plan is
 symmetric about the slice's horizontal centre line, so one abstract serves
 every placement.

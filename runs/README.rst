@@ -246,3 +246,21 @@ fixes.
      - 6 top, 1 slice
      - 0 (router, sign-off decks and the whole GDS)
      - 1,027,663 (top cells), 383,974 (slice)
+   * - 22
+     - both
+     - slice views against flat timing (release 1.0's views fail the comparison on 2,688 pin checks; finished views with the slice's input buffers at its pins err by 1.4 ps at most), top global route with bank channels of 75, 90, 105 and 92.35 um, signoff run --only timing on each top layout
+     - +0.057 top (92.35 um, 0.15 ns hold in hand), +0.324 slice
+     - 0
+     - +0.076 top, +0.059 slice
+     - 6 / 6 at 75 um to 1 / 0 at 92.35 um (first route / last), 1 slice
+     - 0 (router)
+     - -
+   * - 23
+     - both
+     - first release build of 1.1 from a clean checkout of a1aea6c: fails record (1.0's figures), levels and the top's setup (-0.074 ns, also flat), as the setup ECO's extraction gave long nets a quarter of sign-off's resistance; views against flat timing pass (-1.0 ps at most); figures recorded after the ECO's fix
+     - -0.074 top, +0.324 slice; -0.074 flat
+     - -0.074
+     - +0.114 top (flow), +0.059 slice
+     - 7 / 0 top, 1 slice
+     - 0 (router and sign-off decks)
+     - -
