@@ -58,26 +58,15 @@ if {$kind eq "flat"} {
     }
 }
 
-# Constraints, against the built trees: the committed constraints count the port budgets from the clocks'
-# mean arrival only once the trees are built, and the layout flow frees scan_en through a variable that
-# sign-off never sets
-unset -nocomplain ::env(CID_FLOW_SCAN_EN_FREE)
-set ::clock_tree_built 1
+# Constraints
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc_file} message]
 set text [sta::redirect_string_end]
 if {$failed} {
     fail "[file tail $sdc_file]: $message"
 }
-# The timer notes where a view cannot model pins that are tied or switch together (STA-3792, STA-3793):
-# the slices' clock pins in shift mode and their tied inputs. The flat session times those paths.
-foreach line [split $text "\n"] {
-    if {[regexp {^\[(WARNING|ERROR) } $line] && ![regexp {^\[WARNING STA-379[23]\]} $line]} {
-        fail "[file tail $sdc_file]: $line"
-    }
-    if {[regexp {^\[WARNING STA-379[23]\]} $line]} {
-        puts "note: $line"
-    }
+if {[regexp -line {^\[(WARNING|ERROR) .*} $text line]} {
+    fail "[file tail $sdc_file]: $line"
 }
 # The committed constraints leave the clocks ideal, as sign-off's timing propagates them itself.
 set_propagated_clock [all_clocks]
