@@ -317,7 +317,7 @@ over capacity at one channel mouth (case 30).
        sign-off read with flat timing and fails on any optimistic pin
        check.
      - the boundary comparison in ``make signoff``, seen to fail on the views
-       of release 1.0 (2,688 optimistic pin checks, run 22); the release
+       of release 1.0 (2,612 optimistic pin checks, run 22); the release
        build of run 24
    * - 30
      - Global route of the top ended with 6 gcell edges over the adjusted

@@ -22,9 +22,17 @@ run 21's build, with the layout's views that the top's sign-off of release
 .. code-block:: text
 
    view read by sign-off: build/flow/cid_slice/views/cid_slice_slow.lib sha256 1428e169e138ea62
-   largest excess of the views over flat: +997.0 ps (shift slow setup u_slice0/rst_n)
-   views optimistic on 2688 pin checks, tolerance 0.0 ps
+   largest excess of the views over flat: +1017.1 ps (shift slow setup u_slice1/rst_n)
+   views optimistic on 2612 pin checks, tolerance 0.0 ps
    BOUNDARY FAIL
+
+Both sessions of a pin read the committed constraints with the port budgets
+counted from time zero (below), so the slacks of the paths from the block's
+ports are not sign-off's; those between registers are. Read against the
+built trees, as flat timing reads them, the worst shift-mode setup at the
+slow corner is ``rst_n`` into ``u_slice1``, +1.440 ns on the views against
++0.410 ns flat (the top's sign-off gave +1.432 ns; read so by the
+comparison of commit ceda19e, since reverted, as the next list says).
 
 The hash check fails on a view with one comment line added:
 
@@ -71,7 +79,13 @@ band on run 21's databases:
   +0.059 ns in sign-off, against +0.326 and +0.055 ns in run 21).
 * The boundary sessions on the committed constraints left the clocks ideal
   (the hand-off SDCs propagate them), which showed as up to 500 ps either
-  way; they now propagate them.
+  way; they now propagate them. Read against the built trees, the committed
+  constraints count each port budget from the mean clock arrival at the
+  session's registers, which are the top's alone with the views and the
+  slices' too when flat, so the two sessions time a port's path into a slice
+  from references up to 92 ps apart (the ring inputs, on run 24's build).
+  The sessions therefore count the budgets from time zero, the same in
+  both; the errors below are those of the views.
 
 With the slice rebuilt and the top laid out on its views, views without guard
 band against flat timing:

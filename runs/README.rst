@@ -248,7 +248,7 @@ fixes.
      - 1,027,663 (top cells), 383,974 (slice)
    * - 22
      - both
-     - slice views against flat timing (release 1.0's views fail the comparison on 2,688 pin checks; finished views with the slice's input buffers at its pins err by 1.4 ps at most), top global route with bank channels of 75, 90, 105 and 92.35 um, signoff run --only timing on each top layout
+     - slice views against flat timing (release 1.0's views fail the comparison on 2,612 pin checks; finished views with the slice's input buffers at its pins err by 1.4 ps at most), top global route with bank channels of 75, 90, 105 and 92.35 um, signoff run --only timing on each top layout
      - +0.057 top (92.35 um, 0.15 ns hold in hand), +0.324 slice
      - 0
      - +0.076 top, +0.059 slice
@@ -264,3 +264,12 @@ fixes.
      - 7 / 0 top, 1 slice
      - 0 (router and sign-off decks)
      - -
+   * - 24
+     - both
+     - release build of 1.1: make signoff SIGNOFF_FLAGS=--release from a clean checkout of c6571f8, SIGNOFF PASS on both levels at the release bars, every project check passes, the views that the top's sign-off read never more optimistic than flat timing; make handoff fails one of 48 SDC cases by 6.0 ps against 5; make fullchip-checks passes DRC (0 markers in the block's own layout) and LVS of the whole hand-off GDS
+     - +0.106 top, +0.324 slice; +0.106 flat
+     - 0
+     - +0.099 top, +0.059 slice; +0.099 flat
+     - 7 / 0 top, 2 / 1 slice (first route / last)
+     - 0 (router and sign-off decks)
+     - 1,034,045 (top cells), 379,427 (slice)
