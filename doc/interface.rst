@@ -57,8 +57,16 @@ registers. ``smpN_valid`` must not depend on ``smpN_ready``.
 The channelizer sends one carrier as ``P + 1`` replays of its snapshot on
 every link: ``P`` acquisition passes and one despread pass, where
 ``P = ceil(phase_count / LANES)`` for the configuration that the carrier runs
-on. The four links carry the same framing. The block joins them: a beat is
-released to all four slices in one cycle only when every link holds one.
+on. A snapshot can be as short as one beat. The four links carry the same
+framing. The block joins them: a beat is released to all four slices in one
+cycle only when every link holds one.
+
+A link takes no beat of a pass before that pass's set-up. After a pass's last
+beat, and after a carrier's first beat, ``smpN_ready`` stays low until the
+sequencer sets up a pass whose last beat is not already in the link's skid
+(``CODE_SETUP`` - 2 cycles after its ``ctl_start``). The links can therefore
+take a pass's last beat in different cycles, and the status field
+``switch_cycles`` counts from the last of them.
 
 Result
 ------
@@ -216,8 +224,9 @@ configuration that the core is running on.
      - its context
    * - 40:33
      - ``switch_cycles``
-     - last context switch, saturating at 255, counted from the release of
-       the last acquisition beat, so without its wait in the link's skid
+     - last context switch, saturating at 255: the edges from the one in
+       which the last of the four links takes the last acquisition beat to
+       the one in which the last of them takes the first despread beat
    * - 54:41
      - ``carrier_count``
      - carriers completed since the core reset, wrapping
@@ -357,7 +366,10 @@ runs on the ring's shadows. The reload keeps ``upd_busy`` high for a few
 and sets ``upd_lost``.
 A core reset does not change the ring. A beat offered in the first cycle after
 the clear is accepted if the skid has room, and is discarded unless it is a
-first beat.
+first beat. A core reset in the middle of a context switch ends that count:
+``switch_cycles`` reads 0 from the reset until the next carrier's first
+despread beat is taken, and that carrier's count starts at its own last
+acquisition beat.
 
 Three rules keep the handshakes whole across a core reset, and all were
 found with the protocol model. The core answers no update or capture request
@@ -376,7 +388,8 @@ Ring reset alone
 
 ``ring_rst_n`` low returns every node's shift register and shadow to the reset
 values, clears the request and ``upd_lost``, and aborts a capture. The core
-keeps running on the configuration it last took, and offers no copy while
+keeps running on the configuration it last took and keeps counting a context
+switch in progress, and offers no copy while
 its synchronized view of the ring reset is active. The host may assert
 ``ring_rst_n`` at any time, during an update too. A ring reset that meets an
 update leaves the core and every slice on either the whole old or the whole

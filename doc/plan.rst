@@ -417,9 +417,21 @@ The sequencer runs one carrier at a time:
    discards beats until its own next first beat. The decoders finish the
    carrier in the background.
 
-``switch_cycles`` counts from the cycle after the last acquisition beat is
-accepted to the cycle the first despread beat is accepted, with the links
-offering beats throughout. The limit is 160.
+A link takes no beat of a pass before that pass's set-up. After it takes a
+pass's last beat it stops, and it opens again when the next pass's set-up has
+two cycles to run (``CODE_SETUP`` counts the rest). The carrier's first beat
+is the exception, since the sequencer starts the carrier only when all four
+links hold it: a link takes it while no pass is open, stops after it, and
+opens at pass 0's set-up. A set-up opens a link only if its skid holds no
+last beat. A pass of one or two beats can still be in the skid from before
+the carrier started, and the link then stays closed until that pass has left
+and the next pass is set up.
+
+The context switch is counted at the links, in edges, from the edge in which
+the last of the four links takes the last acquisition beat to the edge in
+which the last of the four takes the first despread beat, with the links
+offering beats throughout. The limit is 160. The status field
+``switch_cycles`` holds that count for the last carrier, saturating at 255.
 
 Switch budget
 -------------
@@ -481,17 +493,16 @@ instead of 16.
 
 A pass too short to hold a frame can wait longer. When the window-ending beat
 before the last one is itself held, because it ends the first window of a
-pass only a few beats long, the last beat waits behind it in the skid. The
-longest such wait, 51 edges, comes with passes of 3 beats at
-``window_offset`` 30, whose middle beat ends a window. With passes of 1 or 2
-beats the skid holds a whole pass, so a link takes the next pass's first beat
-ahead of that pass's set-up, and the count at the links no longer measures the
-switch.
+pass only one or two beats long, the last beat waits behind it in the skid.
+The longest such wait, 52 edges, comes with passes of 2 beats at
+``window_offset`` 31, where both beats end a window. Passes of 3 beats at
+``window_offset`` 30 wait 51, and passes of one beat 21, since a pass's only
+beat is released ``WINDOW_SPACING`` cycles after the last beat of the pass
+before it. A carrier of one acquisition pass of one beat is a special case:
+that beat is the carrier's first, the links take it before the carrier
+starts, and the count includes the wait for the start and pass 0's set-up.
 
-The status field ``switch_cycles`` counts from the release of the last
-acquisition beat to that of the first despread beat, one edge more than the
-third column below, and leaves out the skid. The bench measures at the links
-(run 13):
+The status field counts the same edges as the bench at the links:
 
 .. list-table::
    :header-rows: 1
@@ -499,32 +510,35 @@ third column below, and leaves out the skid. The bench measures at the links
    * - Carrier
      - Skid
      - Release to first despread beat taken
-     - ``switch_cycles`` at the links
-     - Status field
+     - ``switch_cycles``
    * - ``switch_worst``, passes of 32 and of 24 beats
      - 1
      - 72
-     - 73
      - 73
    * - ``workload`` carrier 1, last window of 5 beats at ``window_offset`` 5,
        ``phase_count`` 100
      - 28
      - 60
      - 88
-     - 61
    * - ``switch_worst``, passes of 33 beats
      - 32
      - 72
      - 104
-     - 73
    * - ``switch_worst``, passes of 3 beats at ``window_offset`` 30
      - 51
      - 72
      - 123
-     - 73
+   * - ``switch_worst``, passes of 2 beats at ``window_offset`` 31
+     - 52
+     - 72
+     - 124
 
 Every case stays inside the limit of 160, and ``test=switch_worst`` measures
-the largest, 123. For a snapshot that holds a frame the worst case is 104.
+the largest, 124. For a snapshot that holds a frame the worst case is 104.
+Release 1.1 counted the field from the release of the last acquisition beat,
+which left out the skid (61 for the workload's carrier 1), and with passes of
+one or two beats its links took the next pass's first beat ahead of that
+pass's set-up.
 
 A build with ``LANES`` = 48 measured 85, 125, 104 and 137 on the four
 ``switch_worst`` carriers (run 13). Its windows leave only 8 idle cycles, so
