@@ -33,6 +33,20 @@ help:
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff, and their checks"
 	@echo "make fullchip-checks    after make handoff: DRC and LVS of the whole hand-off GDS with the kit's decks"
 
+# Release 1.2's sources: the frozen RTL, bench, reference model and cases copied to build/eco/src with the
+# patches in eco/ applied, in name order. rtl/ itself stays as 1.1 was released.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+eco-sources:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet --forward < $$patch || exit 1; \
+	done
+
 # Reference model
 model-test:
 	python3 -m pytest -q model
