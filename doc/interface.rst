@@ -62,11 +62,16 @@ framing. The block joins them: a beat is released to all four slices in one
 cycle only when every link holds one.
 
 A link takes no beat of a pass before that pass's set-up. After a pass's last
-beat, and after a carrier's first beat, ``smpN_ready`` stays low until the
-sequencer sets up a pass whose last beat is not already in the link's skid
-(``CODE_SETUP`` - 2 cycles after its ``ctl_start``). The links can therefore
-take a pass's last beat in different cycles, and the status field
-``switch_cycles`` counts from the last of them.
+beat ``smpN_ready`` stays low until 10 edges after the sequencer raises
+``ctl_start`` for the next pass (``CODE_SETUP`` = 12), so a link takes that
+pass's first beat 11 edges after ``ctl_start``. If the link's skid still holds
+a beat flagged last at that edge, it stays closed until the next pass. A link
+that takes a first beat while no pass is open stops the same way until pass
+0's set-up. After the despread pass's last beat is released, every link is
+ready again and discards beats until its own next first beat. A link whose
+last flag disagrees with link 0's is ready again as soon as that beat is
+released. Each link takes a pass's last beat in its own cycle, and the status
+field ``switch_cycles`` counts from the last of the four.
 
 Result
 ------
@@ -226,7 +231,9 @@ configuration that the core is running on.
      - ``switch_cycles``
      - last context switch, saturating at 255: the edges from the one in
        which the last of the four links takes the last acquisition beat to
-       the one in which the last of them takes the first despread beat
+       the one in which the last of them takes the first despread beat. It
+       changes when that first despread beat is taken, so a capture in
+       mid-switch reads the previous carrier's count
    * - 54:41
      - ``carrier_count``
      - carriers completed since the core reset, wrapping
@@ -366,10 +373,10 @@ runs on the ring's shadows. The reload keeps ``upd_busy`` high for a few
 and sets ``upd_lost``.
 A core reset does not change the ring. A beat offered in the first cycle after
 the clear is accepted if the skid has room, and is discarded unless it is a
-first beat. A core reset in the middle of a context switch ends that count:
-``switch_cycles`` reads 0 from the reset until the next carrier's first
-despread beat is taken, and that carrier's count starts at its own last
-acquisition beat.
+first beat. A core reset clears ``switch_cycles``, in the middle of a context
+switch too: a capture requested after the reset reads 0 until the next
+carrier's first despread beat is taken, and that carrier's count starts at
+its own last acquisition beat.
 
 Three rules keep the handshakes whole across a core reset, and all were
 found with the protocol model. The core answers no update or capture request

@@ -418,14 +418,18 @@ The sequencer runs one carrier at a time:
    carrier in the background.
 
 A link takes no beat of a pass before that pass's set-up. After it takes a
-pass's last beat it stops, and it opens again when the next pass's set-up has
-two cycles to run (``CODE_SETUP`` counts the rest). The carrier's first beat
-is the exception, since the sequencer starts the carrier only when all four
-links hold it: a link takes it while no pass is open, stops after it, and
-opens at pass 0's set-up. A set-up opens a link only if its skid holds no
-last beat. A pass of one or two beats can still be in the skid from before
-the carrier started, and the link then stays closed until that pass has left
-and the next pass is set up.
+pass's last beat it stops, and ``CODE_SETUP`` - 2 edges after the sequencer
+raises ``ctl_start`` for the next pass it opens again, unless its skid still
+holds a beat flagged last. The carrier's first beat is the exception, since
+the sequencer starts the carrier only when all four links hold it: a link
+takes a first beat while no pass is open, stops after it, and opens at pass
+0's set-up. Only a pass of one beat can still be in the skid from before the
+carrier started, since a link stops after the first beat, and that link stays
+closed until the beat has left and pass 1 is set up. After the despread
+pass's last beat is released every link opens and discards beats until its
+own next first beat. A first flag closes a link only while no pass is open,
+and a link whose last flag disagrees with link 0's opens again as soon as
+that beat is released, so that no flag error can stop the links.
 
 The context switch is counted at the links, in edges, from the edge in which
 the last of the four links takes the last acquisition beat to the edge in
@@ -487,20 +491,27 @@ beat to the one in which they take the first despread beat:
      - 104
 
 With a last window of ``r`` beats the skid takes ``33 - r`` edges, 1 for a
-full window. The last pass's share of the drain is smaller when
+full window, as long as the beat before the last window was released in a
+window of its own. The last pass's share of the drain is smaller when
 ``phase_count`` leaves it fewer entries: four tokens at ``phase_count`` 100
 instead of 16.
 
-A pass too short to hold a frame can wait longer. When the window-ending beat
-before the last one is itself held, because it ends the first window of a
-pass only one or two beats long, the last beat waits behind it in the skid.
-The longest such wait, 52 edges, comes with passes of 2 beats at
-``window_offset`` 31, where both beats end a window. Passes of 3 beats at
-``window_offset`` 30 wait 51, and passes of one beat 21, since a pass's only
-beat is released ``WINDOW_SPACING`` cycles after the last beat of the pass
-before it. A carrier of one acquisition pass of one beat is a special case:
-that beat is the carrier's first, the links take it before the carrier
-starts, and the count includes the wait for the start and pass 0's set-up.
+A short pass can wait longer. When the window-ending beat before the last one
+is itself held, because it ends the pass's first window within 20 beats of
+the set-up, the last beat waits behind it in the skid. A pass of ``L`` beats
+from 2 to 21 at ``window_offset`` ``(33 - L) mod 32`` ends this way, with a
+skid of ``54 - L`` edges and a count of ``126 - L`` (114 for passes of 12
+beats at ``window_offset`` 21). The longest wait, 52 edges, comes with passes
+of 2 beats at ``window_offset`` 31, where both beats end a window. Passes of 3
+beats at ``window_offset`` 30 wait 51, and passes of one beat 21, since a
+pass's only beat is released ``WINDOW_SPACING`` cycles after the last beat of
+the pass before it.
+
+A carrier of one acquisition pass of one beat is a special case: that beat is
+the carrier's first, the links take it before the carrier starts, and the
+count includes the wait for the start and pass 0's set-up. After a core
+reset that wait holds the configuration reload, and a pending configuration
+adds its settle time, so such a carrier can count more than 160.
 
 The status field counts the same edges as the bench at the links:
 
@@ -533,15 +544,18 @@ The status field counts the same edges as the bench at the links:
      - 72
      - 124
 
-Every case stays inside the limit of 160, and ``test=switch_worst`` measures
-the largest, 124. For a snapshot that holds a frame the worst case is 104.
-Release 1.1 counted the field from the release of the last acquisition beat,
-which left out the skid (61 for the workload's carrier 1), and with passes of
-one or two beats its links took the next pass's first beat ahead of that
-pass's set-up.
+Every case stays inside the limit of 160 while the decoders are idle, and
+``test=switch_worst`` measures the largest, 124. For a snapshot that holds a
+frame the worst case is 104, and the decoders are always idle by then. Short
+snapshots run back to back are different: the despread pass waits for the
+previous carrier's result, about 520 cycles after its last soft value, the
+count includes that wait, and the field then reads 255. Release 1.1 counted
+the field from the release of the last acquisition beat, which left out the
+skid (61 for the workload's carrier 1), and with passes of one or two beats
+its links took the next pass's first beat ahead of that pass's set-up.
 
 A build with ``LANES`` = 48 measured 85, 125, 104 and 137 on the four
-``switch_worst`` carriers (run 13). Its windows leave only 8 idle cycles, so
+``switch_worst`` carriers of release 1.1's link rule (run 13). Its windows leave only 8 idle cycles, so
 with passes of 24 beats the background drain falls behind. At 64 lanes the
 windows have no idle cycles and the full drain alone passes 160, so ``LANES``
 is at most 48.
