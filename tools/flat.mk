@@ -12,7 +12,9 @@ FLAT_REPORT ?= build/handoff/reports/flat_timing.txt
 
 # The sign-off export of each layout keeps the antenna diodes that the parasitics name. The flow's own final
 # netlists leave them out, and the reader then misses 679 diode pins at the top and one in the slice.
-FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/cid_top/layout/final.v
+# The top's sign-off run: cid_top, or cid_top_eco for the ECO'd top
+FLAT_TOP_LEVEL ?= cid_top
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/$(FLAT_TOP_LEVEL)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/cid_slice/layout/final.v
 
 # Libraries and parasitics of each corner
@@ -38,7 +40,7 @@ define flat_session
 { log=$(FLAT_BUILD)/$(1)_$(2).log; start=$$(date +%s%N); \
   CID_FLAT_MODE=$(1) CID_FLAT_CORNER=$(2) CID_FLAT_SDC=constraints/cid_top.$(1).sdc CID_FLAT_LIBS="$(FLAT_LIBS_$(2))" \
   CID_FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) CID_FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-  CID_FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/cid_top/parasitics/$(FLAT_EXTRACTION_$(2)).spef \
+  CID_FLAT_TOP_SPEF=$(FLAT_SIGNOFF)/$(FLAT_TOP_LEVEL)/parasitics/$(FLAT_EXTRACTION_$(2)).spef \
   CID_FLAT_SLICE_SPEF=$(FLAT_SIGNOFF)/cid_slice/parasitics/$(FLAT_EXTRACTION_$(2)).spef \
   CID_FLAT_SLICES="$(FLAT_SLICES)" \
   $(LAYPNR) -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \

@@ -14,6 +14,8 @@ BOUNDARY_SPEF ?= $(BOUNDARY_HANDOFF)/spef/LEVEL.EXTRACTION.spef
 BOUNDARY_SDC ?= $(BOUNDARY_HANDOFF)/sdc/cid_top.MODE.sdc
 # report.json of the top's sign-off run: the views must be the files that it read
 BOUNDARY_REPORT ?=
+# The top's sign-off run, cid_top_eco for the ECO'd top
+BOUNDARY_TOP_LEVEL ?= cid_top
 BOUNDARY_MODES ?= func shift
 BOUNDARY_CORNERS ?= slow fast
 
@@ -40,7 +42,7 @@ define boundary_session
 { log=$(BOUNDARY_BUILD)/$(3).$(1).$(2).log; \
   CID_BOUNDARY_LIBS="$(BOUNDARY_LIBS_$(2)) $(if $(filter views,$(3)),$(BOUNDARY_VIEWS)/cid_slice_$(2).lib)" \
   CID_BOUNDARY_TOP_NETLIST=$(BOUNDARY_TOP_NETLIST) \
-  CID_BOUNDARY_TOP_SPEF=$(call boundary_spef,cid_top,$(2)) \
+  CID_BOUNDARY_TOP_SPEF=$(call boundary_spef,$(BOUNDARY_TOP_LEVEL),$(2)) \
   CID_BOUNDARY_SLICE_NETLIST=$(if $(filter flat,$(3)),$(BOUNDARY_SLICE_NETLIST)) \
   CID_BOUNDARY_SLICE_SPEF=$(call boundary_spef,cid_slice,$(2)) \
   CID_BOUNDARY_SDC=$(subst MODE,$(1),$(BOUNDARY_SDC)) \

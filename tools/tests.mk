@@ -16,9 +16,12 @@ SRAM_SIM_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # RTL file list of the design, and of its bench with BENCH=1, taken from another folder with RTL=DIR
+# (the bench from BENCH_DIR, the frozen tb/ by default)
+BENCH_DIR ?= $(CID_ROOT)/tb
 design_files = $(PYTHON) -c "import json, sys; d = json.load(open('$(CID_ROOT)/designs/cid_top.json')); \
   files = d['files'] + (d['bench']['files'] if '$(2)' else []); \
-  print('\n'.join(f.replace('rtl/', '$(1)/', 1) if f.startswith('rtl/') else '$(CID_ROOT)/' + f for f in files))"
+  print('\n'.join(f.replace('rtl/', '$(1)/', 1) if f.startswith('rtl/') else f.replace('tb/', '$(BENCH_DIR)/', 1) \
+  if f.startswith('tb/') else '$(CID_ROOT)/' + f for f in files))"
 
 # A run passes only when the simulator ends with 0 and its log's verdict line says so: sim_verdict LOG WORD
 define sim_verdict
@@ -60,12 +63,17 @@ reset-x-check:
 # The database and its chain report are copied first, because the flow may start the level anew meanwhile.
 SCAN_STAGE ?= 3_place
 chain_report = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.rpt
+# The top's database and chain report, those of the ECO'd top with SCAN_TOP_DB and SCAN_TOP_REPORT
+SCAN_TOP_DB ?= $(call orfs_results,cid_top)/$(SCAN_STAGE).odb
+SCAN_TOP_REPORT ?= $(call chain_report,cid_top)
+scan_db = $(if $(filter cid_top,$(1)),$(SCAN_TOP_DB),$(call orfs_results,$(1))/$(SCAN_STAGE).odb)
+scan_report = $(if $(filter cid_top,$(1)),$(SCAN_TOP_REPORT),$(call chain_report,$(1)))
 
 # scan_netlist LEVEL FOLDER: netlist LEVEL.v and LEVEL.rpt in FOLDER
 define scan_netlist
-	cp $(call orfs_results,$(1))/$(SCAN_STAGE).odb $(2)/$(1).odb
-	cp $(call chain_report,$(1)) $(2)/$(1).rpt
-	ls -l --time-style=+%F.%T $(call orfs_results,$(1))/$(SCAN_STAGE).odb $(call chain_report,$(1)) > $(2)/$(1).source
+	cp $(call scan_db,$(1)) $(2)/$(1).odb
+	cp $(call scan_report,$(1)) $(2)/$(1).rpt
+	ls -l --time-style=+%F.%T $(call scan_db,$(1)) $(call scan_report,$(1)) > $(2)/$(1).source
 	CID_SCAN_DB=$(2)/$(1).odb CID_SCAN_NETLIST=$(2)/$(1).v $(LAYPNR) -no_splash -threads $(THREADS) -exit \
 	  $(CID_ROOT)/tests/scan/scan_netlist.tcl > $(2)/$(1).netlist.log 2>&1 || { tail -n 20 $(2)/$(1).netlist.log; exit 1; }
 	rm $(2)/$(1).odb

@@ -273,12 +273,14 @@ handoff-views-cid_top:
 	done
 	$(call signoff_views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_SLICE_VIEWS=$(SIGNOFF_SLICE_VIEWS),handoff_views)
 
-# Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final
+# Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final, or on
+# another with FLOORPLAN_DEF
 FLOORPLAN_STAGE ?= 3_place
+FLOORPLAN_DEF ?=
 
 define floorplan_check
 	$(PYTHON) $(CID_ROOT)/flow/check_floorplan.py --level $(1) --plan $(BUILD)/plan/plan.json \
-	  --def $(call orfs_results,$(1))/$(FLOORPLAN_STAGE).def --config $(CID_ROOT)/flow/$(1)/config.mk \
+	  --def $(or $(FLOORPLAN_DEF),$(call orfs_results,$(1))/$(FLOORPLAN_STAGE).def) --config $(CID_ROOT)/flow/$(1)/config.mk \
 	  $(foreach lef,$(PLAN_LEFS) $(wildcard $(SLICE_VIEWS)/cid_slice.lef),--lef $(lef))
 endef
 
