@@ -1,14 +1,35 @@
 # Carrier-ID detector bank, release 1.2: the routed 1.1 top with the switch_cycles ECO. The patched RTL,
 # bench, reference model and cases are built from eco/ into build/eco/src by make eco-sources, and the
 # ECO stage writes the layout to build/eco/cid_top.
-include = ["signoff/cid_top.limits.toml", "signoff/cid_top.supply.toml"]
+include = ["signoff/cid_top.limits.toml", "signoff/cid_top.supply.toml", "signoff/cid_top_eco.frozen.toml"]
 design = "designs/cid_top_eco.json"
 patience = 4
 
+# The resynthesized patched RTL, which equiv compares with the ECO'd netlist
 [files]
 synth = "build/eco/synth/cid_top.v"
 def = "build/eco/cid_top/final/cid_top.def"
 gds = "build/eco/cid_top/final/cid_top.gds"
+
+# Size of the ECO, bounded from the patch: 114 copied gates, 6 new registers with their scan delay cells,
+# and about 40 repair buffers, with twice that in hand; the old cones that go dead (about 45 cells) and the
+# fillers under the new cells; no start cell moves. Nets rerouted: the new and the touched ones.
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cid_top.func.sdc"]
