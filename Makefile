@@ -219,24 +219,31 @@ STA ?= sta
 CELL_LIB_DIR := $(PLATFORM_DIR)/lib
 SRAM_LIB_DIR := $(SRAM_DIR)/lib
 
-# Self-standing SDC of each level and mode, from the committed constraints, and the slice's budgets. The
-# functional budgets are the sign-off constraints themselves; in shift mode the budget adds the skew
+# Self-standing SDC of each level, mode and corner, from the committed constraints, and the slice's budgets.
+# The functional budgets are the sign-off constraints themselves; in shift mode the budget adds the skew
 # between the slice's two clock ports.
 handoff_libs = $(CELL_LIB_DIR)/sg13g2_stdcell_$(2).lib \
   $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(SRAM_LIB_DIR)/$(sram)_$(3).lib) \
   $(if $(filter cid_top,$(1)),$(SIGNOFF_SLICE_VIEWS)/cid_slice_$(4).lib)
+handoff_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(SRAM_DIR)/lef/$(sram).lef) \
+  $(if $(filter cid_top,$(1)),$(HANDOFF)/lef/cid_slice.lef)
 
-# handoff_sdc LEVEL SOURCE TARGET: all three corners in one session, the top with the views it was signed off on
-define handoff_sdc
+# handoff_sdc_corner LEVEL SOURCE TARGET CORNER EXTRACTION SRAM_CORNER: one corner in a session of its own,
+# the top with the views it was signed off on
+define handoff_sdc_corner
 	CID_SDC_LEVEL=$(1) CID_SDC_NETLIST=$(HANDOFF)/netlist/$(1).v CID_SDC_SOURCE=constraints/$(2).sdc \
-	  CID_SDC_TARGET=$(HANDOFF)/sdc/$(3).sdc CID_SDC_CORNERS="slow typ fast" \
-	  CID_SDC_LIBS_slow="$(call handoff_libs,$(1),slow_1p08V_125C,slow_1p08V_125C,slow)" \
-	  CID_SDC_LIBS_typ="$(call handoff_libs,$(1),typ_1p20V_25C,typ_1p20V_25C,typ)" \
-	  CID_SDC_LIBS_fast="$(call handoff_libs,$(1),fast_1p32V_m40C,fast_1p32V_m55C,fast)" \
-	  CID_SDC_SPEF_slow=$(HANDOFF)/spef/$(1).slow_1p08V_125C.spef CID_SDC_SPEF_typ=$(HANDOFF)/spef/$(1).typ_1p20V_25C.spef \
-	  CID_SDC_SPEF_fast=$(HANDOFF)/spef/$(1).fast_1p32V_m40C.spef \
-	  $(STA) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(3).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_CHECKS)/sdc_$(3).log; exit 1; }
+	  CID_SDC_TARGET=$(HANDOFF)/sdc/$(3).$(4).sdc CID_SDC_CORNER=$(4) CID_SDC_LEFS="$(call handoff_lefs,$(1))" \
+	  CID_SDC_LIBS="$(call handoff_libs,$(1),$(5),$(6),$(4))" CID_SDC_SPEF=$(HANDOFF)/spef/$(1).$(5).spef \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(3).$(4).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_CHECKS)/sdc_$(3).$(4).log; exit 1; }
+endef
+
+# handoff_sdc LEVEL SOURCE TARGET: TARGET.slow.sdc, TARGET.typ.sdc and TARGET.fast.sdc
+define handoff_sdc
+	$(call handoff_sdc_corner,$(1),$(2),$(3),slow,slow_1p08V_125C,slow_1p08V_125C)
+	$(call handoff_sdc_corner,$(1),$(2),$(3),typ,typ_1p20V_25C,typ_1p20V_25C)
+	$(call handoff_sdc_corner,$(1),$(2),$(3),fast,fast_1p32V_m40C,fast_1p32V_m55C)
 endef
 
 handoff:
@@ -262,7 +269,9 @@ handoff:
 	$(call handoff_sdc,cid_top,cid_top.func,cid_top.func)
 	$(call handoff_sdc,cid_top,cid_top.shift,cid_top.shift)
 	$(call handoff_sdc,cid_slice,cid_slice.shift.budget,cid_slice.shift.budget)
-	cp $(HANDOFF)/sdc/cid_slice.func.sdc $(HANDOFF)/sdc/cid_slice.func.budget.sdc
+	for corner in slow typ fast; do \
+	  cp $(HANDOFF)/sdc/cid_slice.func.$$corner.sdc $(HANDOFF)/sdc/cid_slice.func.budget.$$corner.sdc || exit 1; \
+	done
 	$(MAKE) handoff-reports
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort

@@ -76,18 +76,22 @@ def main():
         report = Path(args.signoff) / level / "report.json"
         reports[level] = json.loads(report.read_text()) if report.is_file() else None
 
-    # Each case: what it checks, level, SDC file, corner, the slice views for the top, and the rule
+    # Each case: what it checks, level, SDC file, corner, the slice views for the top, and the rule. Every
+    # corner has an SDC of its own, whose budgets count from that corner's clock arrival.
     cases = []
     for level in ("cid_slice", "cid_top"):
         for mode in MODES:
             for corner in CORNERS:
-                cases.append(("sign-off", level, mode, f"{level}.{mode}.sdc", corner, Path(args.slice_views), "equal"))
+                sdc = f"{level}.{mode}.{corner[1]}.sdc"
+                cases.append(("sign-off", level, mode, sdc, corner, Path(args.slice_views), "equal"))
     for mode in MODES:
         for corner in CORNERS:
-            cases.append(("hand-off views", "cid_top", mode, f"cid_top.{mode}.sdc", corner, handoff / "lib", "bound"))
+            sdc = f"cid_top.{mode}.{corner[1]}.sdc"
+            cases.append(("hand-off views", "cid_top", mode, sdc, corner, handoff / "lib", "bound"))
     for mode in MODES:
         for corner in CORNERS:
-            cases.append(("budget", "cid_slice", mode, f"cid_slice.{mode}.budget.sdc", corner, None, "met"))
+            sdc = f"cid_slice.{mode}.budget.{corner[1]}.sdc"
+            cases.append(("budget", "cid_slice", mode, sdc, corner, None, "met"))
 
     rows = []
     for what, level, mode, sdc, (corner, view, cell_suffix, sram_suffix), views, rule in cases:

@@ -1,39 +1,38 @@
-# Self-standing SDC of one level and mode, written by the timer with every clock reference resolved
+# Self-standing SDC of one level, mode and corner, written by OpenROAD's timer with every clock reference resolved
 
 proc fail {text} {
     puts "HANDOFF SDC FAIL $text"
     exit 1
 }
 
-# Inputs, the sign-off export of the netlist and each corner's libraries and extraction
+# Inputs, the sign-off export of the netlist, the abstracts and the corner's libraries and extraction
 set level $::env(CID_SDC_LEVEL)
+set lefs $::env(CID_SDC_LEFS)
 set netlist $::env(CID_SDC_NETLIST)
 set source_sdc $::env(CID_SDC_SOURCE)
 set target_sdc $::env(CID_SDC_TARGET)
-set corners $::env(CID_SDC_CORNERS)
-set inputs [list $netlist $source_sdc]
-foreach corner $corners {
-    lappend inputs {*}$::env(CID_SDC_LIBS_$corner) $::env(CID_SDC_SPEF_$corner)
-}
-foreach file $inputs {
+set corner $::env(CID_SDC_CORNER)
+set libs $::env(CID_SDC_LIBS)
+set spef $::env(CID_SDC_SPEF)
+foreach file [concat $lefs $libs [list $netlist $source_sdc $spef]] {
     if {![file isfile $file]} {
         fail "missing input $file"
     }
 }
 
-# All corners in one session, so that the reference register of each clock is the one nearest the mean
-# arrival at every corner together
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(CID_SDC_LIBS_$corner) {
-        read_liberty -corner $corner $lib
-    }
+# One corner a session, as sign-off times it. With several corners loaded, at_mean_arrival takes one
+# register for all of them, and a corner whose own mean lies elsewhere then counts its port budgets from
+# another register than sign-off does. The helper also leaves the blocks of the database (SRAMs, slices)
+# out of the mean, as sign-off does on its layout, so the abstracts are read as well as the libraries.
+foreach lef $lefs {
+    read_lef $lef
+}
+foreach lib $libs {
+    read_liberty $lib
 }
 read_verilog $netlist
 link_design $level
-foreach corner $corners {
-    read_spef -corner $corner $::env(CID_SDC_SPEF_$corner)
-}
+read_spef $spef
 
 # The committed constraints against the built trees, as sign-off reads them. The layout flow's variable
 # that frees scan_en must not leak in from the environment.
@@ -51,10 +50,18 @@ if {[regexp -line {^(Warning|Error|\[WARNING|\[ERROR).*} $text line]} {
 }
 
 write_sdc -no_timestamp -digits 6 $target_sdc
+
+# Corner and source on top of the file
+set channel [open $target_sdc]
+set written [read $channel]
+close $channel
+set channel [open $target_sdc w]
+puts $channel "# $level at the $corner corner only, from $source_sdc by flow/handoff_sdc.tcl"
+puts -nonewline $channel $written
+close $channel
+
 foreach clock [all_clocks] {
-    foreach corner $corners {
-        puts [format "clock %s at %s: mean register arrival %.4f ns" [get_name $clock] $corner \
-            [mean_clock_arrival [get_name $clock] $corner]]
-    }
+    puts [format "clock %s at %s: mean register arrival %.4f ns" [get_name $clock] $corner \
+        [mean_clock_arrival [get_name $clock]]]
 }
-puts "HANDOFF SDC $level: [file tail $source_sdc] written as $target_sdc"
+puts "HANDOFF SDC $level $corner: [file tail $source_sdc] written as $target_sdc"
