@@ -9,9 +9,9 @@ BOUNDARY_BUILD ?= build/handoff_checks/boundary
 BOUNDARY_VIEWS ?= $(BOUNDARY_HANDOFF)/lib
 BOUNDARY_TOP_NETLIST ?= $(BOUNDARY_HANDOFF)/netlist/cid_top.v
 BOUNDARY_SLICE_NETLIST ?= $(BOUNDARY_HANDOFF)/netlist/cid_slice.v
-# LEVEL and EXTRACTION, MODE stand for the level, the extraction corner and the mode
+# LEVEL, EXTRACTION, MODE and CORNER stand for the level, the extraction corner, the mode and the corner
 BOUNDARY_SPEF ?= $(BOUNDARY_HANDOFF)/spef/LEVEL.EXTRACTION.spef
-BOUNDARY_SDC ?= $(BOUNDARY_HANDOFF)/sdc/cid_top.MODE.sdc
+BOUNDARY_SDC ?= $(BOUNDARY_HANDOFF)/sdc/cid_top.MODE.CORNER.sdc
 # report.json of the top's sign-off run: the views must be the files that it read
 BOUNDARY_REPORT ?=
 # The top's sign-off run, cid_top_eco for the ECO'd top
@@ -45,7 +45,7 @@ define boundary_session
   CID_BOUNDARY_TOP_SPEF=$(call boundary_spef,$(BOUNDARY_TOP_LEVEL),$(2)) \
   CID_BOUNDARY_SLICE_NETLIST=$(if $(filter flat,$(3)),$(BOUNDARY_SLICE_NETLIST)) \
   CID_BOUNDARY_SLICE_SPEF=$(call boundary_spef,cid_slice,$(2)) \
-  CID_BOUNDARY_SDC=$(subst MODE,$(1),$(BOUNDARY_SDC)) \
+  CID_BOUNDARY_SDC=$(subst CORNER,$(2),$(subst MODE,$(1),$(BOUNDARY_SDC))) \
   CID_BOUNDARY_TABLE=$(BOUNDARY_BUILD)/$(3).$(1).$(2).tsv \
   $(LAYPNR) -no_splash -threads $(THREADS) -exit flow/boundary_timing.tcl > $$log 2>&1; status=$$?; \
   grep -E '^BOUNDARY' $$log; echo "boundary timing $(3) $(1) $(2): exit $$status, log $$log"; \
