@@ -267,11 +267,21 @@ endef
 signoff-views-cid_slice:
 	$(call signoff_views,cid_slice,$(SIGNOFF_SLICE_VIEWS),$(SLICE_NETLIST),,signoff_views)
 
+# The hand-off's top is release 1.2's ECO'd top: the eco variant's final database with the extraction of its
+# own sign-off run (HANDOFF_TOP_RUN, set by the Makefile)
+HANDOFF_TOP_RUN ?= cid_top
+HANDOFF_TOP_VARIANT = $(if $(filter cid_top_eco,$(HANDOFF_TOP_RUN)),eco,base)
+
 handoff-views-cid_top:
 	for corner in slow typ fast; do \
 	  test -f $(SIGNOFF_SLICE_VIEWS)/cid_slice_$$corner.lib || { echo "missing slice view for $$corner" >&2; exit 1; }; \
 	done
-	$(call signoff_views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_SLICE_VIEWS=$(SIGNOFF_SLICE_VIEWS),handoff_views)
+	for spef in $(foreach pair,$(SIGNOFF_EXTRACTIONS),$(call signoff_spef,$(HANDOFF_TOP_RUN),$(pair))); do \
+	  test -f $$spef || { echo "missing sign-off extraction $$spef" >&2; exit 1; }; \
+	done
+	$(call views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_VIEW_STAGE=6_final \
+	  $(call signoff_spef_variables,$(HANDOFF_TOP_RUN)) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	  CID_SLICE_VIEWS=$(SIGNOFF_SLICE_VIEWS),handoff_views)
 
 # Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final, or on
 # another with FLOORPLAN_DEF
