@@ -58,10 +58,11 @@ cases:
 
 # Sign-off checks that need only the sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+TOP_FUNCTION_CHECKS ?= $(FUNCTION_CHECKS)
 
 signoff-function:
 	$(SIGNOFF) run signoff/cid_slice.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_slice.function
-	$(SIGNOFF) run signoff/cid_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.function
+	$(SIGNOFF) run signoff/cid_top.toml --only $(TOP_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.function
 
 # Slice through placement, with the outline that both netlists decide
 slice-placed:
@@ -74,12 +75,15 @@ signoff-early:
 	  --out $(SIGNOFF_OUT)/cid_slice.early
 	$(SIGNOFF) run signoff/cid_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.early
 
-ci: model-test signoff-function eco-function slice-placed
+# In CI the frozen top's RTL, unchanged since release 1.1, is not mutated again: the ECO configuration's
+# mutants draw from the same modules with the patch applied, and make signoff runs both.
+ci: model-test eco-function slice-placed
+	$(MAKE) signoff-function TOP_FUNCTION_CHECKS=lock,design,bench,coverage
 	$(MAKE) placed-check-cid_slice check-cid_slice equivalence-cid_slice signoff-early
 
-# The ECO configuration's checks that need only the sources: lock, design, bench and mutants on the patched
-# RTL and bench
-ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# The ECO configuration's checks that need only the sources: lock, design, bench, coverage and mutants on the
+# patched RTL and bench
+ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: eco-function
 eco-function: eco-sources
@@ -246,11 +250,17 @@ define handoff_sdc
 	$(call handoff_sdc_corner,$(1),$(2),$(3),fast,fast_1p32V_m40C,fast_1p32V_m55C)
 endef
 
+# Release 1.2 hands off the ECO'd top: its GDS, its sign-off run's exports and extractions, and its views
+HANDOFF_TOP_RUN := cid_top_eco
+HANDOFF_TOP_GDS = $(ECO_FINAL)/cid_top.gds
+HANDOFF_REPORT_VARIABLES = LATENCY_RTL=$(ECO_BUILD)/src/rtl BENCH_DIR=$(ECO_BUILD)/src/tb \
+  LATENCY_PLUSARGS=+cases=$(ECO_BUILD)/src/tests/cases TEST_BUILD=build/tests_eco FLAT_TOP_LEVEL=$(HANDOFF_TOP_RUN)
+
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
 	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc $(HANDOFF_CHECKS)
 	$(MAKE) handoff-views-cid_top
-	cp $(BUILD)/cid_top/final/cid_top.gds $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
+	cp $(HANDOFF_TOP_GDS) $(BUILD)/cid_slice/final/cid_slice.gds $(HANDOFF)/gds/
 	$(PYTHON) flow/abstract_keepout.py --lef $(HANDOFF_TOP_VIEWS)/cid_top.lef --plan $(BUILD)/plan/plan.json \
 	  --out $(HANDOFF)/lef/cid_top.lef
 	cp $(SLICE_VIEWS)/cid_slice.lef $(HANDOFF)/lef/
@@ -258,10 +268,11 @@ handoff:
 	  cp $(HANDOFF_TOP_VIEWS)/cid_top_$$corner.lib $(SIGNOFF_SLICE_VIEWS)/cid_slice_$$corner.lib $(HANDOFF)/lib/ || exit 1; \
 	done
 	for level in $(LEVELS); do \
-	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
-	  cp $(SIGNOFF_OUT)/$$level/layout/final.pg.v $(HANDOFF)/netlist/$$level.pg.v || exit 1; \
+	  run=$$level; [ $$level = cid_top ] && run=$(HANDOFF_TOP_RUN); \
+	  cp $(SIGNOFF_OUT)/$$run/layout/final.v $(HANDOFF)/netlist/$$level.v || exit 1; \
+	  cp $(SIGNOFF_OUT)/$$run/layout/final.pg.v $(HANDOFF)/netlist/$$level.pg.v || exit 1; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/spef/$$level.$$corner.spef || exit 1; \
+	    cp $(SIGNOFF_OUT)/$$run/parasitics/$$corner.spef $(HANDOFF)/spef/$$level.$$corner.spef || exit 1; \
 	  done; \
 	done
 	$(call handoff_sdc,cid_slice,cid_slice.func,cid_slice.func)
@@ -272,7 +283,7 @@ handoff:
 	for corner in slow typ fast; do \
 	  cp $(HANDOFF)/sdc/cid_slice.func.$$corner.sdc $(HANDOFF)/sdc/cid_slice.func.budget.$$corner.sdc || exit 1; \
 	done
-	$(MAKE) handoff-reports
+	$(MAKE) handoff-reports $(HANDOFF_REPORT_VARIABLES)
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
 	$(MAKE) -k handoff-check boundary-timing BOUNDARY_HANDOFF=$(HANDOFF) BOUNDARY_BUILD=$(HANDOFF_CHECKS)/boundary
@@ -282,7 +293,8 @@ handoff:
 # hand-off views, and the slice against its budgets without a violation
 .PHONY: handoff-check
 handoff-check:
-	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --cell-lib-dir $(CELL_LIB_DIR) \
+	$(PYTHON) flow/handoff_check.py --handoff $(HANDOFF) --signoff $(SIGNOFF_OUT) --top-run $(HANDOFF_TOP_RUN) \
+	  --cell-lib-dir $(CELL_LIB_DIR) \
 	  --sram-lib-dir $(SRAM_LIB_DIR) --slice-views $(SIGNOFF_SLICE_VIEWS) --logs $(HANDOFF_CHECKS)/sdc_check \
 	  --sta $(STA) --threads $(THREADS) --out $(HANDOFF_CHECKS)/sdc_check.txt
 

@@ -5,8 +5,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
 and reported faults they could show. A second reading of the plan added cases
-13 to 18. Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. Runs named ``test=...`` are
+13 to 18, and readings of later changes added the rows after that. Each row
+gives the failing case, its severity, the fix now in the specification, and
+the test or run that covers it. Runs named ``test=...`` are
 runs of the top-level testbench. Figures come from the runs recorded in
 ``runs/``.
 
@@ -335,3 +336,82 @@ over capacity at one channel mouth (case 30).
        older faults of wording in the plan (the ring node's region, the
        operand registers, the crossing's layers), now fixed.
      - global route of runs 22 to 24
+   * - 31
+     - Release 1.2's status field ``switch_cycles``, counted from the release
+       of the last acquisition beat, read 61 on the workload's second
+       carrier where the links took 88, and with passes of one or two beats
+       a link took the next pass's first beat ahead of that pass's set-up.
+     - medium
+     - The field counts at the links, from the edge in which the last of the
+       four links takes the last acquisition beat to the edge in which the
+       last of them takes the first despread beat. A link takes no beat of a
+       pass before its set-up, and a set-up opens a link only if its skid
+       holds no last beat. The change is an ECO on the routed top (eco/),
+       and the specification's text came before the patch.
+     - the bench's assertion that the field equals the count at the links on
+       every carrier of every run; ``test=short_passes`` and
+       ``test=switch_worst`` with passes of 1, 2 and 3 beats
+   * - 32
+     - A reading of the new text found that short snapshots run back to back
+       wait for the previous carrier's result (about 520 cycles after its
+       last soft value), so a carrier of passes of 2 beats at
+       ``window_offset`` 31 counts at least 485, while the text claimed 124
+       as the largest.
+     - high
+     - The text now says that the count includes the decoders' wait, that
+       the limit of 160 holds while the decoders are idle, which they always
+       are for a snapshot that holds a frame, and that back-to-back short
+       snapshots read 255.
+     - the saturation carrier of the bench (field 255 against a count above
+       255 at the links)
+   * - 33
+     - Read literally, a link closed after a pass's last beat until a
+       set-up, and after the despread pass no set-up comes until all four
+       links hold the next first beat, so the block would stop after its
+       first carrier.
+     - high
+     - After the despread pass's last beat is released every link opens and
+       discards beats until its own next first beat. The text now says so,
+       in the plan and at the ports.
+     - every multi-carrier run of the bench
+   * - 34
+     - Flag errors: a link whose last flag comes early, or late, or a first
+       flag in mid-carrier, could close a link for good.
+     - high
+     - A first flag closes a link only while no pass is open, and a link
+       whose last flag disagrees with link 0's opens again as soon as that
+       beat is released (``link_err`` is set). The text now states both.
+     - ``test=flags`` and ``test=errors``
+   * - 35
+     - With passes of one beat, pass 1's ``ctl_start`` leaves in the edge
+       that releases pass 0's beat, and a check of the skid made at
+       ``ctl_start`` would still see that last beat and keep the link closed.
+     - medium
+     - The check is made at the reopening edge, ``CODE_SETUP`` - 2 edges
+       after ``ctl_start``, in both documents, and the ready edge is given in
+       port terms (10 edges after ``ctl_start``).
+     - ``test=short_passes`` with passes of one beat
+   * - 36
+     - A one-pass carrier of one beat, first after a core reset: its last
+       acquisition beat is its first beat, taken before the carrier starts,
+       so the count holds the configuration reload and can pass 160.
+     - medium
+     - Stated as a special case: the count includes the wait for the start
+       and pass 0's set-up, and can pass 160. The definition at the links
+       is kept, since it is what the host reads to plan carriers.
+     - ``test=core_reset``
+   * - 37
+     - The rule that a last window of ``r`` beats waits ``33 - r`` edges
+       fails for passes of 4 to 21 beats whose first window ends early:
+       passes of 12 beats at ``window_offset`` 21 count 114, not 104.
+     - low
+     - The text now gives ``54 - L`` edges of skid and a count of
+       ``126 - L`` for passes of ``L`` = 2 to 21 beats at ``window_offset``
+       ``(33 - L) mod 32``. The largest stays 124.
+     - ``test=switch_worst``
+   * - 38
+     - A capture acknowledged just before a core reset loads the snapshot
+       taken before it, so the host can read the old count after the reset.
+     - low
+     - The text says that a capture requested after the reset reads 0.
+     - ``test=core_reset``

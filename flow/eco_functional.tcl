@@ -141,7 +141,7 @@ foreach entry $eco_registers {
 }
 
 # A source of the patch: a new net, a pin of the database, a new register or an input port. An input port
-# that drives a single buffer is read behind that buffer, where the logic reads it. A signal that the
+# that drives a single buffer or hold delay cell is read behind it, where the logic reads it. A signal that the
 # database already carries through buffers is read from the copy nearest to the reading cell.
 proc eco_tap {net x y} {
     set best $net
@@ -213,7 +213,7 @@ proc eco_source {reference {place ""}} {
                 set loads [eco_loads $net]
                 if {[llength $loads] != 1} break
                 set load [lindex $loads 0]
-                if {![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} break
+                if {![regexp {^sg13g2_(buf|dlygate)} [[[$load getInst] getMaster] getName]]} break
                 set net [[eco_iterm [$load getInst] X] getNet]
             }
             if {$place ne ""} {
@@ -405,6 +405,19 @@ foreach entry $eco_registers {
         eco_connect [eco_iterm $inst $pin] $net
         eco_touch $net
         if {$pin eq "CLK"} {
+            # The register moves among the leaf's other sinks, so that the leaf's wire stays short
+            set x 0
+            set y 0
+            set sinks 0
+            foreach iterm [eco_loads $net] {
+                set sink [$iterm getInst]
+                if {$sink eq $inst} continue
+                lassign [$sink getLocation] sx sy
+                set x [expr {$x + $sx}]
+                set y [expr {$y + $sy}]
+                incr sinks
+            }
+            $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
             set enable [[eco_iterm $other SCE] getNet]
             if {[llength [eco_loads $enable]] >= 8} {
                 set enable [[eco_iterm [eco_leaf $inst SCE $candidates] SCE] getNet]
@@ -415,7 +428,9 @@ foreach entry $eco_registers {
     }
 }
 
-# Repair works on the new cells alone: every cell and net of the start database is dont_touch meanwhile.
+# Repair works on the new cells alone: every cell of the start database, and every net of it that the
+# patch did not touch, is dont_touch meanwhile. A touched net can take buffers, since the new loads may be
+# more than its driver's fanout and capacitance allow.
 proc eco_freeze {} {
     set frozen {}
     foreach inst [$::block getInsts] {
@@ -430,6 +445,7 @@ proc eco_freeze {} {
         }
     }
     foreach net [$::block getNets] {
+        if {[dict exists $::touched [$net getName]]} continue
         if {[dict exists $::start_nets [$net getName]] && ![$net isDoNotTouch]} {
             $net setDoNotTouch 1
             lappend frozen $net

@@ -57,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="hand-off folder")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one per level")
+    parser.add_argument("--top-run", default="cid_top", help="the sign-off run of the top that is handed off")
     parser.add_argument("--cell-lib-dir", required=True)
     parser.add_argument("--sram-lib-dir", required=True)
     parser.add_argument("--slice-views", required=True, help="the slice's views that sign-off timed the top on")
@@ -73,7 +74,8 @@ def main():
 
     reports = {}
     for level in ("cid_slice", "cid_top"):
-        report = Path(args.signoff) / level / "report.json"
+        run = args.top_run if level == "cid_top" else level
+        report = Path(args.signoff) / run / "report.json"
         reports[level] = json.loads(report.read_text()) if report.is_file() else None
 
     # Each case: what it checks, level, SDC file, corner, the slice views for the top, and the rule. Every
