@@ -362,8 +362,9 @@ over capacity at one channel mouth (case 30).
        the limit of 160 holds while the decoders are idle, which they always
        are for a snapshot that holds a frame, and that back-to-back short
        snapshots read 255.
-     - the saturation carrier of the bench (field 255 against a count above
-       255 at the links)
+     - ``test=short_passes``: a one-pass carrier of one beat sent three
+       times, whose third copy waits for the decoders and reads 255 against
+       1,614 at the links
    * - 33
      - Read literally, a link closed after a pass's last beat until a
        set-up, and after the despread pass no set-up comes until all four
@@ -381,7 +382,7 @@ over capacity at one channel mouth (case 30).
      - A first flag closes a link only while no pass is open, and a link
        whose last flag disagrees with link 0's opens again as soon as that
        beat is released (``link_err`` is set). The text now states both.
-     - ``test=flags`` and ``test=errors``
+     - ``test=flags`` and ``test=errors`` complete every carrier
    * - 35
      - With passes of one beat, pass 1's ``ctl_start`` leaves in the edge
        that releases pass 0's beat, and a check of the skid made at
@@ -399,7 +400,8 @@ over capacity at one channel mouth (case 30).
      - Stated as a special case: the count includes the wait for the start
        and pass 0's set-up, and can pass 160. The definition at the links
        is kept, since it is what the host reads to plan carriers.
-     - ``test=core_reset``
+     - ``test=short_passes`` runs one-pass carriers of one and two beats
+       (85 and 101); the case right after a core reset is not run
    * - 37
      - The rule that a last window of ``r`` beats waits ``33 - r`` edges
        fails for passes of 4 to 21 beats whose first window ends early:
@@ -408,10 +410,23 @@ over capacity at one channel mouth (case 30).
      - The text now gives ``54 - L`` edges of skid and a count of
        ``126 - L`` for passes of ``L`` = 2 to 21 beats at ``window_offset``
        ``(33 - L) mod 32``. The largest stays 124.
-     - ``test=switch_worst``
+     - ``test=switch_worst`` reaches 124 with passes of 2 beats; a carrier
+       of 12 beats at ``window_offset`` 21 is not in the bench
    * - 38
      - A capture acknowledged just before a core reset loads the snapshot
        taken before it, so the host can read the old count after the reset.
      - low
      - The text says that a capture requested after the reset reads 0.
-     - ``test=core_reset``
+     - ``test=core_reset`` reads 0 after the reset; the race itself is not
+       run
+   * - 39
+     - Found by the bench: a link whose last flag is missing on the last
+       acquisition beat (``link_err``) never stops there, so the four links
+       never all hold a last beat, and the field read 255 where the links,
+       counted by link 0's framing, took 96.
+     - low
+     - The links' framing disagrees, so the carrier has no single last
+       acquisition beat, and its results are no better defined. The
+       specification now says that while ``link_err`` is set the field is not
+       defined and can read any value up to 255.
+     - ``test=flags`` (the carrier is run; its field is not compared)

@@ -233,7 +233,9 @@ configuration that the core is running on.
        which the last of the four links takes the last acquisition beat to
        the one in which the last of them takes the first despread beat. It
        changes when that first despread beat is taken, so a capture in
-       mid-switch reads the previous carrier's count
+       mid-switch reads the previous carrier's count. It is not defined for
+       a carrier whose links' flags disagree (``link_err``), and can then read
+       any value up to 255
    * - 54:41
      - ``carrier_count``
      - carriers completed since the core reset, wrapping
