@@ -15,7 +15,7 @@ gds = "build/eco/cid_top/final/cid_top.gds"
 # and about 40 repair buffers, with twice that in hand; the old cones that go dead (about 45 cells); no
 # start cell moves. About 300 nets are new or touched, and the detailed router rips up and reroutes
 # neighbouring nets to make room for them: a first bound of twice the touched nets (600) left that out and
-# was missed at 847 (run E1, 2.2 neighbours for each touched net), so the bound counts three.
+# was missed at 847 (run 25, E8: 2.2 neighbours for each touched net), so the bound counts three.
 [[goal]]
 figure = "cells_added"
 max = 400
