@@ -26,6 +26,10 @@ FLAT_EXTRACTION_slow := slow_1p08V_125C
 FLAT_LIBS_slow := $(FLAT_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/$(sram)_slow_1p08V_125C.lib)
 
+FLAT_EXTRACTION_typ := typ_1p20V_25C
+FLAT_LIBS_typ := $(FLAT_CELL_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/$(sram)_typ_1p20V_25C.lib)
+
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 FLAT_EXTRACTION_fast := fast_1p32V_m40C
 FLAT_LIBS_fast := $(FLAT_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
