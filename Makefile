@@ -166,7 +166,8 @@ signoff:
 # Release 1.2: the ECO on the frozen top (tools/eco.mk), its sign-off configuration's [frozen] table, which
 # lists the cells that the ECO removes, and the project's checks on the ECO'd top with the patched RTL and
 # bench: scan shift through every chain, the four-state reset check, the latency log, the floorplan, flat
-# timing with the slices and the boundary comparison against the views that the ECO's sign-off read.
+# timing with the slices at the slow, typical and fast corners, and the boundary comparison against the views
+# that the ECO's sign-off read.
 ECO_SIDE_CHECKS := scan-shift-cid_top reset-x-check latency-log check-cid_top
 ECO_CHECK_VARIABLES = SCAN_STAGE=6_final SCAN_TOP_DB=$(ECO_RESULTS)/6_final.odb \
   SCAN_TOP_REPORT=$(ECO_FINAL)/scan_chains.rpt RESET_X_RTL=$(ECO_BUILD)/src/rtl LATENCY_RTL=$(ECO_BUILD)/src/rtl \
@@ -191,7 +192,8 @@ eco-checks:
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed" >&2; exit 1; fi
 
 eco-flat-timing:
-	$(MAKE) flat-timing FLAT_TOP_LEVEL=cid_top_eco FLAT_BUILD=build/flat_eco FLAT_REPORT=$(ECO_BUILD)/reports/flat_timing.txt
+	$(MAKE) flat-timing FLAT_TOP_LEVEL=cid_top_eco FLAT_BUILD=build/flat_eco FLAT_REPORT=$(ECO_BUILD)/reports/flat_timing.txt \
+	  FLAT_CORNERS="slow typ fast"
 
 eco-boundary-signoff:
 	$(MAKE) boundary-timing BOUNDARY_BUILD=build/boundary_eco BOUNDARY_VIEWS=$(SIGNOFF_SLICE_VIEWS_READ) \
@@ -254,7 +256,8 @@ endef
 HANDOFF_TOP_RUN := cid_top_eco
 HANDOFF_TOP_GDS = $(ECO_FINAL)/cid_top.gds
 HANDOFF_REPORT_VARIABLES = LATENCY_RTL=$(ECO_BUILD)/src/rtl BENCH_DIR=$(ECO_BUILD)/src/tb \
-  LATENCY_PLUSARGS=+cases=$(ECO_BUILD)/src/tests/cases TEST_BUILD=build/tests_eco FLAT_TOP_LEVEL=$(HANDOFF_TOP_RUN)
+  LATENCY_PLUSARGS=+cases=$(ECO_BUILD)/src/tests/cases TEST_BUILD=build/tests_eco FLAT_TOP_LEVEL=$(HANDOFF_TOP_RUN) \
+  FLAT_CORNERS="slow typ fast"
 
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)

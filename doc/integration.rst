@@ -10,11 +10,45 @@ from the host. The meaning of every port and ring register is in the
 interface specification, and the reasoning behind the budgets is in the block
 specification.
 
-Each figure names the run it comes from. The outline, the pins, the supply
-points and the clock insertion delays are those of the release build of 1.1
-(run 24). Its outline, pins and supply points are those of release 1.0 (run
-21), on which some tables were first taken; the bank tiles inside it moved,
-and the clock trees were built anew.
+Each figure names the run it comes from. Release 1.2 is the routed top of
+release 1.1 with a functional ECO (run 26), so its outline, pins, supply
+points and clock trees are those of the release build of 1.1 (run 24). Its
+outline, pins and supply points are those of release 1.0 (run 21), on which
+some tables were first taken; the bank tiles inside it moved, and the clock
+trees were built anew.
+
+Changes in release 1.2
+======================
+
+The status field ``switch_cycles`` (bits 40:33 of the top node's status)
+now counts the context switch at the links, as the block specification
+defines it: from the edge in which the last of the four links takes the last
+acquisition beat to the edge in which the last of them takes the first
+despread beat, saturating at 255. Release 1.1 counted from the release of the
+last acquisition beat and so left out its wait in the link's skid (61 where
+the links took 88 on the workload's second carrier). The host that plans
+carriers per second from the field reads the count it plans with. A capture
+in the middle of a switch reads the previous carrier's count, a core reset
+clears the field, and it is not defined for a carrier whose links' flags
+disagree (``link_err``).
+
+A link now takes no beat of a pass before that pass's set-up: after a pass's
+last beat, and after a carrier's first beat, ``smpN_ready`` stays low until 10
+edges after the sequencer starts the next pass. The channelizer sees this only
+as ready low for a few more cycles around each pass boundary; it must not make
+``smpN_valid`` depend on ``smpN_ready``, as before. Snapshots of one and two
+beats a pass are now defined and verified (interface specification, sample
+links).
+
+The hand-off files differ from 1.1's only where the top changed. Compared by
+their SHA256SUMS (run 26 against run 24), the slice's files are byte for byte
+the same: its GDS, LEF, the three Liberty views (the views that the top was
+signed off on), its netlists and its three extractions. The top's GDS, LEF,
+Liberty views, netlists and extractions differ, and so do the latency and
+flat-timing reports. The SDC files are now written one a corner
+(``sdc/LEVEL.MODE.CORNER.sdc``), each counting its budgets from that corner's
+own clock arrival as sign-off does, in place of 1.1's one file a mode; the
+top's pins, outline and supply plan are unchanged.
 
 Outline
 =======
@@ -460,8 +494,11 @@ first beat and ``smpN_last`` on the last beat of every pass, with the same
 framing on all four links. A beat transfers in a cycle where ``smpN_valid``
 and ``smpN_ready`` are both high, and ``smpN_valid`` must not depend on
 ``smpN_ready``. The block releases a beat only when every link holds one. A
-pass must hold at least ``266 * 32 * W`` beats for the ID to decode, where
-``W`` is the ring field ``sym_windows``.
+link takes no beat of a pass before that pass's set-up, so ``smpN_ready``
+stays low after each pass's last beat and after the carrier's first beat
+until 10 edges after the next pass starts. A pass may be as short as one
+beat, but it must hold at least ``266 * 32 * W`` beats for the ID to decode,
+where ``W`` is the ring field ``sym_windows``.
 
 One result is given per carrier, in carrier order, on ``res_valid`` and
 ``res_ready``. The result buffer holds two results. Decoding does not wait
@@ -634,21 +671,11 @@ Known limitations
   typical one.
 * The fast corner pairs the cells' views at -40 C with the SRAMs' views at
   -55 C, the only fast views of the SRAMs in the kit.
-* The hand-off checks of run 24 (views against flat timing, the slice's
-  budgets, the abstracts) passed on the release build, and the self-standing
-  SDCs matched sign-off within 5 ps in 46 of 48 cases. The top's shift-mode
-  SDC times the typical corner 6.0 ps more optimistically than sign-off
-  (+2.413 against +2.407 ns of setup), since its budgets count from one
-  register for all three corners and sign-off counts from each corner's
-  mean. The figures quoted from runs 15 and 17 are of an earlier outline.
-* The status field ``switch_cycles`` counts from the release of the last
-  acquisition beat, so it leaves out that beat's wait in its link's skid. On
-  the workload's second carrier it read 61 against 88 at the links, and the
-  wait reaches 51 edges with passes of 3 beats (run 13). For a snapshot that
-  holds a frame the switch at the links is at most 104 cycles against the
-  limit of 160.
-* Passes of fewer than 3 beats were not verified. With 1 or 2 beats a link
-  takes the next pass's first beat before that pass's set-up (run 13).
+* ``switch_cycles`` is not defined for a carrier whose links' last flags
+  disagree: a link without the last flag does not stop there, so the four
+  links never all hold a last beat, and the field read 255 where the links
+  took 96 by link 0's framing (run 26's bench, ``test=flags``). ``link_err``
+  tells the host.
 * The constraints hold ``scan_en`` and ``test_mode`` constant in both modes,
   so sign-off times no transition of either, and there is no capture-mode
   constraint. In shift mode the resets have no removal check, which is left
