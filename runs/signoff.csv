@@ -50,4 +50,5 @@ cid_top_eco,power_mw,174.333
 cid_top_eco,setup_slack_ns,0.10643
 cid_top_eco,synth_cells,36402
 cid_top_eco,timed_endpoints,55474
+cid_top_eco,update_latency_spread,0
 cid_top_eco,wire_length_um,4.88256e+06
