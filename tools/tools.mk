@@ -209,16 +209,20 @@ pictures:
 	$(call picture,cid_top_placed,$(call orfs_results,cid_top)/3_place.def,$(SLICE_VIEWS)/cid_slice.lef)
 	$(call picture,cid_top_routed,$(BUILD)/cid_top/final/cid_top.def,$(SLICE_VIEWS)/cid_slice.lef)
 
-# The routed pictures of both levels at 560 pixels, as the README and the specification show them
+# The routed pictures of both levels at 560 pixels, as the README and the specification show them. The top's is
+# the released top's DEF, DOC_TOP_DEF (release 1.2: the ECO'd top, build/eco/cid_top/final/cid_top.def).
+DOC_TOP_DEF ?= $(BUILD)/cid_top/final/cid_top.def
+
 .PHONY: doc-pictures
 doc-pictures:
-	$(MAKE) -f $(CID_ROOT)/tools/tools.mk PICTURES=$(CID_ROOT)/doc/pictures CID_PICTURE_WIDTH=560 doc-picture-files
+	$(MAKE) -f $(CID_ROOT)/tools/tools.mk PICTURES=$(CID_ROOT)/doc/pictures CID_PICTURE_WIDTH=560 \
+	  DOC_TOP_DEF=$(DOC_TOP_DEF) doc-picture-files
 
 .PHONY: doc-picture-files
 doc-picture-files: export CID_PICTURE_WIDTH := 560
 doc-picture-files:
 	$(call picture,cid_slice,$(BUILD)/cid_slice/final/cid_slice.def)
-	$(call picture,cid_top,$(BUILD)/cid_top/final/cid_top.def,$(SLICE_VIEWS)/cid_slice.lef)
+	$(call picture,cid_top,$(DOC_TOP_DEF),$(SLICE_VIEWS)/cid_slice.lef)
 	rm -f $(PICTURES)/cid_slice.log $(PICTURES)/cid_top.log
 
 # Abstract and timing views of a level, one corner a session, from the final database (VIEW_STAGE=4_cts
