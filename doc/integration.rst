@@ -12,7 +12,8 @@ specification.
 
 Each figure names the run it comes from. Release 1.2 is the routed top of
 release 1.1 with a functional ECO (run 26), so its outline, pins, supply
-points and clock trees are those of the release build of 1.1 (run 24). Its
+points and clock trees are those of the release build of 1.1 (run 24), and
+the clock insertion delays are the ECO'd top's. Its
 outline, pins and supply points are those of release 1.0 (run 21), on which
 some tables were first taken; the bank tiles inside it moved, and the clock
 trees were built anew.
@@ -41,14 +42,19 @@ beats a pass are now defined and verified (interface specification, sample
 links).
 
 The hand-off files differ from 1.1's only where the top changed. Compared by
-their SHA256SUMS (run 26 against run 24), the slice's files are byte for byte
-the same: its GDS, LEF, the three Liberty views (the views that the top was
-signed off on), its netlists and its three extractions. The top's GDS, LEF,
-Liberty views, netlists and extractions differ, and so do the latency and
-flat-timing reports. The SDC files are now written one a corner
-(``sdc/LEVEL.MODE.CORNER.sdc``), each counting its budgets from that corner's
-own clock arrival as sign-off does, in place of 1.1's one file a mode; the
-top's pins, outline and supply plan are unchanged.
+their SHA256SUMS (run 26 against run 24), the slice's LEF, its three Liberty
+views (the views that the top was signed off on) and its two netlists are
+byte for byte the same. The slice's GDS and its three extractions differ only
+in the dates that the writers put in them: the GDS's record by record apart
+from the date fields of its library and its 33 structures, the extractions
+line by line apart from their ``*DATE`` line. The top's GDS, Liberty views,
+netlists and extractions differ, and so do the latency and flat-timing
+reports. The top's LEF differs only in the antenna figures of one pin,
+``scan_in[2]``, whose net the router took up again beside the ECO's nets;
+its pin shapes, outline and obstructions are 1.1's. The SDC files are now
+written one a corner (``sdc/LEVEL.MODE.CORNER.sdc``), each counting its
+budgets from that corner's own clock arrival as sign-off does, in place of
+1.1's one file a mode.
 
 Outline
 =======
@@ -319,35 +325,38 @@ Clocks
      - ``clk``, north
      - 7.41 ns (135 MHz)
      - functional
-     - 2.502 ns (2.159 to 2.805)
-     - 1.120 ns (0.965 to 1.319)
+     - 2.509 ns (2.160 to 2.806)
+     - 1.122 ns (0.968 to 1.319)
    * - ``ring_clk``
      - ``ring_clk``, south
      - 40 ns (25 MHz)
      - functional
-     - 1.985 ns (1.864 to 2.110)
-     - 0.826 ns (0.735 to 0.891)
+     - 1.989 ns (1.868 to 2.116)
+     - 0.827 ns (0.736 to 0.892)
    * - ``scan_clk``
      - ``scan_clk``, south
      - 50 ns (20 MHz)
      - shift
-     - 2.975 ns (2.225 to 3.313)
-     - 1.214 ns (0.859 to 1.423)
+     - 2.982 ns (2.228 to 3.314)
+     - 1.216 ns (0.860 to 1.424)
 
 The insertion delay runs from the pin to the clock pins of the top's own
-rising-edge registers (8,676 on ``core_clk``, 162 on ``ring_clk`` and all
-8,838 on ``scan_clk``). The first figure is the mean over the registers,
+rising-edge registers (8,681 on ``core_clk``, 162 on ``ring_clk`` and all
+8,843 on ``scan_clk``). The first figure is the mean over the registers,
 each taken midway between its early and late arrival, which is the
 reference from which the port budgets count. The range runs from the
 earliest early arrival to the latest late one, with the 5% derates of the
 constraints. Slow is 1.08 V and 125 C, fast 1.32 V and -40 C. The slices'
 registers lie behind the slices' own trees, which their timing views carry.
 
-These figures were measured on the top of run 24, from the netlist and
-extraction that its sign-off run of the top exported, with the slice views
-that it read. ``flow/clock_insertion.tcl`` took them in OpenSTA with the
-repository's constraints, one session a mode and corner. The means agree
-within 1 ps with the clock arrivals in that run's sign-off report.
+These figures were measured on the ECO'd top of run 26, from the netlist and
+extraction that its sign-off run exported, with the slice views that it read.
+``flow/clock_insertion.tcl`` took them in OpenSTA with the repository's
+constraints, one session a mode and corner. The ECO put six registers on
+existing clock leaves and took one away, and the router took up some clock
+wires again beside its nets: the means are 1 to 7 ps later than 1.1's
+(2.502 ns for ``core_clk`` at the slow corner, run 24). They agree within
+1 ps with the clock arrivals in the ECO's sign-off report.
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. ``scan_clk`` is
 used only with ``test_mode`` high, when the test clock muxes pass it to both

@@ -90,5 +90,127 @@ Stage runs
    * - E10
      - 179 cells added, 42 removed, none moved, 770 nets rerouted; frozen,
        placement, electrical, antenna and routing pass, scan shift passes
-       through all 12 chains (2,211 flops in each of the top's four).
+       through all 12 chains (2,211 flops in each of the top's four). The
+       incremental global route stored no congestion marker, and detailed
+       routing ended with 0 violations after five iterations, with jumpers on
+       5 nets for antennas.
      - none
+
+The stage's log of E10:
+
+.. code-block:: text
+
+   eco_patch: 20 changed endpoints, 6 new and 1 removed registers, 114 gates copied
+   eco: cells swept: 41, registers removed: 1
+   eco: scan chain 8: 2211 flops, 1 lockups
+   eco: nets to route: 288
+   [WARNING GRT-1279] This global route stored no congestion markers. The 7 markers in category "Global route" are from an earlier global route.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: after routing: setup 0.106 ns, hold 0.084 ns
+   eco: fillers restored: 115285, taken out under new cells: 216
+   eco: cells added (fillers aside): 179, removed (fillers aside): 42, moved or resized: 0
+
+The sign-off runs of E8 to E10 were partial (``--only``), without the DRC
+deck, and the figures of ``runs/signoff.csv`` for ``cid_top_eco`` come from a
+partial run on E10 with ``--record``. The ECO's release build is run 26.
+
+The bench
+=========
+
+``eco/bench.patch`` was written from the specification's new text, not from
+the patch. Every status read compares ``switch_cycles`` with the count that
+the bench measures at the links and fails the run on a difference. On the
+RTL of 1.1 (the bench patch alone) eleven of the twelve runs end in ``BENCH
+FAIL`` and ``ring_reset`` stops at the simulator's error limit:
+
+.. code-block:: text
+
+   [63592] FAIL: after result 1: switch_cycles 61, carrier 1 took 88 edges at the links
+   [11181] FAIL: after result 2: switch_cycles 73, carrier 2 took 104 edges at the links
+   [13848] FAIL: after result 3: switch_cycles 73, carrier 3 took 123 edges at the links
+   [16153] FAIL: after result 4: switch_cycles 73, carrier 4 took 32 edges at the links
+   [1818]  FAIL: link 0 took carrier 0 pass 0 1 edges after the beat ahead
+
+On the patched RTL all twelve runs pass, in Verilator (about 27 s in all) and
+in the four-state simulator. The field equals the count at the links on
+every carrier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``switch_cycles`` of each carrier
+   * - ``workload``
+     - 73, 88, 73
+   * - ``switch_worst``
+     - 73, 73, 104, 123, 124 (passes of 2 beats at ``window_offset`` 31)
+   * - ``short_passes``
+     - 73, 96, 69, 61, 70, 73, 61, 61, 65 (one link takes the last beat 20
+       edges late), 73, 73, 88 (one link takes the first despread beat 15
+       edges late), 93 (passes of one beat), 92 (2 beats at offset 12), 101
+       (one pass of 2 beats at offset 31), 85 (one pass of one beat), 85,
+       255 against 1,614 at the links (the same carrier waiting for the
+       decoders)
+
+A core reset 17 edges into a switch leaves 0 in the field after the clear,
+with a beat taken in cycle 259, the first after the clear, and the next
+carrier reads its own 103. A ring reset 5 edges into a switch, with a
+capture in the first ring cycle after it, reads 0 (no carrier before), and
+the switch reads 65 at its end, as at the links. The bench also checks the
+new rule for the links: each pass's first beat comes at least 11 edges after
+the last link took the beat ahead (12 seen).
+
+On the carrier of ``test=flags`` whose link 3 has no last flag on the last
+acquisition beat, the field read 255 where the links took 96 by link 0's
+framing. The specification now leaves the field undefined while the links'
+flags disagree (design review case 39); the carrier runs, and its field is
+not compared.
+
+The sign-off command's function checks on the patched sources, three mutant
+draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bench
+     - Coverage (lines, branches)
+     - Mutants, all modules
+     - Mutants, control
+   * - default
+     - pass
+     - 98.5%, 96.3%
+     - 28 of 30
+     - 20 of 20
+   * - ``--seed 2``
+     - pass
+     - pass
+     - 25 of 30 (fails the bar of 85%)
+     - 20 of 20
+   * - ``--seed 3``
+     - pass
+     - pass
+     - 26 of 30
+     - 16 of 20
+
+Every mutant drawn in the changed logic was caught (four in the three
+draws). The survivors lie in logic that 1.1 released: two never-reset
+synchronizer stages, never-reset pipeline registers of the slice and the
+decoders, a bit of a slice mask and of the despreader's range test, the
+Viterbi SRAM's top address bit stuck at 1, and two clear-address bits of the
+banks. The default draw is the one that sign-off runs.
+
+Not covered
+===========
+
+The bench's additions are listed in design review cases 31 to 39. Three
+cases of the reading have no run: a one-pass carrier of one beat right after
+a core reset (case 36), passes of 12 beats at ``window_offset`` 21 (case 37)
+and a capture that races a core reset (case 38). Of 16 mutants written by
+hand in the changed logic (``held``, ``last_inside``, ``despread_wait``,
+``links_took_*`` and the switch counter), 12 were caught, three are
+equivalent to the RTL, and one, in ``last_inside``, differs only when a link's
+skid holds two beats with a last beat in front, which no sequence of beats
+can leave there (a link stops at a last beat, and the only other opening,
+after a flag error, comes as that beat leaves), so the bench cannot catch
+it.

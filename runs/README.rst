@@ -273,3 +273,12 @@ fixes.
      - 7 / 0 top, 2 / 1 slice (first route / last)
      - 0 (router and sign-off decks)
      - 1,034,045 (top cells), 379,427 (slice)
+   * - 25
+     - top (ECO)
+     - release 1.2's switch_cycles ECO developed on run 24's routed top: E1 to E10 of the ECO stage (dont_touch tree nets, a scan trace through inverter pairs, unbuffered copied cones at -15.2 ns, locked start cells moved by the layout tool's repair and legalizer, a clock leaf at 495 ps of slew, port reads before hold cells, 847 nets rerouted against a first bound of 600); E10: 179 cells added, 42 removed, none moved, 770 nets rerouted
+     - +0.106 (E10, sign-off slack)
+     - 0
+     - +0.102 (sign-off, E10)
+     - 0 new (the incremental global route stored no congestion marker)
+     - 0 (router)
+     - 1,035,900 (top cells)
