@@ -22,7 +22,7 @@ foreach file [concat $lefs $libs [list $netlist $source_sdc $spef]] {
 
 # One corner a session, as sign-off times it. With several corners loaded, at_mean_arrival takes one
 # register for all of them, and a corner whose own mean lies elsewhere then counts its port budgets from
-# another register than sign-off does. The helper also leaves the blocks of the database (SRAMs, slices)
+# another register than sign-off does. at_mean_arrival also leaves the blocks of the database (SRAMs, slices)
 # out of the mean, as sign-off does on its layout, so the abstracts are read as well as the libraries.
 foreach lef $lefs {
     read_lef $lef
