@@ -52,8 +52,28 @@ build, ``signoff run signoff/cid_top_eco.toml --release`` from a checkout of
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cid_top_eco: 32 passed; not applicable: rebuilt, faults
 
-Run 27 repeated ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``
-from a clean checkout of 9e556f1.
+Run 27 repeated ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` and
+``make handoff THREADS=8`` from a clean checkout of 9e556f1 with an empty
+build folder. ``make signoff`` ran 5,319 s, beside continuous integration,
+and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cid_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS cid_top: 31 passed; not applicable: frozen, rebuilt, faults
+   BOUNDARY PASS
+   eco: cells added (fillers aside): 179, removed (fillers aside): 42, moved or resized: 0
+   SIGNOFF PASS cid_top_eco: 32 passed; not applicable: rebuilt, faults
+   largest excess of the views over flat: -0.9 ps (func slow setup u_slice3/scan_out[0])
+   BOUNDARY PASS
+   make signoff: every step passed
+
+Its ``make handoff`` (484 s) passed every check as well (48 of 48 SDC cases,
+largest difference 0.0 ps). Run 27's hand-off equals run 26's: the GDS files
+record by record apart from their date fields, the extractions line by line
+apart from their ``*DATE`` lines, and every LEF, Liberty, netlist and SDC
+file byte for byte. So the full-chip checks of run 26 hold for it, and
+``make fullchip-checks`` was not run again.
 
 The ECO
 =======
@@ -171,6 +191,16 @@ are the same; its GDS differs only in the date fields of its records and its
 extractions only in their ``*DATE`` lines. Every file of the top differs,
 its LEF only in the antenna figures of ``scan_in[2]``, and the SDC files are
 now one a corner.
+
+Continuous integration
+======================
+
+``.ci/run`` on a clean clone of 9e556f1, with an empty ``HOME`` and the
+sign-off command on 6 cores, passed in 1,422 s while run 27 ran beside it:
+the ECO configuration's lock, design, bench, coverage and mutants (28 of 30,
+782 s), the slice's five function checks, the frozen top's lock, design,
+bench and coverage, the slice through placement with its checks and
+equivalence, and the early sign-off of both levels.
 
 Not run
 =======

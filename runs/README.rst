@@ -282,3 +282,21 @@ fixes.
      - 0 new (the incremental global route stored no congestion marker)
      - 0 (router)
      - 1,035,900 (top cells)
+   * - 26
+     - top (ECO), both frozen
+     - release build of 1.2: make signoff SIGNOFF_FLAGS=--release from a clean checkout of 28c42ce, SIGNOFF PASS on both frozen levels, the ECO'd top 31 of 32 checks (record missed one goal figure), then SIGNOFF PASS cid_top_eco from 9e556f1 on the same build; every project check passes on the ECO'd top (flat timing at three corners, boundary, scan, reset, latency, floorplan); make handoff passes every check (48 of 48 SDC cases at 0.0 ps); make fullchip-checks passes DRC and LVS of the ECO'd GDS; CI on a clean clone of 9e556f1 passes in 1,422 s
+     - +0.106 top, +0.324 slice; +0.106 flat
+     - 0
+     - +0.102 top, +0.059 slice; +0.102 flat
+     - 0 new (incremental global route of the ECO)
+     - 0 (router and sign-off decks)
+     - 1,035,901 (top cells), 379,427 (slice)
+   * - 27
+     - top (ECO), both frozen
+     - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout of 9e556f1: every step passed, SIGNOFF PASS on cid_slice, cid_top and cid_top_eco; the hand-off equals run 26's (GDS apart from date fields, extractions apart from date lines, every other file byte for byte)
+     - +0.106 top, +0.324 slice; +0.106 flat
+     - 0
+     - +0.102 top, +0.059 slice; +0.102 flat
+     - 0 new
+     - 0 (router and sign-off decks)
+     - 1,035,901 (top cells), 379,427 (slice)
