@@ -416,9 +416,10 @@ over capacity at one channel mouth (case 30).
      - A capture acknowledged just before a core reset loads the snapshot
        taken before it, so the host can read the old count after the reset.
      - low
-     - The text says that a capture requested after the reset reads 0.
-     - ``test=core_reset`` reads 0 after the reset; the race itself is not
-       run
+     - The text says that a capture requested after the reset reads 0, and
+       that one the core acknowledged before the reset returns the status
+       from before it.
+     - ``test=core_reset``: a capture requested after the reset reads 0
    * - 39
      - Found by the bench: a link whose last flag is missing on the last
        acquisition beat (``link_err``) never stops there, so the four links

@@ -378,7 +378,9 @@ the clear is accepted if the skid has room, and is discarded unless it is a
 first beat. A core reset clears ``switch_cycles``, in the middle of a context
 switch too: a capture requested after the reset reads 0 until the next
 carrier's first despread beat is taken, and that carrier's count starts at
-its own last acquisition beat.
+its own last acquisition beat. A capture that the core acknowledged before
+the reset returns the status from before it, since the snapshot has no
+reset.
 
 Three rules keep the handshakes whole across a core reset, and all were
 found with the protocol model. The core answers no update or capture request
