@@ -401,7 +401,9 @@ over capacity at one channel mouth (case 30).
        and pass 0's set-up, and can pass 160. The definition at the links
        is kept, since it is what the host reads to plan carriers.
      - ``test=short_passes`` runs one-pass carriers of one and two beats
-       (85 and 101); the case right after a core reset is not run
+       (85 and 101); ``test=core_reset`` ends with a carrier of one beat
+       offered from the first cycle after the last reset's clear, whose
+       field equals the links' count, 96 (run 28)
    * - 37
      - The rule that a last window of ``r`` beats waits ``33 - r`` edges
        fails for passes of 4 to 21 beats whose first window ends early:
@@ -410,8 +412,9 @@ over capacity at one channel mouth (case 30).
      - The text now gives ``54 - L`` edges of skid and a count of
        ``126 - L`` for passes of ``L`` = 2 to 21 beats at ``window_offset``
        ``(33 - L) mod 32``. The largest stays 124.
-     - ``test=switch_worst`` reaches 124 with passes of 2 beats; a carrier
-       of 12 beats at ``window_offset`` 21 is not in the bench
+     - ``test=switch_worst`` reaches 124 with passes of 2 beats, and its
+       last carrier, passes of 12 beats at ``window_offset`` 21, counts 114
+       at the links and in the field (run 28)
    * - 38
      - A capture acknowledged just before a core reset loads the snapshot
        taken before it, so the host can read the old count after the reset.

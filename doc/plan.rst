@@ -511,7 +511,10 @@ A carrier of one acquisition pass of one beat is a special case: that beat is
 the carrier's first, the links take it before the carrier starts, and the
 count includes the wait for the start and pass 0's set-up. After a core
 reset that wait holds the configuration reload, and a pending configuration
-adds its settle time, so such a carrier can count more than 160.
+adds its settle time, so such a carrier can count more than 160. With no
+configuration pending, a carrier of one beat at ``phase_count`` 24 offered
+from the first cycle after a core reset's clear counts 96
+(``test=core_reset``).
 
 The status field counts the same edges as the bench at the links:
 
@@ -535,6 +538,10 @@ The status field counts the same edges as the bench at the links:
      - 32
      - 72
      - 104
+   * - ``switch_worst``, passes of 12 beats at ``window_offset`` 21
+     - 42
+     - 72
+     - 114
    * - ``switch_worst``, passes of 3 beats at ``window_offset`` 30
      - 51
      - 72
