@@ -33,7 +33,7 @@ help:
 	@echo "make supply-sources     IR feed points of both levels from their DEFs, into signoff/*.supply.toml"
 	@echo "make signoff            make layout and the ECO, then the sign-off command and the project's checks on them"
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff, and their checks"
-	@echo "make fullchip-checks    after make handoff: DRC and LVS of the whole hand-off GDS with the kit's decks"
+	@echo "make fullchip-checks    after make handoff: DRC, LVS and antennas of the whole hand-off GDS with the kit's decks"
 
 # Release 1.2's sources: the frozen RTL, bench, reference model and cases copied to build/eco/src with the
 # patches in eco/ applied, in name order. rtl/ itself stays as 1.1 was released.
@@ -340,17 +340,19 @@ FULLCHIP_SPICE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_st
 MAGIC ?= magic
 NETGEN ?= netgen
 
-.PHONY: fullchip-checks fullchip-drc fullchip-lvs
+.PHONY: fullchip-checks fullchip-drc fullchip-lvs fullchip-antenna
 
-# It runs after make handoff, on its files, DRC and LVS side by side (each one's log in build/handoff_checks),
-# and then writes SHA256SUMS again, so that the list holds the two reports.
+# It runs after make handoff, on its files, DRC, LVS and the antenna check side by side (each one's log in
+# build/handoff_checks), and then writes SHA256SUMS again, so that the list holds the three reports.
 fullchip-checks:
 	@test -f $(FULLCHIP_GDS) || { echo "fullchip-checks: no $(FULLCHIP_GDS); run make handoff first" >&2; exit 1; }
 	@mkdir -p $(HANDOFF_CHECKS); failed=""; \
 	$(MAKE) fullchip-drc > $(HANDOFF_CHECKS)/fullchip-drc.log 2>&1 & drc=$$!; \
+	$(MAKE) fullchip-antenna > $(HANDOFF_CHECKS)/fullchip-antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) fullchip-lvs > $(HANDOFF_CHECKS)/fullchip-lvs.log 2>&1 || failed="$$failed fullchip-lvs"; \
 	wait $$drc || failed="$$failed fullchip-drc"; \
-	for report in fullchip_drc fullchip_lvs; do \
+	wait $$antenna || failed="$$failed fullchip-antenna"; \
+	for report in fullchip_drc fullchip_lvs fullchip_antenna; do \
 	  tail -n 1 $(HANDOFF_REPORTS)/$$report.txt 2>/dev/null || echo "$$report: no report"; \
 	done; \
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS; cd $(CURDIR); \
@@ -379,6 +381,17 @@ fullchip-lvs:
 	  flow/lvs_setup.tcl $(FULLCHIP)/lvs/netgen.out > $(FULLCHIP)/lvs/netgen.log 2>&1 </dev/null || true
 	$(PYTHON) flow/fullchip_lvs_report.py --extract-log $(FULLCHIP)/lvs/extract.log --compare $(FULLCHIP)/lvs/netgen.out \
 	  --top cid_top --blackbox '$(KIT_BLOCKS)' --out $(HANDOFF_REPORTS)/fullchip_lvs.txt
+
+# Antenna check of the whole GDS. The kit's antenna deck excuses every net that carries a diode, also where
+# only a higher metal joins it, as at the top's diodes beside the slice inputs, and sign-off's antenna check
+# sees only the top's own nets. This runs the kit's deck with a diode counted only from the metal that joins
+# it (flow/antenna_strict.py), in about 20 minutes on one core.
+fullchip-antenna:
+	rm -rf $(FULLCHIP)/antenna
+	mkdir -p $(FULLCHIP)/antenna $(HANDOFF_REPORTS)
+	$(PYTHON) flow/antenna_strict.py --gds $(FULLCHIP_GDS) --top cid_top --out $(FULLCHIP)/antenna \
+	  --threads 2 > $(HANDOFF_REPORTS)/fullchip_antenna.txt; status=$$?; cat $(HANDOFF_REPORTS)/fullchip_antenna.txt; \
+	  exit $$status
 
 check-handoff-lef:
 	@failed=""; \
