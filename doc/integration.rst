@@ -613,6 +613,10 @@ repository.
        ``gds/cid_top.gds`` with the kit's technology, compared by netgen
        with the kit's setup against ``netlist/cid_top.pg.v`` and
        ``netlist/cid_slice.pg.v``.
+   * - ``reports/fullchip_antenna.txt``
+     - ``make fullchip-checks``: the kit's antenna deck on the whole of
+       ``gds/cid_top.gds``, with a diode counted only from the metal that
+       joins it, and the markers by rule.
 
 Any OpenSTA session with a netlist, the Liberty views of the cells, the
 SRAMs and (for the top) the slice, the parasitics and the SDC file of one
@@ -643,7 +647,7 @@ files it wrote, and fails if any of them fails:
   hashes against the top's sign-off report.
 
 ``make fullchip-checks``, run after ``make handoff`` on its files, checks the
-whole layout and then writes ``SHA256SUMS`` again with its two reports:
+whole layout and then writes ``SHA256SUMS`` again with its three reports:
 
 * ``fullchip-drc`` runs the kit's KLayout DRC deck through the kit's runner
   on ``gds/cid_top.gds`` in deep mode: all 37 main rule tables (front and
@@ -659,6 +663,15 @@ whole layout and then writes ``SHA256SUMS`` again with its two reports:
   tie cells included, is compared transistor by transistor and every net of
   both levels by its connections; filler cells, which hold no device, are
   left out. The SRAMs are black boxes on both sides, compared at their pins.
+* ``fullchip-antenna`` runs the kit's antenna deck on ``gds/cid_top.gds``
+  with one change (``flow/antenna_strict.py``). The kit's deck excuses every
+  net that carries a diode, also where only a higher metal joins the diode,
+  so a gate can be charged while the lower metals are etched. Here a
+  layer's ratio counts as zero only where the diode is joined at that layer
+  or below. The top's diodes beside the slice inputs are the case that
+  needs it, since sign-off's antenna check sees only the top's own nets. It
+  fails on any marker. With the top's 678 diodes taken out of its GDS it
+  gave 232 markers (run 28).
 
 Known limitations
 =================
