@@ -206,7 +206,8 @@ Not covered
 The bench's additions are listed in design review cases 31 to 39. Three
 cases of the reading have no run: a one-pass carrier of one beat right after
 a core reset (case 36), passes of 12 beats at ``window_offset`` 21 (case 37)
-and a capture that races a core reset (case 38). Of 16 mutants written by
+and a capture that races a core reset (case 38). Run 28 runs cases 36 and
+37. Of 16 mutants written by
 hand in the changed logic (``held``, ``last_inside``, ``despread_wait``,
 ``links_took_*`` and the switch counter), 12 were caught, three are
 equivalent to the RTL, and one, in ``last_inside``, differs only when a link's

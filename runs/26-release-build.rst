@@ -205,5 +205,6 @@ equivalence, and the early sign-off of both levels.
 Not run
 =======
 
-The three cases of the design review's reading named in run 25 have no run.
+The three cases of the design review's reading named in run 25 have no run
+here (run 28 runs two of them).
 The typical corner of the boundary comparison is not run, as in 1.1.

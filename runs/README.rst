@@ -300,3 +300,12 @@ fixes.
      - 0 new
      - 0 (router and sign-off decks)
      - 1,035,901 (top cells), 379,427 (slice)
+   * - 28
+     - top (ECO), both frozen
+     - release build of 1.2 at 941a43a, whose bench adds the one-beat carrier after a core reset (96) and passes of 12 beats at window_offset 21 (114): make signoff SIGNOFF_FLAGS=--release from a clean checkout, every step passed, SIGNOFF PASS on cid_slice, cid_top and cid_top_eco with run 26's figures; make handoff passes every check; make fullchip-checks adds the antenna check of the whole GDS with a diode counted only from the metal that joins it (0 markers; 232 with the top's diodes taken out)
+     - +0.106 top, +0.324 slice; +0.106 flat
+     - 0
+     - +0.102 top, +0.059 slice; +0.102 flat
+     - 0 new
+     - 0 (router, sign-off decks and the full-chip antenna check)
+     - 1,035,901 (top cells), 379,427 (slice)
