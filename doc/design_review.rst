@@ -419,9 +419,8 @@ over capacity at one channel mouth (case 30).
      - A capture acknowledged just before a core reset loads the snapshot
        taken before it, so the host can read the old count after the reset.
      - low
-     - The text says that a capture requested after the reset reads 0, and
-       that one the core acknowledged before the reset returns the status
-       from before it.
+     - The text says that a capture requested after the reset reads 0. A
+       capture pending at the reset is case 40.
      - ``test=core_reset``: a capture requested after the reset reads 0
    * - 39
      - Found by the bench: a link whose last flag is missing on the last
@@ -434,3 +433,15 @@ over capacity at one channel mouth (case 30).
        specification now says that while ``link_err`` is set the field is not
        defined and can read any value up to 255.
      - ``test=flags`` (the carrier is run; its field is not compared)
+   * - 40
+     - Found by the bench: a capture that the core had acknowledged read the
+       cleared status when a core reset came 1 to 3 core cycles after the
+       acknowledge. The reset clears the acknowledge before the ring samples
+       it, so the request stays raised and the core answers it again after
+       its clear. The text had said that every acknowledged capture returns
+       the status from before the reset.
+     - low
+     - The text now gives the outcome by the ring edge that samples the
+       acknowledge, and a host that needs the old status lets the capture
+       finish before a core reset. The RTL is unchanged.
+     - COVER40

@@ -378,9 +378,22 @@ the clear is accepted if the skid has room, and is discarded unless it is a
 first beat. A core reset clears ``switch_cycles``, in the middle of a context
 switch too: a capture requested after the reset reads 0 until the next
 carrier's first despread beat is taken, and that carrier's count starts at
-its own last acquisition beat. A capture that the core acknowledged before
-the reset returns the status from before it, since the snapshot has no
-reset.
+its own last acquisition beat.
+
+A capture pending when ``rst_n`` falls returns the status from before the
+reset only if the ring has already sampled the core's acknowledge. The core
+raises the acknowledge in its third or fourth ``clk`` edge after the
+``ring_clk`` edge that takes ``ring_cap``, and the reset clears it at once.
+With a ``ring_clk`` period of more than five core cycles, the acknowledge is
+sampled by the first ``ring_clk`` rising edge after the one that took
+``ring_cap``. A core reset that falls after that edge leaves the capture
+with the status from before the reset, since the snapshot has no reset. A
+core reset that falls before it, the acknowledge included, leaves the
+request raised, and the core answers it after its bank clear with a snapshot
+of the cleared status. Where the reset and that edge coincide the result is
+either of the two. A host that needs the status from before a core reset
+must let the capture finish, 6 ``ring_clk`` cycles, before it asserts
+``rst_n``.
 
 Three rules keep the handshakes whole across a core reset, and all were
 found with the protocol model. The core answers no update or capture request
