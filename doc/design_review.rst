@@ -444,4 +444,7 @@ over capacity at one channel mouth (case 30).
      - The text now gives the outcome by the ring edge that samples the
        acknowledge, and a host that needs the old status lets the capture
        finish before a core reset. The RTL is unchanged.
-     - COVER40
+     - ``test=core_reset`` ends with twelve captures, each with a core
+       reset one core edge later than the last, from ahead of the
+       acknowledge to past the ring edge that samples it, and checks each
+       outcome against the text (run 29)

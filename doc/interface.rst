@@ -411,7 +411,9 @@ Ring reset alone
 ----------------
 
 ``ring_rst_n`` low returns every node's shift register and shadow to the reset
-values, clears the request and ``upd_lost``, and aborts a capture. The core
+values, clears the request and ``upd_lost``, and aborts a capture. It acts as
+it falls, with no ``ring_clk`` edge, so ``ring_so`` is 0 while ``ring_rst_n``
+is low. The core
 keeps running on the configuration it last took and keeps counting a context
 switch in progress, and offers no copy while
 its synchronized view of the ring reset is active. The host may assert
