@@ -11,7 +11,7 @@ interface specification, and the reasoning behind the budgets is in the block
 specification.
 
 Each figure names the run it comes from. Release 1.2 is the routed top of
-release 1.1 with a functional ECO (runs 26 and 28), so its outline, pins, supply
+release 1.1 with a functional ECO (runs 26 to 29), so its outline, pins, supply
 points and clock trees are those of the release build of 1.1 (run 24), and
 the clock insertion delays are the ECO'd top's. Its
 outline, pins and supply points are those of release 1.0 (run 21), on which
@@ -42,7 +42,7 @@ beats a pass are now defined and verified (interface specification, sample
 links).
 
 The hand-off files differ from 1.1's only where the top changed. Compared by
-their SHA256SUMS (runs 26 and 28 against run 24), the slice's LEF, its three Liberty
+their SHA256SUMS (runs 26, 28 and 29 against run 24), the slice's LEF, its three Liberty
 views (the views that the top was signed off on) and its two netlists are
 byte for byte the same. The slice's GDS and its three extractions differ only
 in the dates that the writers put in them: the GDS's record by record apart

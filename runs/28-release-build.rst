@@ -164,3 +164,4 @@ A capture that the core acknowledges in the last cycles before a core reset
 is not run (design review case 38). The typical corner of the boundary
 comparison is not run, as in 1.1. The mutant draws with other seeds, which
 found survivors in logic that 1.1 released (run 25), were not repeated here.
+Run 29 adds both.

@@ -309,3 +309,12 @@ fixes.
      - 0 new
      - 0 (router, sign-off decks and the full-chip antenna check)
      - 1,035,901 (top cells), 379,427 (slice)
+   * - 29
+     - top (ECO), both frozen
+     - tests for the mutant survivors of three draws (each draw 29 of 30 after, seed 2 25 of 30 before) and a sweep of captures across a core reset, which found the specification's rule for a capture pending at a core reset wrong (now given by the ring edge that samples the acknowledge); release build of 1.2 from a clean checkout of 902ce87: make signoff SIGNOFF_FLAGS=--release, make handoff and make fullchip-checks, every step passed, SIGNOFF PASS on cid_slice, cid_top and cid_top_eco with run 28's layout and figures
+     - +0.106 top, +0.324 slice; +0.106 flat
+     - 0
+     - +0.102 top, +0.059 slice; +0.102 flat
+     - 0 new
+     - 0 (router, sign-off decks and the full-chip antenna check)
+     - 1,035,901 (top cells), 379,427 (slice)
