@@ -6,13 +6,12 @@ THREADS ?= 8
 FLAT_BUILD ?= build/flat
 FLAT_SIGNOFF ?= build/signoff
 FLAT_MODES ?= func shift
-FLAT_CORNERS ?= slow fast
+FLAT_CORNERS ?= slow typ fast
 FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_REPORT ?= build/handoff/reports/flat_timing.txt
 
 # The sign-off export of each layout keeps the antenna diodes that the parasitics name. The flow's own final
 # netlists leave them out, and the reader then misses 679 diode pins at the top and one in the slice.
-# The top's sign-off run: cid_top, or cid_top_eco for the ECO'd top
 FLAT_TOP_LEVEL ?= cid_top
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/$(FLAT_TOP_LEVEL)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SIGNOFF)/cid_slice/layout/final.v

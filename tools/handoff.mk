@@ -14,7 +14,7 @@ BOUNDARY_SPEF ?= $(BOUNDARY_HANDOFF)/spef/LEVEL.EXTRACTION.spef
 BOUNDARY_SDC ?= $(BOUNDARY_HANDOFF)/sdc/cid_top.MODE.CORNER.sdc
 # report.json of the top's sign-off run: the views must be the files that it read
 BOUNDARY_REPORT ?=
-# The top's sign-off run, cid_top_eco for the ECO'd top
+# The top's sign-off run
 BOUNDARY_TOP_LEVEL ?= cid_top
 BOUNDARY_MODES ?= func shift
 BOUNDARY_CORNERS ?= slow fast

@@ -63,7 +63,7 @@ reset-x-check:
 # The database and its chain report are copied first, because the flow may start the level anew meanwhile.
 SCAN_STAGE ?= 3_place
 chain_report = $(BUILD)/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/scan_chains.rpt
-# The top's database and chain report, those of the ECO'd top with SCAN_TOP_DB and SCAN_TOP_REPORT
+# The top's database and chain report, or others with SCAN_TOP_DB and SCAN_TOP_REPORT
 SCAN_TOP_DB ?= $(call orfs_results,cid_top)/$(SCAN_STAGE).odb
 SCAN_TOP_REPORT ?= $(call chain_report,cid_top)
 scan_db = $(if $(filter cid_top,$(1)),$(SCAN_TOP_DB),$(call orfs_results,$(1))/$(SCAN_STAGE).odb)

@@ -209,8 +209,7 @@ pictures:
 	$(call picture,cid_top_placed,$(call orfs_results,cid_top)/3_place.def,$(SLICE_VIEWS)/cid_slice.lef)
 	$(call picture,cid_top_routed,$(BUILD)/cid_top/final/cid_top.def,$(SLICE_VIEWS)/cid_slice.lef)
 
-# The routed pictures of both levels at 560 pixels, as the README and the specification show them. The top's is
-# the released top's DEF, DOC_TOP_DEF (release 1.2: the ECO'd top, build/eco/cid_top/final/cid_top.def).
+# The routed pictures of both levels at 560 pixels, as the README and the specification show them.
 DOC_TOP_DEF ?= $(BUILD)/cid_top/final/cid_top.def
 
 .PHONY: doc-pictures
@@ -271,10 +270,8 @@ endef
 signoff-views-cid_slice:
 	$(call signoff_views,cid_slice,$(SIGNOFF_SLICE_VIEWS),$(SLICE_NETLIST),,signoff_views)
 
-# The hand-off's top is release 1.2's ECO'd top: the eco variant's final database with the extraction of its
-# own sign-off run (HANDOFF_TOP_RUN, set by the Makefile)
+# The hand-off's top: the final database with the extraction of its sign-off run
 HANDOFF_TOP_RUN ?= cid_top
-HANDOFF_TOP_VARIANT = $(if $(filter cid_top_eco,$(HANDOFF_TOP_RUN)),eco,base)
 
 handoff-views-cid_top:
 	for corner in slow typ fast; do \
@@ -284,7 +281,7 @@ handoff-views-cid_top:
 	  test -f $$spef || { echo "missing sign-off extraction $$spef" >&2; exit 1; }; \
 	done
 	$(call views,cid_top,$(HANDOFF_TOP_VIEWS),$(TOP_NETLIST),CID_VIEW_STAGE=6_final \
-	  $(call signoff_spef_variables,$(HANDOFF_TOP_RUN)) FLOW_VARIANT=$(HANDOFF_TOP_VARIANT) \
+	  $(call signoff_spef_variables,$(HANDOFF_TOP_RUN)) \
 	  CID_SLICE_VIEWS=$(SIGNOFF_SLICE_VIEWS),handoff_views)
 
 # Floorplan and scan targets on the placed DEF, or on the final one with FLOORPLAN_STAGE=6_final, or on
