@@ -7,7 +7,6 @@ include tools/checks.mk
 include tools/tests.mk
 include tools/flat.mk
 include tools/handoff.mk
-include tools/eco.mk
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
@@ -23,7 +22,6 @@ help:
 	@echo "make cases              regenerate tests/cases from the reference model"
 	@echo "make model              protocol models (needs the rumur package)"
 	@echo "make signoff-function   sign-off lock, design, bench, coverage and mutant checks of both levels"
-	@echo "make eco-function       the same checks of release 1.2's ECO on the patched sources (eco/)"
 	@echo "make place-cid_slice    synthesis, floorplan and placement of the slice"
 	@echo "make latency-log        dump-to-write latency of every bank, from the RTL"
 	@echo "make reset-x-check      no control output unknown after reset, four-state"
@@ -31,23 +29,9 @@ help:
 	@echo "make flat-timing        both levels timed flat with extracted parasitics"
 	@echo "make layout             both levels from the RTL to GDS (the top's with the slices in it), views, pictures"
 	@echo "make supply-sources     IR feed points of both levels from their DEFs, into signoff/*.supply.toml"
-	@echo "make signoff            make layout and the ECO, then the sign-off command and the project's checks on them"
+	@echo "make signoff            make layout, then the sign-off command and the project's checks on both levels"
 	@echo "make handoff            GDS, LEF, Liberty, netlists, parasitics and SDC in build/handoff, and their checks"
 	@echo "make fullchip-checks    after make handoff: DRC, LVS and antennas of the whole hand-off GDS with the kit's decks"
-
-# Release 1.2's sources: the frozen RTL, bench, reference model and cases copied to build/eco/src with the
-# patches in eco/ applied, in name order. rtl/ itself stays as 1.1 was released.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-sources
-eco-sources:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet --forward < $$patch || exit 1; \
-	done
 
 # Reference model
 model-test:
@@ -75,19 +59,9 @@ signoff-early:
 	  --out $(SIGNOFF_OUT)/cid_slice.early
 	$(SIGNOFF) run signoff/cid_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top.early
 
-# In CI the frozen top's RTL, unchanged since release 1.1, is not mutated again: the ECO configuration's
-# mutants draw from the same modules with the patch applied, and make signoff runs both.
-ci: model-test eco-function slice-placed
-	$(MAKE) signoff-function TOP_FUNCTION_CHECKS=lock,design,bench,coverage
+ci: model-test slice-placed
+	$(MAKE) signoff-function
 	$(MAKE) placed-check-cid_slice check-cid_slice equivalence-cid_slice signoff-early
-
-# The ECO configuration's checks that need only the sources: lock, design, bench, coverage and mutants on the
-# patched RTL and bench
-ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-
-.PHONY: eco-function
-eco-function: eco-sources
-	$(SIGNOFF) run signoff/cid_top_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/cid_top_eco.function
 
 # Every level from the RTL to GDS: synthesis and outlines, the slice and its views, then the top, which
 # places the slice by those views; the top's GDS holds the slice's GDS as a cell, placed four times
@@ -146,61 +120,9 @@ signoff:
 	tail -n 1 $(SIGNOFF_LOGS)/flat-timing.log; \
 	$(MAKE) boundary-signoff > $(SIGNOFF_LOGS)/boundary-signoff.log 2>&1 || failed="$$failed boundary-signoff"; \
 	grep -E '^(largest excess|views optimistic|BOUNDARY (PASS|FAIL))' $(SIGNOFF_LOGS)/boundary-signoff.log; \
-	$(MAKE) eco-layout > $(SIGNOFF_LOGS)/eco-layout.log 2>&1 || failed="$$failed eco-layout"; \
-	$(MAKE) eco-frozen-check || failed="$$failed eco-frozen-check"; \
-	( for check in $(ECO_SIDE_CHECKS); do \
-	    $(MAKE) $$check $(ECO_CHECK_VARIABLES) THREADS=2 SIM_THREADS=2 > $(SIGNOFF_LOGS)/eco-$$check.log 2>&1 || echo $$check; \
-	  done > $(SIGNOFF_LOGS)/eco_side_failed.txt ) & side=$$!; \
-	$(SIGNOFF) run signoff/cid_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/cid_top_eco.log 2>&1 \
-	  || failed="$$failed cid_top_eco"; \
-	tail -n 1 $(SIGNOFF_LOGS)/cid_top_eco.log; \
-	wait $$side; failed="$$failed $$(sed 's/^/eco-/' $(SIGNOFF_LOGS)/eco_side_failed.txt | tr '\n' ' ')"; \
-	$(MAKE) eco-flat-timing > $(SIGNOFF_LOGS)/eco-flat-timing.log 2>&1 || failed="$$failed eco-flat-timing"; \
-	tail -n 1 $(SIGNOFF_LOGS)/eco-flat-timing.log; \
-	$(MAKE) eco-boundary-signoff > $(SIGNOFF_LOGS)/eco-boundary-signoff.log 2>&1 || failed="$$failed eco-boundary-signoff"; \
-	grep -E '^(largest excess|views optimistic|BOUNDARY (PASS|FAIL))' $(SIGNOFF_LOGS)/eco-boundary-signoff.log; \
 	failed=$$(echo $$failed); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed" >&2; exit 1; fi; \
 	echo "make signoff: every step passed"
-
-# Release 1.2: the ECO on the frozen top (tools/eco.mk), its sign-off configuration's [frozen] table, which
-# lists the cells that the ECO removes, and the project's checks on the ECO'd top with the patched RTL and
-# bench: scan shift through every chain, the four-state reset check, the latency log, the floorplan, flat
-# timing with the slices at the slow, typical and fast corners, and the boundary comparison against the views
-# that the ECO's sign-off read.
-ECO_SIDE_CHECKS := scan-shift-cid_top reset-x-check latency-log check-cid_top
-ECO_CHECK_VARIABLES = SCAN_STAGE=6_final SCAN_TOP_DB=$(ECO_RESULTS)/6_final.odb \
-  SCAN_TOP_REPORT=$(ECO_FINAL)/scan_chains.rpt RESET_X_RTL=$(ECO_BUILD)/src/rtl LATENCY_RTL=$(ECO_BUILD)/src/rtl \
-  BENCH_DIR=$(ECO_BUILD)/src/tb LATENCY_PLUSARGS=+cases=$(ECO_BUILD)/src/tests/cases \
-  FLOORPLAN_DEF=$(ECO_FINAL)/cid_top.def TEST_BUILD=build/tests_eco
-ECO_FROZEN := signoff/cid_top_eco.frozen.toml
-ECO_REMOVED = $(call orfs_variant_dir,reports)/6_eco_removed.txt
-
-.PHONY: eco-frozen eco-frozen-check eco-checks eco-flat-timing eco-boundary-signoff
-
-eco-frozen:
-	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REMOVED) --out $(ECO_FROZEN)
-
-eco-frozen-check:
-	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REMOVED) --out $(ECO_FROZEN) --check
-
-eco-checks:
-	@failed=""; \
-	for check in $(ECO_SIDE_CHECKS); do \
-	  $(MAKE) $$check $(ECO_CHECK_VARIABLES) || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed" >&2; exit 1; fi
-
-eco-flat-timing:
-	$(MAKE) flat-timing FLAT_TOP_LEVEL=cid_top_eco FLAT_BUILD=build/flat_eco FLAT_REPORT=$(ECO_BUILD)/reports/flat_timing.txt \
-	  FLAT_CORNERS="slow typ fast"
-
-eco-boundary-signoff:
-	$(MAKE) boundary-timing BOUNDARY_BUILD=build/boundary_eco BOUNDARY_VIEWS=$(SIGNOFF_SLICE_VIEWS_READ) \
-	  BOUNDARY_TOP_LEVEL=cid_top_eco BOUNDARY_TOP_NETLIST=$(SIGNOFF_OUT)/cid_top_eco/layout/final.v \
-	  BOUNDARY_SLICE_NETLIST=$(SIGNOFF_OUT)/cid_slice/layout/final.v \
-	  BOUNDARY_SPEF=$(SIGNOFF_OUT)/LEVEL/parasitics/EXTRACTION.spef BOUNDARY_SDC=constraints/cid_top.MODE.sdc \
-	  BOUNDARY_REPORT=$(SIGNOFF_OUT)/cid_top_eco/report.json
 
 # The slice boundary paths of the top timed on the slice's sign-off views, the files that the top's sign-off
 # read (their hashes are held against its report), and flat with both levels' extractions. It fails where a
@@ -252,12 +174,9 @@ define handoff_sdc
 	$(call handoff_sdc_corner,$(1),$(2),$(3),fast,fast_1p32V_m40C,fast_1p32V_m55C)
 endef
 
-# Release 1.2 hands off the ECO'd top: its GDS, its sign-off run's exports and extractions, and its views
-HANDOFF_TOP_RUN := cid_top_eco
-HANDOFF_TOP_GDS = $(ECO_FINAL)/cid_top.gds
-HANDOFF_REPORT_VARIABLES = LATENCY_RTL=$(ECO_BUILD)/src/rtl BENCH_DIR=$(ECO_BUILD)/src/tb \
-  LATENCY_PLUSARGS=+cases=$(ECO_BUILD)/src/tests/cases TEST_BUILD=build/tests_eco FLAT_TOP_LEVEL=$(HANDOFF_TOP_RUN) \
-  FLAT_CORNERS="slow typ fast"
+# The top's GDS, its sign-off run's exports and extractions, and its views
+HANDOFF_TOP_RUN := cid_top
+HANDOFF_TOP_GDS = $(BUILD)/cid_top/final/cid_top.gds
 
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_CHECKS)
@@ -286,7 +205,7 @@ handoff:
 	for corner in slow typ fast; do \
 	  cp $(HANDOFF)/sdc/cid_slice.func.$$corner.sdc $(HANDOFF)/sdc/cid_slice.func.budget.$$corner.sdc || exit 1; \
 	done
-	$(MAKE) handoff-reports $(HANDOFF_REPORT_VARIABLES)
+	$(MAKE) handoff-reports
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort
 	$(MAKE) -k handoff-check boundary-timing BOUNDARY_HANDOFF=$(HANDOFF) BOUNDARY_BUILD=$(HANDOFF_CHECKS)/boundary

@@ -17,6 +17,10 @@ OUTPUT = cid.REPO / "tests" / "cases"
 ID_SEED = 20251
 SOFT_TARGET = 5
 
+# Winner magnitude of the carriers that follow the flood in the core reset run (reset carriers 1
+# and 2), which the flood's sums must pass twice over
+FLOOD_WINNER_MAX = 7000
+
 
 @dataclass
 class Carrier:
@@ -99,6 +103,99 @@ class Tie:
     gap: tuple
     sigma: float = 30.0
     check: str = "tie"
+
+
+@dataclass
+class Balanced:
+    """A carrier whose symbol sums are the small difference of large window sums.
+
+    Each symbol spans three windows of the winner slice's bin (step 0) at phase tau. The first
+    window sums to b + c plus margin times the data sign on I and the other two to -b and -c, with
+    b and c drawn anew for every symbol, so every window gives the acquisition a large square while
+    a symbol sums to only plus or minus margin. A bit of the dumps held at a value, or inverted,
+    then moves the symbol sum by a multiple of the bit's weight that an odd number of windows keeps
+    from cancelling. Both kinds of symbol share one pattern of window signs, so a high bit
+    inverted moves them all one way and does not turn the frame into its complement. A Q part of
+    64, -32 and -32 times tilt turns the winner sum a few degrees off the I axis, so the carrier
+    phase lands a few table steps above 0 and not on the turn of 180 degrees, and it cancels in
+    every symbol.
+    """
+    ident: int
+    seed: int
+    code_seed: int
+    steps: tuple
+    phase_count: int
+    winner_slice: int
+    tau: int
+    parts: tuple = (128, 959)
+    margin: int = 5
+    tilt: int = 1
+    soft_shift: int = 0
+    dump_bits: tuple = (2, 15)
+    check: str = "balanced"
+
+
+@dataclass
+class RoundingEdge:
+    """A carrier whose winner sum lies on the rounding edge between two table steps of the carrier
+    phase, in the range that the normalization ahead of the CORDIC shifts by shift.
+
+    Each symbol spans two windows of the winner slice's bin (step 0) at phase tau. The second is
+    minus b times a unit axis near halfway between table steps step and step + 1, with b drawn
+    from size - spread to size, and the first is the symbol's vector plus b times the axis. The
+    axis, and size where needed, are tuned until the winner sum, shifted by shift, rounds to step
+    and, shifted one bit further, to step + 1. The symbol vectors lie almost across the table
+    direction, so the frame decodes at step, while at step + 1 the symbols of coded bit 0 turn
+    negative and the frame fails. Where dump_bits is given, each of those bits of the winner's I
+    dumps held at 0 or 1 fails it too.
+    """
+    ident: int
+    seed: int
+    code_seed: int
+    steps: tuple
+    phase_count: int
+    winner_slice: int
+    tau: int
+    shift: int
+    step: int
+    size: int
+    spread: int = 500
+    soft_shift: int = 0
+    dump_bits: tuple = None
+    check: str = "rounding_edge"
+
+
+@dataclass
+class Flood:
+    """Noise at full scale on I alone, with every slice at step 0, for the core reset run.
+
+    Every window's complex square is then positive, so every hypothesis builds a large sum. A
+    carrier cut by a core reset leaves such sums in its context, and a bank address that the
+    reset clear missed would give the next carrier in that context a false winner.
+    """
+    seed: int
+    code_seed: int
+    phase_count: int
+    length: int
+    check: str = "flood"
+
+
+@dataclass
+class SquareEdge:
+    """A winner-only carrier whose best windows square to one LSB below a step of the shift.
+
+    Every slice runs at step 0 and sees the same samples, so the four copies of each hypothesis
+    tie and slice 0's wins. Two leads at phases lead and lead + 1 have windows of I = 128 * size
+    and Q = 1, so I*I - Q*Q lies one below a multiple of 2^14 and the dump is size^2 - 1. One LSB
+    more in any square of another slice's lead, or one less in slice 0's, moves the winner.
+    """
+    seed: int
+    code_seed: int
+    phase_count: int
+    lead: int
+    size: int = 8
+    length: int = 64
+    check: str = "square_edge"
 
 
 @dataclass
@@ -203,7 +300,12 @@ def build_cases():
                         "link's skid. Its winner is the model's, not the carrier's true "
                         "hypothesis, since 3 beats hold too little signal. So few windows leave "
                         "almost all of the 266 soft values at zero, and the decoders return the "
-                        "all-zero codeword (ID 0 with res_fail 0).", [
+                        "all-zero codeword (ID 0 with res_fail 0). The fifth has passes of 2 beats "
+                        "at window_offset 31, where both beats end a window, the longest wait in "
+                        "the skid. Its samples sit at full scale, so that its dumps are not all "
+                        "zero, and its winner comes from the tie rule. The sixth has passes of "
+                        "12 beats at window_offset 21, where the beat that ends the first window "
+                        "is held as well, with the carrier of the fourth.", [
         carrier(ident(), 201, code_seed=0x0F3, tau=250, first_bin=0, winner_slice=1,
                 phase_count=256, theta=60.0, amplitude=80.0, sigma=10.0, host=150.0,
                 length=32, check="winner"),
@@ -220,13 +322,21 @@ def build_cases():
                         "third carrier runs in the same context. Two carriers of 64 and 128 beats "
                         "follow: a silent one, with x equal to e so that every sum is zero and the "
                         "tie rule gives winner 0, and one whose winner is slice 3 at phase 15 with "
-                        "its sum on I. Four near ties of 64 beats close the case. In three, slice "
+                        "its sum on I. Four near ties of 64 beats follow. In three, slice "
                         "0 (step 0) sees a carrier on I at phase 17, 0 or 47, whose samples put "
                         "every derotated I value one LSB from the next step of the shift, and one "
                         "on Q at phase 11, 16 or 5, whose amplitude is tuned until the two "
                         "magnitudes differ by 1, -1 to -3 or 1 to 3. The fourth is noise alone at "
-                        "phase_count 128, whose two best hypotheses differ by at most 2. The ten "
-                        "short ones check the winner only and decode to ID 0.", [
+                        "phase_count 128, whose two best hypotheses differ by at most 2. Four "
+                        "carriers at full scale follow, whose winners come from the tie rule: "
+                        "passes of one beat at phase_count 256 and of two beats at window_offset "
+                        "12 and phase_count 192, and a single acquisition pass of one beat "
+                        "(phase_count 32) and of two beats at window_offset 31 (phase_count 24). "
+                        "The last is a tie across the four slices, all at step 0, with leads at "
+                        "phases 20 and 21 whose windows of I = 1024 and Q = 1 square to one LSB "
+                        "below a step of the shift, so slice 0 wins by the tie rule and one LSB "
+                        "more in another slice's square moves the winner. The fifteen short ones "
+                        "check the winner only and decode to ID 0.", [
         carrier(ident(), 301, code_seed=0x155, tau=8, first_bin=-2000, winner_slice=0,
                 phase_count=16, theta=134.0, length=32 * 266 + 1),
         carrier(ident(), 302, code_seed=0x2AA, tau=17, first_bin=700, winner_slice=1,
@@ -243,7 +353,11 @@ def build_cases():
 
     full_scale = Case("full_scale", "Samples at full scale, with x - e at plus or minus 1023 and "
                       "windows at the 45 degree derotation phase. The lane sums pass 23,000 and "
-                      "the complex square 32,500 without saturating.", [
+                      "the complex square 32,500 without saturating. The second, in slice 1 at "
+                      "phase 9, has windows of about 22,800 near 45 degrees, so its winner sum "
+                      "lies above 2^24, where the normalization ahead of the CORDIC shifts by 11, "
+                      "and on the rounding edge between table steps 32 and 33. Its frame decodes "
+                      "at step 32, from a shift of 11, and fails at step 33, from a shift of 12.", [
         carrier(ident(), 401, code_seed=0x3C5, tau=5, first_bin=1 - 4096, winner_slice=2,
                 phase_count=16, theta=180.3, full_scale=True, end_state=63),
     ])
@@ -270,7 +384,16 @@ def build_cases():
                     "burst of 70 windows, which puts the winner sum just above 2^20 on I with "
                     "about -30,000 on Q. Its weak "
                     "part fails to decode with the carrier phase 40 degrees off either way, and "
-                    "the second carrier's 90 degrees off.", [
+                    "the second carrier's 90 degrees off. The fourth, in slice 1 at phase 20, has "
+                    "three windows per symbol whose I sums are b + c plus or minus 5, -b and -c, "
+                    "with b and c from 128 to 959. Every window is strong in the acquisition "
+                    "while each symbol sums to 5 or -5, so any bit from 2 to 15 of the winner's I "
+                    "dumps held at 0 or 1, or inverted, breaks the frame. The fifth, in slice 2 at "
+                    "phase 18, has a winner sum near 2^21.5 on the rounding edge between table "
+                    "steps 14 and 15 of the carrier phase. Shifted by 8 ahead of the CORDIC it "
+                    "gives step 14, and shifted by 9 it gives step 15. Its symbols lie almost "
+                    "across the carrier phase, so the frame decodes only at step 14, and a bit "
+                    "from 2 to 15 of its I dumps held at 0 or 1 breaks it too.", [
         carrier(pick_ident(rng, want_plus=122), 601, code_seed=0x2E7, tau=12, first_bin=-6000,
                 winner_slice=1, phase_count=24, theta=250.0, end_state=63),
     ])
@@ -285,7 +408,11 @@ def build_cases():
                  "1, 2 or 3 and a stronger one on the reset settings, so each configuration wins "
                  "at its own carrier (h = 296, 602 and 918). A top on one configuration with all "
                  "slices on another, with any one slice on the reset settings, or with its "
-                 "carrier's slice on another configuration, gives another winner.", [
+                 "carrier's slice on another configuration, gives another winner. The eighth "
+                 "is a single acquisition pass of one beat at full scale (phase_count 24), whose "
+                 "winner comes from the tie rule, for the core reset run. The last, a flood, is "
+                 "noise at full scale on I alone with every step 0 (phase_count 32), so every "
+                 "hypothesis builds a large positive sum, which a core reset must clear.", [
         carrier(ident(), 701, code_seed=0x0A6, tau=11, first_bin=-4000, winner_slice=3,
                 phase_count=16, theta=55.0),
         carrier(ident(), 702, code_seed=0x39C, tau=28, first_bin=2500, winner_slice=0,
@@ -353,6 +480,49 @@ def build_cases():
         noise(853204263, code_seed=0x155, steps=(-18907, -15343, 14132, 22943),
               phase_count=128, length=64, window_offset=29, gap=(0, 2)),
     ]
+
+    # passes of one and two beats, drawn last
+    tiny = dict(amplitude=80.0, sigma=0.0, host=0.0, full_scale=True, check="switch")
+    switch_worst.carriers.append(
+        carrier(ident(), 205, code_seed=0x1D9, tau=228, first_bin=-700, winner_slice=3,
+                phase_count=256, theta=100.0, length=2, window_offset=31, **tiny))
+    short_passes.carriers += [
+        carrier(ident(), 309, code_seed=0x0E2, tau=140, first_bin=1500, winner_slice=1,
+                phase_count=256, theta=20.0, length=1, **tiny),
+        carrier(ident(), 310, code_seed=0x23B, tau=77, first_bin=-4500, winner_slice=2,
+                phase_count=192, theta=-70.0, length=2, window_offset=12, **tiny),
+        carrier(ident(), 311, code_seed=0x0E2, tau=19, first_bin=1500, winner_slice=0,
+                phase_count=32, theta=20.0, length=1, window_offset=7, **tiny),
+        carrier(ident(), 312, code_seed=0x23B, tau=5, first_bin=-4500, winner_slice=3,
+                phase_count=24, theta=-70.0, length=2, window_offset=31, **tiny),
+    ]
+
+    # the short pass at the end of the switch_worst run and the single beat after the last core
+    # reset of the core_reset run, drawn after all the others
+    switch_worst.carriers.append(
+        carrier(ident(), 206, code_seed=0x1D9, tau=228, first_bin=-700, winner_slice=3,
+                phase_count=256, theta=100.0, amplitude=80.0, sigma=10.0, host=150.0,
+                length=12, window_offset=21, check="switch"))
+    reset.carriers.append(
+        carrier(ident(), 705, code_seed=0x0E2, tau=9, first_bin=1500, winner_slice=2,
+                phase_count=24, theta=20.0, length=1, window_offset=4, **tiny))
+
+    # a flood for the core reset run and a tie across the slices at a step of the shift
+    reset.carriers.append(Flood(seed=706, code_seed=0x0A6, phase_count=32, length=8512))
+    short_passes.carriers.append(SquareEdge(seed=313, code_seed=0x2B1, phase_count=32, lead=20))
+
+    # symbol sums of small differences and winner sums on a rounding edge, drawn last
+    inverted.carriers.append(
+        Balanced(ident(), seed=604, code_seed=0x2E7, steps=(3000, 0, -9000, 20000), phase_count=32,
+                 winner_slice=1, tau=20))
+    inverted.carriers.append(
+        RoundingEdge(ident(), seed=607, code_seed=0x2E7, steps=(3000, -9000, 0, 20000),
+                     phase_count=32, winner_slice=2, tau=18, shift=8, step=14, size=10300,
+                     dump_bits=(2, 15)))
+    full_scale.carriers.append(
+        RoundingEdge(ident(), seed=402, code_seed=0x3C5, steps=(1 - 4096, 0, 4097, 8193),
+                     phase_count=16, winner_slice=1, tau=9, shift=11, step=32, size=22790,
+                     spread=20))
 
     return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config]
 
@@ -423,6 +593,163 @@ def tie_transmission(tie, config):
             else:
                 high = amplitude
     raise RuntimeError(f"no tie between phases {tie.lead} and {tie.other}")
+
+
+def derotated_samples(z_i, z_q, rng):
+    """Samples whose derotated values at step 0 are z, with host estimates drawn at random."""
+    # At step 0 the derotated value is (y * 511) >> 10, and the smallest y for each z gives it.
+    y_i = -((-z_i * 1024) // 511)
+    y_q = -((-z_q * 1024) // 511)
+    e_i = host_within(rng, y_i)
+    e_q = host_within(rng, y_q)
+    snapshot = cid.Snapshot(y_i + e_i, y_q + e_q, e_i, e_q)
+    check_i, check_q = cid.derotate(snapshot.x_i, snapshot.x_q, snapshot.e_i, snapshot.e_q, 0)
+    assert np.array_equal(check_i, z_i) and np.array_equal(check_q, z_q)
+    return snapshot
+
+
+def window_samples(sums_i, sums_q, code_seed, tau, rng):
+    """Samples whose derotated values at step 0 give each window its planned sums at phase tau."""
+    length = len(sums_i) * cid.WINDOW
+    beats = np.arange(length, dtype=np.int64)
+    chips = cid.gold_code(code_seed)
+    spread = 1 - 2 * chips[(beats + tau) % cid.CHIPS]
+    z = []
+    for sums in (np.asarray(sums_i), np.asarray(sums_q)):
+        target = sums[beats // cid.WINDOW]
+        size = np.abs(target)
+        share = size // cid.WINDOW + (beats % cid.WINDOW < size % cid.WINDOW)
+        z.append(spread * np.sign(target) * share)
+    return derotated_samples(z[0], z[1], rng)
+
+
+def edge_symbols(step):
+    """Shortest symbol vectors whose soft values are 3 or more from zero: coded bit 0 positive at
+    step and negative at step + 1, coded bit 1 negative at both."""
+    v_i, v_q = np.meshgrid(np.arange(-700, 701), np.arange(-700, 701))
+
+    def soft(index):
+        c = int(cid.COS_TABLE[index % 256])
+        s = int(cid.SIN_TABLE[index % 256])
+        return np.clip((v_i * c + v_q * s) >> 9, -cid.SOFT_LIMIT, cid.SOFT_LIMIT)
+
+    here, after = soft(step), soft(step + 1)
+    size = v_i * v_i + v_q * v_q
+    vectors = []
+    for fits in ((here >= 3) & (after <= -3), (here <= -3) & (here >= -5) & (after <= -3)):
+        pick = np.argmin(np.where(fits, size, np.iinfo(np.int64).max))
+        vectors.append((int(v_i.flat[pick]), int(v_q.flat[pick])))
+    return vectors
+
+
+def phase_index_at_shift(sum_i, sum_q, shift):
+    """Table step of the carrier phase from the winner sum normalized by the given shift."""
+    return cid.carrier_phase_index(cid.cordic_angle(sum_i >> shift, sum_q >> shift))
+
+
+def normal_shift(sum_i, sum_q):
+    shift = 0
+    while not (-16384 <= sum_i >> shift <= 16383 and -16384 <= sum_q >> shift <= 16383):
+        shift += 1
+    return shift
+
+
+def rounding_edge_transmission(entry):
+    rng = np.random.default_rng(entry.seed)
+    frame, coded = cid.frame_symbols(entry.ident)
+    symbols = edge_symbols(entry.step)
+    vectors = np.array([symbols[bit] for bit in coded], dtype=np.int64)
+    spread = rng.integers(0, entry.spread + 1, cid.FRAME_SYMBOLS)
+
+    def windows(axis, size):
+        unit = np.array([math.cos(axis), math.sin(axis)])
+        second = -np.round((size - spread)[:, None] * unit[None, :]).astype(np.int64)
+        first = vectors - second
+        return np.stack([first, second], axis=1).reshape(-1, 2)
+
+    def winner_sum(w):
+        dump_i, dump_q, _ = cid.complex_square(w[:, 0], w[:, 1])
+        return int(dump_i.sum()), int(dump_q.sum())
+
+    # For each size from the largest down, the axis where the sum normalized by shift turns from
+    # step to step + 1, by bisection, and then an axis near it where one bit more of shift already
+    # gives step + 1.
+    edge = (entry.step + 0.5) * 2 * math.pi / 256
+    for size in range(entry.size, entry.size - 100, -1):
+        low, high = edge - 0.03, edge + 0.03
+        for _ in range(60):
+            middle = (low + high) / 2
+            if phase_index_at_shift(*winner_sum(windows(middle, size)), entry.shift) <= entry.step:
+                low = middle
+            else:
+                high = middle
+        for k in range(800):
+            axis = low + (k // 2 + 1) * 2e-7 * (1 if k % 2 else -1)
+            w = windows(axis, size)
+            sum_i, sum_q = winner_sum(w)
+            if (normal_shift(sum_i, sum_q) == entry.shift
+                    and phase_index_at_shift(sum_i, sum_q, entry.shift) == entry.step
+                    and phase_index_at_shift(sum_i, sum_q, entry.shift + 1) == entry.step + 1
+                    and np.abs(w).max() <= cid.WINDOW * 510):
+                snapshot = window_samples(w[:, 0], w[:, 1], entry.code_seed, entry.tau, rng)
+                return sig.Transmission(snapshot, frame, coded)
+    raise RuntimeError(f"no winner sum on the edge of step {entry.step}")
+
+
+def flood_transmission(entry):
+    """x - e at +-1023 on I with random signs, and 0 on Q."""
+    rng = np.random.default_rng(entry.seed)
+    high = rng.integers(0, 2, entry.length).astype(bool)
+    x_i = np.where(high, 511, -512)
+    e_i = np.where(high, -512, 511)
+    e_q = host_within(rng, np.zeros(entry.length, dtype=np.int64))
+    return sig.Transmission(cid.Snapshot(x_i, e_q.copy(), e_i, e_q), None, None)
+
+
+def square_edge_transmission(entry):
+    """Windows of I = 128 * size and Q = 1 at both leads, from beats where their chips agree."""
+    rng = np.random.default_rng(entry.seed)
+    chips = cid.gold_code(entry.code_seed)
+    beats = np.arange(entry.length, dtype=np.int64)
+    lead = 1 - 2 * chips[(beats + entry.lead) % cid.CHIPS]
+    other = 1 - 2 * chips[(beats + entry.lead + 1) % cid.CHIPS]
+    z_i = np.zeros(entry.length, dtype=np.int64)
+    z_q = np.zeros(entry.length, dtype=np.int64)
+    for start in range(0, entry.length, cid.WINDOW):
+        agree = [n for n in range(start, start + cid.WINDOW) if lead[n] == other[n]]
+        total = 128 * entry.size
+        for index, n in enumerate(agree):
+            z_i[n] = lead[n] * (total // len(agree) + (index < total % len(agree)))
+        z_q[agree[0]] = lead[agree[0]]
+    return sig.Transmission(derotated_samples(z_i, z_q, rng), None, None)
+
+
+def balanced_transmission(entry):
+    rng = np.random.default_rng(entry.seed)
+    frame, coded = cid.frame_symbols(entry.ident)
+    signs = 1 - 2 * np.array(coded, dtype=np.int64)
+    b = rng.integers(entry.parts[0], entry.parts[1] + 1, cid.FRAME_SYMBOLS)
+    c = rng.integers(entry.parts[0], entry.parts[1] + 1, cid.FRAME_SYMBOLS)
+    sums_i = np.stack([b + c + entry.margin * signs, -b, -c], axis=1)
+    sums_q = np.tile(np.array([64, -32, -32]) * entry.tilt, (cid.FRAME_SYMBOLS, 1))
+    snapshot = window_samples(sums_i.reshape(-1), sums_q.reshape(-1), entry.code_seed, entry.tau,
+                              rng)
+    return sig.Transmission(snapshot, frame, coded)
+
+
+def changed_dump_decodes(config, transmission, result, bit, change):
+    """Whether the frame still decodes with one bit of the winner's I dumps held at 0 or 1, or
+    inverted."""
+    dumps_i, dumps_q = cid.despread(config, transmission.snapshot, result.winner_h)
+    mask = 1 << bit
+    if change == "inverted":
+        changed = [cid.wrap(d ^ mask, 16) for d in dumps_i]
+    else:
+        changed = [cid.wrap((d | mask) if change == 1 else (d & ~mask), 16) for d in dumps_i]
+    v_i, v_q = cid.symbol_sums(changed, dumps_q, config.sym_windows)
+    soft = cid.soft_values(v_i, v_q, result.phase_index, config.soft_shift)
+    bch = cid.bch_decode(cid.bits_to_frame(cid.viterbi(soft).bits))
+    return not bch.fail and bch.ident == result.ident
 
 
 def near_transmission(entry, config):
@@ -535,6 +862,28 @@ def evaluate(entry, lanes):
                                    sym_windows=1, soft_shift=0, window_offset=0,
                                    code_seed=entry.code_seed, doppler_steps=entry.steps)
         transmission = tie_transmission(entry, config)
+    elif isinstance(entry, (Flood, SquareEdge)):
+        config = cid.CarrierConfig(pass_length=entry.length, phase_count=entry.phase_count,
+                                   sym_windows=1, soft_shift=0, window_offset=0,
+                                   code_seed=entry.code_seed, doppler_steps=(0, 0, 0, 0))
+        if isinstance(entry, Flood):
+            transmission = flood_transmission(entry)
+        else:
+            transmission = square_edge_transmission(entry)
+    elif isinstance(entry, RoundingEdge):
+        assert entry.steps[entry.winner_slice] == 0
+        transmission = rounding_edge_transmission(entry)
+        config = cid.CarrierConfig(pass_length=len(transmission.snapshot),
+                                   phase_count=entry.phase_count, sym_windows=2,
+                                   soft_shift=entry.soft_shift, window_offset=0,
+                                   code_seed=entry.code_seed, doppler_steps=entry.steps)
+    elif isinstance(entry, Balanced):
+        assert entry.steps[entry.winner_slice] == 0
+        transmission = balanced_transmission(entry)
+        config = cid.CarrierConfig(pass_length=len(transmission.snapshot),
+                                   phase_count=entry.phase_count, sym_windows=3,
+                                   soft_shift=entry.soft_shift, window_offset=0,
+                                   code_seed=entry.code_seed, doppler_steps=entry.steps)
     else:
         signal = entry.signal
         config = cid.CarrierConfig(pass_length=signal.beats(),
@@ -571,6 +920,14 @@ def check(entry, config, transmission, result):
         if {result.winner_h, result.runner_h} != {entry.lead, entry.other}:
             problems.append(f"the best two are {result.winner_h} and {result.runner_h}")
         return problems
+    if isinstance(entry, Balanced):
+        return problems + balanced_problems(entry, config, transmission, result)
+    if isinstance(entry, RoundingEdge):
+        return problems + rounding_edge_problems(entry, config, transmission, result)
+    if isinstance(entry, Flood):
+        return problems + flood_problems(entry, config, transmission, result)
+    if isinstance(entry, SquareEdge):
+        return problems + square_edge_problems(entry, config, transmission, result)
     if entry.check == "near":
         gap = result.winner_mag - result.runner_mag
         if not entry.gap[0] <= gap <= entry.gap[1]:
@@ -635,6 +992,93 @@ def boundary_problems(entry, config, transmission, result):
         problems.append("ID not recovered without channel errors")
     if wrong_phase_decodes(config, transmission, result, 28):
         problems.append("the frame still decodes 40 degrees off")
+    return problems
+
+
+def rounding_edge_problems(entry, config, transmission, result):
+    problems = []
+    true_h = 256 * entry.winner_slice + entry.tau
+    sum_i = result.acquisition.bank_i[result.winner_h]
+    sum_q = result.acquisition.bank_q[result.winner_h]
+    if result.winner_h != true_h:
+        problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
+    if result.winner_mag < 3 * result.runner_mag:
+        problems.append(f"margin {result.winner_mag}/{result.runner_mag} under 3")
+    if normal_shift(sum_i, sum_q) != entry.shift:
+        problems.append(f"winner sum ({sum_i}, {sum_q}) needs shift {normal_shift(sum_i, sum_q)}")
+    if result.phase_index != entry.step:
+        problems.append(f"carrier phase step {result.phase_index}, not {entry.step}")
+    if result.fail or result.ident != entry.ident or result.viterbi_frame != transmission.frame:
+        problems.append("ID not recovered without channel errors")
+    if result.end_state != 0:
+        problems.append(f"end state {result.end_state}, not 0")
+    further = phase_index_at_shift(sum_i, sum_q, entry.shift + 1)
+    bch = decode_at(config, transmission, result, further)
+    if further == entry.step or (not bch.fail and bch.ident == entry.ident):
+        problems.append(f"the frame still decodes with one bit more of shift (step {further})")
+    low, high = entry.dump_bits if entry.dump_bits else (0, -1)
+    for bit in range(low, high + 1):
+        for change in (0, 1):
+            if changed_dump_decodes(config, transmission, result, bit, change):
+                problems.append(f"the frame decodes with bit {bit} of the I dumps at {change}")
+    return problems
+
+
+def flood_problems(entry, config, transmission, result):
+    """Every window of every hypothesis adds a positive square, and a fifth of the pass gives each
+    one more than twice the winner magnitude of the carriers behind the flood."""
+    problems = []
+    chips = cid.gold_code(config.code_seed)
+    starts = cid.window_starts(config.pass_length, config.window_offset)
+    z_i, z_q = cid.derotate(transmission.snapshot.x_i, transmission.snapshot.x_q,
+                            transmission.snapshot.e_i, transmission.snapshot.e_q, 0)
+    sums_i, sums_q, _, _ = cid.lane_sums(z_i, z_q, chips, np.arange(config.phase_count), starts)
+    dump_i, dump_q, _ = cid.complex_square(sums_i, sums_q)
+    if np.any(sums_q != 0) or np.any(dump_i < 0):
+        problems.append("a window with a Q sum or a negative square")
+    fifth = dump_i[:, : len(starts) // 5].sum(axis=1)
+    if fifth.min() <= 2 * FLOOD_WINNER_MAX:
+        problems.append(f"a hypothesis with {fifth.min()} after a fifth of the pass")
+    return problems
+
+
+def square_edge_problems(entry, config, transmission, result):
+    problems = []
+    acquisition = result.acquisition
+    step = entry.size * entry.size
+    for phase in (entry.lead, entry.lead + 1):
+        for s in range(cid.SLICES):
+            h = 256 * s + phase
+            if acquisition.bank_i[h] != (step - 1) * (entry.length // cid.WINDOW):
+                problems.append(f"hypothesis {h} sums to {acquisition.bank_i[h]} on I")
+    if result.winner_h != entry.lead:
+        problems.append(f"winner {result.winner_h}, not slice 0's lead {entry.lead}")
+    if result.runner_h != entry.lead + 1:
+        problems.append(f"runner-up {result.runner_h}, not the other lead")
+    best_other = max(cid.magnitude(acquisition.bank_i[h], acquisition.bank_q[h])
+                     for h in range(1024) if h % 256 < config.phase_count
+                     and h % 256 not in (entry.lead, entry.lead + 1))
+    if best_other + 2 >= result.winner_mag:
+        problems.append(f"a third hypothesis at {best_other}, within 2 of the leads")
+    return problems
+
+
+def balanced_problems(entry, config, transmission, result):
+    problems = []
+    true_h = 256 * entry.winner_slice + entry.tau
+    if result.winner_h != true_h:
+        problems.append(f"winner {result.winner_h} is not the true hypothesis {true_h}")
+    if result.winner_mag < 3 * result.runner_mag:
+        problems.append(f"margin {result.winner_mag}/{result.runner_mag} under 3")
+    if result.fail or result.ident != entry.ident or result.viterbi_frame != transmission.frame:
+        problems.append("ID not recovered without channel errors")
+    if result.end_state != 0:
+        problems.append(f"end state {result.end_state}, not 0")
+    low, high = entry.dump_bits
+    for bit in range(low, high + 1):
+        for change in (0, 1, "inverted"):
+            if changed_dump_decodes(config, transmission, result, bit, change):
+                problems.append(f"the frame still decodes with bit {bit} of the I dumps {change}")
     return problems
 
 

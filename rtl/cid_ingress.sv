@@ -1,11 +1,13 @@
 // Sample link receivers and the join into the four slices
 //
 // Each link has a two-entry skid, drops beats until its own first beat of a
-// carrier, and stops taking beats after a pass's last beat until the next
-// pass is set up. A beat is released into all four release registers in one
-// cycle only when every link holds one, the pass's CODE_SETUP hold has run
-// out and, for a window-ending beat, WINDOW_SPACING cycles have passed since
-// the previous window-ending beat. Flags are taken from link 0.
+// carrier, and takes no beat of a pass before that pass is set up: after a
+// pass's last beat, and after the carrier's first beat, it waits for the
+// set-up of a pass whose last beat is not in its skid. A beat is released
+// into all four release registers in one cycle only when every link holds
+// one, the pass's CODE_SETUP hold has run out and, for a window-ending beat,
+// WINDOW_SPACING cycles have passed since the previous window-ending beat.
+// Flags are taken from link 0.
 module cid_ingress (
   input  logic             clk,
   input  logic             rst_n,
@@ -36,6 +38,9 @@ module cid_ingress (
   output logic [3:0][9:0]  beat_q,
   output logic [3:0][9:0]  beat_hi,
   output logic [3:0][9:0]  beat_hq,
+
+  output logic             links_took_last,
+  output logic             links_took_despread,
 
   output logic             link_err,
   output logic             frame_err
@@ -81,6 +86,10 @@ module cid_ingress (
   logic            spacing_done;
   logic            reopen;
   logic            carrier_done;
+  logic [3:0]      link_held;
+  logic [3:0]      link_despread_wait;
+  logic            all_held_before;
+  logic            despread_wait_before;
 
   // join
   assign heads_ready = &head_present;
@@ -90,6 +99,22 @@ module cid_ingress (
   assign pop_last = head_last[0];
   assign reopen = pass_open & (setup_count == SETUP_REOPEN);
   assign carrier_done = pop & head_last[0] & despread_pass;
+
+  // switch events
+  // Both are seen one edge after the fourth link takes the beat, so the count
+  // between them is the count between the takes.
+  assign links_took_last = (&link_held) & ~all_held_before;
+  assign links_took_despread = despread_wait_before & (link_despread_wait == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_held_before <= 1'b0;
+      despread_wait_before <= 1'b0;
+    end else begin
+      all_held_before <= &link_held;
+      despread_wait_before <= link_despread_wait != '0;
+    end
+  end
 
   // pass control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,6 +180,8 @@ module cid_ingress (
   for (genvar link = 0; link < 4; link++) begin : g_link
     logic [1:0]  count;
     logic        held;
+    logic        last_inside;
+    logic        despread_wait;
     logic        discarding;
     logic        quiet;
     logic        accept;
@@ -183,9 +210,15 @@ module cid_ingress (
     assign link_mismatch[link] = (head_first[link] != head_first[0]) | (head_last[link] != head_last[0]);
     assign link_frame_err[link] = accept & discarding & ~smp_first[link] & ~quiet;
 
-    // A link whose last flag disagrees with link 0's is reopened as soon as
-    // that beat leaves, so it can never wait for a pass that is not coming.
-    assign release_hold = reopen | carrier_done | (pop & head_last[link] & ~head_last[0]);
+    // A pass's set-up reopens a link only when the skid holds none of that
+    // pass's own last beat, which a pass of one or two beats can leave there
+    // from the carrier's start. A link whose last flag disagrees with link 0's
+    // is reopened as soon as that beat leaves, so it can never wait for a pass
+    // that is not coming.
+    assign last_inside = (count == 2'd2) ? tail[40] : ((count == 2'd1) & head[40]);
+    assign release_hold = (reopen & ~last_inside) | carrier_done | (pop & head_last[link] & ~head_last[0]);
+    assign link_held[link] = held;
+    assign link_despread_wait[link] = despread_wait;
 
     assign head_load = (keep & ((count == 2'd0) | ((count == 2'd1) & pop))) | (pop & (count == 2'd2));
     assign tail_load = keep & (count == 2'd1) & ~pop;
@@ -195,11 +228,13 @@ module cid_ingress (
       if (!rst_n) begin
         count <= '0;
         held <= 1'b0;
+        despread_wait <= 1'b0;
         discarding <= 1'b1;
         quiet <= 1'b1;
       end else begin
         count <= count + {1'b0, keep} - {1'b0, pop};
-        held <= (held & ~release_hold) | (keep & smp_last[link]);
+        held <= (held & ~release_hold) | (keep & (smp_last[link] | (smp_first[link] & ~pass_open)));
+        despread_wait <= (despread_wait & ~keep) | (reopen & despread_pass);
 
         // After a despread pass every link drops beats until the next
         // carrier's first beat. A beat dropped there is a framing error,

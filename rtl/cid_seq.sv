@@ -20,6 +20,8 @@ module cid_seq (
   input  logic        heads_ready,
   input  logic        pop,
   input  logic        pop_last,
+  input  logic        links_took_last,
+  input  logic        links_took_despread,
   output logic        despread_pass,
   output logic        carrier_start,
 
@@ -148,7 +150,6 @@ module cid_seq (
   logic                     drain_last_token;
   logic [DRAIN_TO_READ:0]   drain_last_delay;
 
-  logic        switch_running;
   logic [7:0]  switch_count;
   logic        switch_load;
   logic        switch_stop;
@@ -430,18 +431,11 @@ module cid_seq (
   assign drain_done = drain_last_delay[DRAIN_TO_READ];
 
   // switch cycles
-  assign switch_load = last_acquire | switch_running;
-  assign switch_stop = switch_running & ~last_acquire & pop;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      switch_running <= 1'b0;
-    end else if (last_acquire) begin
-      switch_running <= 1'b1;
-    end else if (pop) begin
-      switch_running <= 1'b0;
-    end
-  end
+  // The count restarts whenever all four links hold a last beat, so at the
+  // first despread beat it runs from the last acquisition beat, even for a
+  // one-beat pass taken before its carrier started.
+  assign switch_load = links_took_last | (switch_count != 8'd255);
+  assign switch_stop = links_took_despread;
 
   cid_clkgate u_switch_count_gate (
     .clk         (clk),
@@ -453,7 +447,7 @@ module cid_seq (
   always_ff @(posedge switch_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       switch_count <= '0;
-    end else if (last_acquire) begin
+    end else if (links_took_last) begin
       switch_count <= '0;
     end else if (switch_count != 8'd255) begin
       switch_count <= switch_count + 8'd1;

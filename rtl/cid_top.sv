@@ -75,6 +75,8 @@ module cid_top (
   logic            pop;
   logic            pop_last;
   logic            link_err;
+  logic            links_took_last;
+  logic            links_took_despread;
   logic            frame_err;
 
   // pass control
@@ -226,6 +228,8 @@ module cid_top (
     .beat_q        (beat_q),
     .beat_hi       (beat_hi),
     .beat_hq       (beat_hq),
+    .links_took_last     (links_took_last),
+    .links_took_despread (links_took_despread),
     .link_err      (link_err),
     .frame_err     (frame_err)
   );
@@ -243,6 +247,8 @@ module cid_top (
     .heads_ready       (heads_ready),
     .pop               (pop),
     .pop_last          (pop_last),
+    .links_took_last   (links_took_last),
+    .links_took_despread (links_took_despread),
     .despread_pass     (despread_pass),
     .carrier_start     (carrier_start),
     .ctl_start         (ctl_start),

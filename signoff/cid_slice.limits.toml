@@ -28,8 +28,10 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
 
-# outline at the slice's utilization target of 58% for the area measured at RTL freeze
+# outline at the slice's utilization target of 58% for the area measured at RTL freeze; the floor
+# leaves 10% for cell area recovered after release 1.2, since the utilization target then asks for a
+# smaller outline
 [[goal]]
 figure = "die_area_um2"
-min = 655000
+min = 610000
 max = 696000

@@ -80,8 +80,9 @@ figure = "update_latency_spread"
 value = "bench_max_update_latency_max - bench_min_update_latency_min"
 max = 0
 
-# outline at the utilization targets (52% top, 58% slice) for the areas measured at RTL freeze
+# outline at the utilization targets (52% top, 58% slice) for the areas measured at RTL freeze; the
+# floor leaves 10% for area recovered after release 1.2
 [[goal]]
 figure = "die_area_um2"
-min = 7950000
+min = 7400000
 max = 8440000

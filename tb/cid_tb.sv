@@ -20,6 +20,18 @@ module cid_tb;
   localparam int RELOAD_RING_CYCLES = 20;
   localparam real SCAN_PERIOD = 50.0;
   localparam int WINDOW = 32;
+  localparam int LATE_MAX = 4;
+  localparam int SWITCH_FULL = 255;
+  localparam int PASS_MAX = (256 + LANES - 1) / LANES + 1;
+
+  // A link opens CODE_SETUP - 2 cycles after the ctl_start of a pass, which comes no earlier than
+  // the release of the beat ahead, one edge after the last link took that beat.
+  localparam int OPEN_GAP = CODE_SETUP - 1;
+
+  // The core copies its status a few cycles after the ring edge that takes ring_cap. A
+  // switch_cycles change this close to that edge may land on either side of the copy.
+  localparam int COPY_BEFORE = 4;
+  localparam int COPY_AFTER = 12;
 
   // A window's dumps are in the update path from about 14 to 21 cycles after its last beat is
   // taken at the links. A reset this many cycles after the bench sees that beat lands among them.
@@ -32,12 +44,28 @@ module cid_tb;
   // the edge that takes ring_upd. The fine steps are core cycles around the staging edge, the
   // third core edge after that ring edge: two synchronizer edges and the staging register.
   localparam int SWEEP_CASE = 4;
+
+  // carrier of the reset case with a single acquisition pass of one beat
+  localparam int SINGLE_BEAT_CASE = 7;
   localparam int SWEEP_COARSE = 11;
   localparam int SWEEP_FINE_FIRST = -4;
   localparam int SWEEP_FINE_LAST = 20;
   localparam int SWEEP_TRIALS = SWEEP_COARSE + SWEEP_FINE_LAST - SWEEP_FINE_FIRST + 1;
   localparam int STAGE_EDGE = 3;
   localparam int RING_RESET_HOLD = 3;
+
+  // flood of the reset case and the short carrier after it in the other context
+  localparam int FLOOD_CASE = 8;
+  localparam int SHORT_CASE = 2;
+
+  // cycles from the staging edge of an update to the decision to apply it
+  localparam int CONFIG_SETTLE = 16;
+
+  // Capture sweep across a core reset. Trial n asserts the reset just after core edge n from the
+  // ring edge that takes ring_cap. Twelve edges reach past the acknowledge in the third, the next
+  // ring edge about 5.4 edges on and the ring edge after it.
+  localparam int CAP_ACK_EDGE = 3;
+  localparam int CAP_SWEEP_EDGES = 12;
 
   typedef struct packed {
     logic [8:0]       phase_count;
@@ -187,6 +215,11 @@ module cid_tb;
   bit          s_custom_cfg   [SCHED_MAX];
   bit          s_start_hold   [SCHED_MAX];
   int          s_junk         [SCHED_MAX][4];
+  bit          s_switch_read  [SCHED_MAX];
+  bit          s_unheld       [SCHED_MAX];
+  bit          s_idle_hold    [SCHED_MAX];
+  bit          s_idle_start   [SCHED_MAX];
+  bit          s_framing_odd  [SCHED_MAX];
 
   // flag changes on single beats
   int n_ovr = 0;
@@ -200,6 +233,15 @@ module cid_tb;
 
   localparam int EV_LINK = 1;
   localparam int EV_FRAME = 2;
+
+  // beats that one link offers late, the given number of cycles after it could
+  int n_late = 0;
+  int late_k      [LATE_MAX];
+  int late_link   [LATE_MAX];
+  int late_pass   [LATE_MAX];
+  int late_beat   [LATE_MAX];
+  int late_cycles [LATE_MAX];
+  int late_since  [LATE_MAX];
 
   // progress of every carrier
   bit   s_started   [SCHED_MAX];
@@ -218,6 +260,14 @@ module cid_tb;
   int   last_acq_t  [SCHED_MAX][4];
   int   desp_t      [SCHED_MAX][4];
   int   end_t       [SCHED_MAX][4];
+  int   resume_t    [SCHED_MAX][4];
+  bit   switch_read_done [SCHED_MAX];
+  bit   switch_seen [SCHED_MAX];
+
+  // edge in which each link took the beat that closes it ahead of pass p: the carrier's first
+  // beat ahead of pass 0, the last beat of pass p - 1 ahead of the others
+  int   close_t     [SCHED_MAX][4][PASS_MAX];
+  int   open_gap_min = -1;
 
   // link cursors
   int         cur_k [4];
@@ -248,6 +298,8 @@ module cid_tb;
   bit         reset_event = 1'b0;
   int         release_cycle = 0;
   int         reset_cycle = 0;
+  int         reset_at [$];
+  int         ring_reset_cycle = -1;
   int         clear_end = -1;
   bit         exact_clear = 1'b0;
   logic [3:0] clear_watch = '0;
@@ -355,6 +407,13 @@ module cid_tb;
     s_check_winner[k] = 1'b0;
     s_custom_cfg[k] = 1'b0;
     s_start_hold[k] = 1'b0;
+    s_switch_read[k] = 1'b0;
+    s_unheld[k] = 1'b0;
+    s_idle_hold[k] = 1'b0;
+    s_idle_start[k] = 1'b0;
+    s_framing_odd[k] = 1'b0;
+    switch_read_done[k] = 1'b0;
+    switch_seen[k] = 1'b0;
     s_started[k] = 1'b0;
     s_start_t[k] = -1;
     s_epoch[k] = -1;
@@ -373,6 +432,8 @@ module cid_tb;
       last_acq_t[k][l] = -1;
       desp_t[k][l] = -1;
       end_t[k][l] = -1;
+      resume_t[k][l] = -1;
+      for (int p = 0; p < PASS_MAX; p++) close_t[k][l][p] = -1;
     end
   endfunction
 
@@ -399,9 +460,7 @@ module cid_tb;
     if (word(c, 1) < 1 || word(c, 1) > 256 || word(c, 2) < 1 || word(c, 2) > 32)
       fatal($sformatf("carrier %0d of the case has phase_count %0d, sym_windows %0d", c,
                       word(c, 1), word(c, 2)));
-    // With passes of 2 beats or fewer a link takes a whole pass into its skid ahead of the
-    // pass's set-up, and the switch measured at the links no longer means anything.
-    if (s_len[k] < 3 || s_base[k] < 0 || s_base[k] + s_len[k] > BEAT_MAX)
+    if (s_len[k] < 1 || s_base[k] < 0 || s_base[k] + s_len[k] > BEAT_MAX)
       fatal($sformatf("carrier %0d of the case has %0d beats from line %0d", c, s_len[k], s_base[k]));
     if (word(c, 10) != s_passes[k])
       fatal($sformatf("carrier %0d of the case sends %0d passes, LANES %0d gives %0d", c,
@@ -435,10 +494,26 @@ module cid_tb;
     n_ovr++;
   endfunction
 
+  function automatic void add_late(int k, int link, int pass, int beat, int cycles);
+    if (n_late >= LATE_MAX) fatal("too many late beats");
+    late_k[n_late] = k;
+    late_link[n_late] = link;
+    late_pass[n_late] = pass;
+    late_beat[n_late] = beat;
+    late_cycles[n_late] = cycles;
+    late_since[n_late] = -1;
+    n_late++;
+  endfunction
+
   // links
 
   function automatic bit winner_owed(int j);
     return s_check_winner[j] && !s_lost[j] && !s_dropped[j] && !winner_done[j];
+  endfunction
+
+  // a status capture still owed for the winner or the switch of carrier j
+  function automatic bit read_owed(int j);
+    return winner_owed(j) || (s_switch_read[j] && !s_lost[j] && !switch_read_done[j]);
   endfunction
 
   function automatic bit beat_at(int l, output logic [39:0] beat, output logic first,
@@ -465,7 +540,13 @@ module cid_tb;
     end
 
     if (p == 0 && n == 0 && (!cfg_done[k] || s_start_hold[k])) return 1'b0;
-    if (k > 0 && p == s_passes[k] - 2 && n == s_len[k] - 1 && winner_owed(k - 1)) return 1'b0;
+    if (p == 0 && n == 0 && s_idle_start[k]
+        && (ring_busy || winner_q.size() != 0 || (k > 0 && read_owed(k - 1))))
+      return 1'b0;
+    if (p == s_passes[k] - 2 && n == s_len[k] - 1) begin
+      if (k > 0 && !s_unheld[k] && read_owed(k - 1)) return 1'b0;
+      if (s_idle_hold[k] && (ring_busy || winner_q.size() != 0)) return 1'b0;
+    end
 
     beat = smp_mem[s_base[k] + n];
     first = (p == 0 && n == 0);
@@ -506,6 +587,25 @@ module cid_tb;
     if (kind == EV_FRAME && ev_frame_err < 0) ev_frame_err = cycle;
   endfunction
 
+  // A link takes no beat of a pass before that pass's set-up, which follows the beat ahead on all
+  // four links.
+  function automatic void check_opening(int k, int l, int p);
+    int latest = -1;
+    if (s_framing_odd[k] || s_passes[k] > PASS_MAX) return;
+    for (int i = 0; i < 4; i++) begin
+      if (close_t[k][i][p] < 0) begin
+        void'(check_quiet(1'b0, $sformatf("link %0d took carrier %0d pass %0d before link %0d took the beat ahead",
+                                          l, k, p, i)));
+        return;
+      end
+      if (close_t[k][i][p] > latest) latest = close_t[k][i][p];
+    end
+    void'(check_quiet(cycle - latest >= OPEN_GAP,
+                      $sformatf("link %0d took carrier %0d pass %0d %0d edges after the beat ahead",
+                                l, k, p, cycle - latest)));
+    if (open_gap_min < 0 || cycle - latest < open_gap_min) open_gap_min = cycle - latest;
+  endfunction
+
   function automatic void link_accept(int l);
     int k = cur_k[l];
     int p = cur_p[l];
@@ -544,13 +644,31 @@ module cid_tb;
                  s_file[k], s_passes[k], s_len[k]);
       end
     end
+    if ((p > 0 && n == 0) || (p == 0 && n == 1)) check_opening(k, l, p);
+    if (p == 0 && n == 0) close_t[k][l][0] = cycle;
+    if (n == s_len[k] - 1 && p + 1 < s_passes[k]) close_t[k][l][p + 1] = cycle;
     if (p == s_passes[k] - 2 && n == s_len[k] - 1) last_acq_t[k][l] = cycle;
     if (p == s_passes[k] - 1 && n == 0) desp_t[k][l] = cycle;
     if (p == s_passes[k] - 1 && n == s_len[k] - 1) end_t[k][l] = cycle;
+    if (p == 0 && n == 1) resume_t[k][l] = cycle;
     for (int i = 0; i < n_ovr; i++)
       if (ovr_k[i] == k && ovr_links[i][l] && ovr_pass[i] == p && ovr_beat[i] == n)
         note_event(ovr_kind[i]);
     advance(l);
+  endfunction
+
+  function automatic bit late_now(int l);
+    for (int i = 0; i < n_late; i++) begin
+      if (late_link[i] != l || late_k[i] != cur_k[l] || late_pass[i] != cur_p[l]
+          || late_beat[i] != cur_n[l] || redirect_junk[l] > 0 || cur_j[l] < s_junk[cur_k[l]][l])
+        continue;
+      if (late_since[i] < 0 && smp_ready[l] === 1'b1) late_since[i] = cycle;
+      if (late_since[i] < 0 || cycle < late_since[i] + late_cycles[i]) begin
+        s_gap[late_k[i]] = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit link_offer(int l, bit steady);
@@ -559,6 +677,7 @@ module cid_tb;
     bit have = beat_at(l, beat, first, last);
     bit stall = !steady && stall_pct[l] > 0 && (rnd(l) % 100) < stall_pct[l];
     int k = cur_k[l];
+    if (have && !link_hold[l] && late_now(l)) stall = 1'b1;
     if (have && !link_hold[l] && !stall) begin
       smp_valid[l] = 1'b1;
       smp_beat[l] = beat;
@@ -806,6 +925,7 @@ module cid_tb;
   task automatic ring_reset_pulse(bit cap, bit upd, output int t_cap);
     @(negedge ring_clock);
     ring_rst_n = 1'b0;
+    ring_reset_cycle = cycle;
     ring_en = 1'b0;
     ring_upd = 1'b0;
     ring_cap = 1'b0;
@@ -930,6 +1050,64 @@ module cid_tb;
     return count;
   endfunction
 
+  // switch_cycles
+
+  function automatic bit switch_taken(int k);
+    for (int l = 0; l < 4; l++) if (desp_t[k][l] < 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int switch_field(int k);
+    int sw = switch_of(k);
+    return sw > SWITCH_FULL ? SWITCH_FULL : sw;
+  endfunction
+
+  // The field at a capture in cycle t_cap: the count of the last carrier whose first despread
+  // beat the last link had taken, or 0 after a core reset. from gives that carrier, -1 after a
+  // reset. Returns -1 when either came too close to the capture, or when the links disagreed on
+  // that carrier's framing.
+  function automatic int switch_expect(int t_cap, output int from);
+    int latest = -1;
+    int value = 0;
+    int t;
+    from = -1;
+    foreach (reset_at[i]) begin
+      t = reset_at[i];
+      if (t >= t_cap - COPY_BEFORE && t <= t_cap + COPY_AFTER) return -1;
+      if (t < t_cap && t > latest) begin
+        latest = t;
+        value = 0;
+        from = -1;
+      end
+    end
+    for (int k = 0; k < n_sched; k++) begin
+      if (!switch_taken(k)) continue;
+      t = max_of(desp_t[k]);
+      if (t >= t_cap - COPY_BEFORE && t <= t_cap + COPY_AFTER) return -1;
+      if (t < t_cap && t > latest) begin
+        latest = t;
+        value = switch_field(k);
+        from = k;
+      end
+    end
+    if (from >= 0 && s_framing_odd[from]) return -1;
+    return value;
+  endfunction
+
+  function automatic void check_switch(logic [239:0] v, int t_cap, string tag);
+    int from;
+    int e = switch_expect(t_cap, from);
+    int got = int'(st_top(v)[40:33]);
+    if (e < 0) return;
+    if (from < 0) begin
+      check(got == 0, $sformatf("%s: switch_cycles %0d, 0 after the core reset", tag, got));
+      return;
+    end
+    check(got == e, $sformatf("%s: switch_cycles %0d, carrier %0d took %0d edges at the links",
+                              tag, got, from, switch_of(from)));
+    switch_seen[from] = 1'b1;
+  endfunction
+
   function automatic void check_status(logic [239:0] v, int t_cap, int epoch, string tag);
     logic [127:0] top = st_top(v);
     int bad = 0;
@@ -988,6 +1166,8 @@ module cid_tb;
                                     working_image(work))))
         bad++;
     end
+
+    check_switch(v, t_cap, tag);
 
     got = $sformatf("winner_h %0d ctx %0d switch %0d count %0d last_fail %0d link_err %0d frame_err %0d overflow %0d upd_lost %0d upd_busy %0d",
                     top[31:22], top[32], top[40:33], top[54:41], top[55], top[56], top[57],
@@ -1055,8 +1235,29 @@ module cid_tb;
       check(top[54:41] == 14'(count) && top[55] == res_fail_got[k],
             $sformatf("carrier %0d carrier_count %0d last_fail %b (expected %0d and %b)", k,
                       top[54:41], top[55], count, res_fail_got[k]));
-      $display("[%0d] carrier %0d switch_cycles status %0d, measured at the links %0d", cycle, k,
-               top[40:33], switch_of(k));
+    end
+  endtask
+
+  // reads the status once each carrier without a winner read has taken its first despread beat
+  task automatic switch_thread();
+    int t_cap;
+    int epoch;
+    logic [239:0] v;
+    for (int k = 0; k < n_sched; k++) begin
+      if (!s_switch_read[k]) continue;
+      while (!switch_taken(k) && !s_lost[k]) @(posedge core_clock);
+      if (s_lost[k]) begin
+        switch_read_done[k] = 1'b1;
+        continue;
+      end
+      repeat (2) @(negedge ring_clock);
+      ring_acquire();
+      ring_capture(t_cap);
+      epoch = reset_count;
+      switch_read_done[k] = 1'b1;
+      ring_shift_out(v);
+      ring_release();
+      check_status(v, t_cap, epoch, $sformatf("switch of carrier %0d", k));
     end
   endtask
 
@@ -1065,6 +1266,12 @@ module cid_tb;
   function automatic int max_of(int t [4]);
     int m = t[0];
     for (int l = 1; l < 4; l++) if (t[l] > m) m = t[l];
+    return m;
+  endfunction
+
+  function automatic int min_of(int t [4]);
+    int m = t[0];
+    for (int l = 1; l < 4; l++) if (t[l] < m) m = t[l];
     return m;
   endfunction
 
@@ -1094,6 +1301,14 @@ module cid_tb;
     return wait_cycles > 0 ? wait_cycles : 0;
   endfunction
 
+  // A carrier of one acquisition pass of one beat that comes first after a core reset. The
+  // links take that beat before the carrier starts, so the count holds the reload.
+  function automatic bit reload_in_switch(int k);
+    if (s_passes[k] != 2 || s_len[k] != 1 || s_epoch[k] <= 0) return 1'b0;
+    for (int j = 0; j < k; j++) if (s_started[j] && s_epoch[j] == s_epoch[k]) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // run control
 
   // asserted just after a rising edge, so the negedge sampling stays exact
@@ -1102,6 +1317,7 @@ module cid_tb;
     #(core_period * 0.1);
     rst_n = 1'b0;
     reset_cycle = cycle;
+    reset_at.push_back(cycle);
     reset_event = 1'b1;
     $display("[%0d] core reset asserted: %s", cycle, why);
   endtask
@@ -1142,11 +1358,17 @@ module cid_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit run_finished();
+  // carriers 0 to count - 1 sent, their results taken and their reads done
+  function automatic bit carriers_done(int count);
     int next = res_next;
-    while (next < n_sched && (s_lost[next] || s_dropped[next])) next++;
-    for (int l = 0; l < 4; l++) if (cur_k[l] < n_sched) return 1'b0;
-    return next >= n_sched && winner_q.size() == 0;
+    while (next < count && (s_lost[next] || s_dropped[next])) next++;
+    for (int l = 0; l < 4; l++) if (cur_k[l] < count) return 1'b0;
+    for (int k = 0; k < count; k++) if (s_switch_read[k] && !switch_read_done[k]) return 1'b0;
+    return next >= count && winner_q.size() == 0;
+  endfunction
+
+  function automatic bit run_finished();
+    return carriers_done(n_sched);
   endfunction
 
   // Both resets have been low since time 0. The first carrier's settings are written once the
@@ -1176,18 +1398,30 @@ module cid_tb;
 
   // Status after the clear that follows a core reset, with the ring already held. The core
   // answers no capture before its clear is done.
+  // A carrier offered from the first ready cycle after the clear may have reached its switch
+  // by the capture, and then carrier_count is not compared.
   task automatic clear_read(string tag);
     logic [239:0] v;
     int t_cap;
     int epoch;
+    int running = -1;
     wait_reload();
     ring_capture(t_cap);
     epoch = reset_count;
     ring_shift_out(v);
     ring_release();
     check_status(v, t_cap, epoch, tag);
-    check(st_top(v)[54:41] == 0 && st_top(v)[59:58] == 2'b00 && st_top(v)[56] == 1'b0,
-          $sformatf("%s: carrier_count, res_overflow, xbar_conflict and link_err clear", tag));
+    for (int k = n_sched - 1; k >= 0; k--)
+      if (s_started[k] && s_epoch[k] == epoch && min_of(last_acq_t[k]) >= 0
+          && max_of(last_acq_t[k]) < t_cap + COPY_AFTER)
+        running = k;
+    if (running < 0)
+      check(st_top(v)[54:41] == 0 && st_top(v)[59:58] == 2'b00 && st_top(v)[56] == 1'b0,
+            $sformatf("%s: carrier_count, res_overflow, xbar_conflict and link_err clear", tag));
+    else
+      check(st_top(v)[59:58] == 2'b00 && st_top(v)[56] == 1'b0,
+            $sformatf("%s: res_overflow, xbar_conflict and link_err clear (carrier %0d in its switch, carrier_count %0d not compared)",
+                      tag, running, st_top(v)[54:41]));
     check(st_top(v)[61] == 1'b0,
           $sformatf("%s: reload answered %0d ring cycles after the clear (upd_busy low)", tag,
                     RELOAD_RING_CYCLES));
@@ -1244,11 +1478,17 @@ module cid_tb;
   task automatic run_core_reset();
     int k;
     int t_upd;
+    int side;
+    int ahead = 0;
+    int between = 0;
+    int after = 0;
     exact_clear = 1'b1;
 
     // Mid-pass, with the links apart and their skids at different fill. The next carrier's
     // update goes in before the reset, so the links can offer that carrier from the first
-    // ready cycle after the clear.
+    // ready cycle after the clear. Carriers 0 and 2 are the flood, which leaves a large sum at
+    // every hypothesis of its context. Carriers 1 and 4 run in those contexts after the two
+    // resets, and a bank address that the clear missed would take their winner.
     k = 0;
     while (!(cfg_done[k + 1] && cur_k[0] == k && cur_p[0] < s_passes[k] - 1
              && cur_n[0] >= s_len[k] / 4 && cur_n[0] <= 3 * s_len[k] / 4))
@@ -1268,25 +1508,38 @@ module cid_tb;
     clear_read("after the clear that follows core reset 1");
 
     // After the last acquisition beat, while its window's dumps travel to the banks and the
-    // drain runs. There is no status read here, because the winner read of carrier 1 still holds
-    // the ring.
+    // drain runs. That beat waits for an idle ring, so the status can be read after the clear,
+    // before the next carrier's switch.
     k = 2;
     while (!(all_links_past(k, s_passes[k] - 1, 0) && cfg_done[k + 1])) @(posedge core_clock);
+    ring_acquire();
     repeat (DUMP_DELAY) @(posedge core_clock);
     $display("[%0d] links at pass %0d beat %0d", cycle, cur_p[0], cur_n[0]);
     core_reset_assert("during the context switch of carrier 2");
+    check(max_of(desp_t[k]) < 0,
+          $sformatf("core reset %0d edges into the switch, no first despread beat taken",
+                    cycle - max_of(last_acq_t[k])));
     pending_junk = '{2, 0, 1, 3};
     redirect_to = 3;
     redirect_pending = 1'b1;
     core_reset_release(3);
+    clear_read("after the core reset in the switch of carrier 2");
+    check(st_top(last_status)[40:33] == 0 && !switch_taken(k + 1),
+          $sformatf("switch_cycles %0d after the core reset in the switch, before carrier %0d's",
+                    st_top(last_status)[40:33], k + 1));
 
     // A core reset with no carrier, and the shift registers holding the shadows' own image. The
     // core answers no update before its clear is done, so the second of two update requests
     // inside the clear finds upd_busy high and is lost, whether or not the first was taken.
-    while (!run_finished()) @(posedge core_clock);
+    // The last carrier is a single acquisition pass of one beat, offered from the first ready
+    // cycle after the clear. The links take that beat before the carrier starts, so its
+    // switch_cycles holds the reload as well.
+    k = 5;
+    while (!carriers_done(k)) @(posedge core_clock);
     ring_acquire();
     ring_shift_in(ring_image(shadow_model), 1'b0);
     core_reset_assert("idle, for update requests inside the clear");
+    s_start_hold[k] = 1'b0;
     core_reset_release(4);
     repeat (12) @(negedge ring_clock);
     ring_update(t_upd);
@@ -1298,6 +1551,130 @@ module cid_tb;
           "both update requests fall inside the clear");
     upd_lost_model = 1'b1;
     clear_read("after update requests inside the clear");
+
+    // Captures pending at a core reset, each with the core idle after a carrier
+    for (int n = 1; n <= CAP_SWEEP_EDGES; n++) begin
+      k = 4 + n;
+      while (!carriers_done(k + 1)) @(posedge core_clock);
+      ring_acquire();
+      capture_across_reset(k, n, side);
+      if (side > 0) after++;
+      else if (side < 0 && n < CAP_ACK_EDGE) ahead++;
+      else if (side < 0) between++;
+    end
+    check(ahead > 0 && between > 0 && after > 0,
+          $sformatf("capture sweep: %0d resets ahead of the acknowledge, %0d between it and the next ring edge, %0d after that edge",
+                    ahead, between, after));
+  endtask
+
+  // status fields of the core domain, all but upd_lost and upd_busy
+  function automatic logic [125:0] core_fields(logic [239:0] v);
+    logic [127:0] top = st_top(v);
+    return {top[127:62], top[59:0]};
+  endfunction
+
+  // The status that a core reset leaves with no carrier since. The reload may be applied before
+  // or after the copy, so the apply count and the working configuration go together.
+  function automatic bit status_cleared(logic [239:0] v);
+    logic [127:0] top = st_top(v);
+    bit before_reload = top[63:62] == 2'd0 && top[21:0] == working_image(RESET_CONFIG);
+    bit after_reload = top[63:62] == 2'd1 && top[21:0] == working_image(shadow_model);
+    if (top[40:33] != 0 || top[54:41] != 0 || top[59:56] != 0) return 1'b0;
+    for (int b = 0; b < 8; b++) if (top[64 + 8 * b +: 8] != 8'h0F) return 1'b0;
+    return before_reload || after_reload;
+  endfunction
+
+  function automatic string status_fields(logic [239:0] v);
+    logic [127:0] top = st_top(v);
+    return $sformatf("switch_cycles %0d carrier_count %0d apply_count %0d configuration %h bank 0 latency %0d/%0d",
+                     top[40:33], top[54:41], top[63:62], top[21:0], top[67:64], top[71:68]);
+  endfunction
+
+  // One capture pending at a core reset, with the core idle on the status of carrier k. The
+  // reset falls just after core edge core_edge from the ring edge that takes ring_cap, and the
+  // next ring edge samples the acknowledge. A reset after that edge must leave the status from
+  // before it. A reset before that edge, ahead of the acknowledge or after it, must give the
+  // cleared status. The reset drops the acknowledge at once, so the outcome of a reset near the
+  // edge turns on the delays of the reset and of the acknowledge into the ring, which the bench
+  // does not see. Within one core period of the edge either whole status is accepted. side is 1
+  // for a reset after that window, -1 for one before it and 0 inside it.
+  task automatic capture_across_reset(int k, int core_edge, output int side);
+    logic [239:0] earlier;
+    logic [239:0] v;
+    int t_cap;
+    int epoch;
+    realtime t_ring;
+    realtime t_next;
+    realtime t_reset;
+    realtime from_next;
+    bit kept;
+    bit cleared;
+    string ack;
+    string position;
+    string expected;
+    string seen;
+    string tag;
+
+    earlier = last_status;
+
+    check(winner_done[k] && st_top(earlier)[40:33] != 0 && st_top(earlier)[54:41] != 0,
+          $sformatf("status of carrier %0d ahead of the capture sweep trial: %s", k,
+                    status_fields(earlier)));
+
+    if (core_edge < CAP_ACK_EDGE) ack = "ahead of the acknowledge";
+    else if (core_edge == CAP_ACK_EDGE) ack = "just after the acknowledge edge";
+    else ack = "after the acknowledge";
+
+    @(negedge ring_clock);
+    ring_cap = 1'b1;
+    @(posedge ring_clock);
+    t_cap = cycle;
+    t_ring = $realtime;
+    epoch = reset_count;
+    fork
+      begin
+        @(negedge ring_clock);
+        ring_cap = 1'b0;
+        @(posedge ring_clock);
+        t_next = $realtime;
+      end
+    join_none
+    repeat (core_edge - 1) @(posedge core_clock);
+    core_reset_assert($sformatf("capture sweep, core edge %0d after ring_cap taken in cycle %0d, %s",
+                                core_edge, t_cap, ack));
+    t_reset = $realtime;
+    if (reset_cycle != t_cap + core_edge)
+      fatal($sformatf("core reset in cycle %0d, planned for %0d", reset_cycle, t_cap + core_edge));
+    core_reset_release(3);
+
+    // The ring holds the capture by the end of the reload, so the next carrier may start.
+    wait_reload();
+    s_start_hold[k + 1] = 1'b0;
+    ring_shift_out(v);
+    ring_release();
+
+    from_next = t_reset - t_next;
+    if (from_next > core_period) side = 1;
+    else if (from_next < -core_period) side = -1;
+    else side = 0;
+
+    position = from_next < 0 ? $sformatf("%.2f ns before", -from_next)
+                             : $sformatf("%.2f ns after", from_next);
+    tag = $sformatf("capture sweep, core reset after core edge %0d, %s, %s the next ring edge",
+                    core_edge, ack, position);
+    check_status(v, t_cap, epoch, tag);
+
+    kept = core_fields(v) == core_fields(earlier);
+    cleared = status_cleared(v);
+    if (side > 0) expected = "the status from before the reset";
+    else if (side < 0) expected = "the cleared status";
+    else expected = "either status";
+    if (kept) seen = "the status from before the reset";
+    else if (cleared) seen = "the cleared status";
+    else seen = "neither status";
+    check(side > 0 ? kept : side < 0 ? cleared : kept || cleared,
+          $sformatf("%s: expected %s, seen %s (%s; before the reset %s)", tag, expected, seen,
+                    status_fields(v), status_fields(earlier)));
   endtask
 
   task automatic run_ring_reset();
@@ -1305,8 +1682,8 @@ module cid_tb;
     int t_cap;
     int epoch;
 
-    // carrier 0 running, no update pending
-    while (!(s_started[0] && link_past(0, 0, 0, s_len[0] / 8))) @(posedge core_clock);
+    // carrier 0 in its context switch, no update pending
+    while (!all_links_past(0, s_passes[0] - 1, 0)) @(posedge core_clock);
     ring_acquire();
     $display("[%0d] ring reset with ring_cap in the first cycle after the release", cycle);
     ring_reset_pulse(1'b1, 1'b0, t_cap);
@@ -1316,6 +1693,10 @@ module cid_tb;
     check_status(v, t_cap, epoch, "capture right after ring reset 1");
     check(st_top(v)[61:60] == 2'b00 && st_top(v)[21:0] == working_image(s_cfg[0]),
           "core keeps the configuration of carrier 0 through the ring reset, upd_busy clear");
+    check(switch_taken(0) && ring_reset_cycle > max_of(last_acq_t[0])
+          && ring_reset_cycle < max_of(desp_t[0]),
+          $sformatf("ring reset %0d edges into the switch of carrier 0, %0d before its end",
+                    ring_reset_cycle - max_of(last_acq_t[0]), max_of(desp_t[0]) - ring_reset_cycle));
 
     repeat (10) @(negedge ring_clock);
     ring_acquire();
@@ -1365,6 +1746,33 @@ module cid_tb;
     ring_release();
 
     ring_reset_sweep();
+    ring_reset_between_edges();
+  endtask
+
+  // The ring reset is asserted asynchronously, so every node takes its reset value without a
+  // ring_clk edge. Slice 3's bit 0 is set to 1 on ring_so first, and the reset comes 5 ns after a
+  // falling edge. ring_so must show the reset value 0 another 5 ns later, 10 ns ahead of the next
+  // rising edge.
+  task automatic ring_reset_between_edges();
+    config_t odd = RESET_CONFIG;
+    odd.doppler[3] = 16'h0001;
+    ring_acquire();
+    ring_shift_in(ring_image(odd), 1'b0);
+    @(negedge ring_clock);
+    #5ns;
+    check(ring_so === 1'b1, "slice 3's bit 0 at 1 on ring_so ahead of the ring reset");
+    ring_rst_n = 1'b0;
+    ring_reset_cycle = cycle;
+    shadow_model = RESET_CONFIG;
+    upd_lost_model = 1'b0;
+    #5ns;
+    check(ring_so === 1'b0,
+          $sformatf("ring_so %b 5 ns into a ring reset asserted between ring_clk edges, 0 expected",
+                    ring_so));
+    repeat (RING_RESET_HOLD) @(negedge ring_clock);
+    ring_rst_n = 1'b1;
+    repeat (reset_sync + RELOAD_RING_CYCLES) @(negedge ring_clock);
+    ring_release();
   endtask
 
   // ring reset sweep
@@ -1518,6 +1926,7 @@ module cid_tb;
       next_index = 3 - old_index - new_index;
       if (t == 0) next_index = 1;
       ring_exchange(ring_image(cfg[next_index]), v, t_cap);
+      check_switch(v, t_cap, t > 0 ? $sformatf("sweep trial %0d", t - 1) : "ahead of the sweep");
       if (t > 0) begin
         tag = $sformatf("sweep trial %0d", t - 1);
         found = sweep_outcome(v, old_index, new_index, cfg, winner, applies, tag);
@@ -1631,6 +2040,24 @@ module cid_tb;
           "second ring_cap ignored: the read is the first capture, upd_busy low");
     status_read("after the update sent with the ignored ring_cap", v);
     check(st_top(v)[61] == 1'b1, "the update sent with the ignored ring_cap waits (upd_busy)");
+
+    // An update to the idle core is staged in the third core edge after the ring edge that takes
+    // ring_upd and applied CONFIG_SETTLE cycles later, and the first ctl_start follows in the
+    // next cycle. Carrier 2's first beat is offered while the update settles, so the links may
+    // take its second beat no earlier than 11 edges after that ctl_start.
+    while (!carriers_done(2)) @(posedge core_clock);
+    ring_acquire();
+    ring_write(s_cfg[2], "configuration of carrier 2, with its first beat behind it", t_upd);
+    note_update(s_cfg[2], t_upd);
+    ring_release();
+    while (cycle < t_upd + STAGE_EDGE + 2) @(posedge core_clock);
+    cfg_done[2] = 1'b1;
+    while (!all_links_past(2, 0, 2)) @(posedge core_clock);
+    check(max_of(first_t[2]) < t_upd + STAGE_EDGE + CONFIG_SETTLE
+          && min_of(resume_t[2]) >= t_upd + STAGE_EDGE + CONFIG_SETTLE + 1 + OPEN_GAP,
+          $sformatf("carrier 2's beats 0 and 1 taken %0d and %0d edges after its ring_upd (1 at %0d or later)",
+                    max_of(first_t[2]) - t_upd, min_of(resume_t[2]) - t_upd,
+                    STAGE_EDGE + CONFIG_SETTLE + 1 + OPEN_GAP));
   endtask
 
   // shifts only the top node's 128 bits, which then hold the image's top node
@@ -1719,11 +2146,18 @@ module cid_tb;
         s_start_hold[2] = 1'b1;
         add_override(2, 'b0100, 0, s_len[2] / 2, -1, 1, EV_LINK);
         add_override(2, 'b1000, 0, s_len[2] - 1, -1, 0, EV_LINK);
+        // with the links apart on the last flags, the edge of the last acquisition beat is not
+        // defined, and the field is left unchecked for this carrier
+        s_framing_odd[2] = 1'b1;
         add_override(3, 'b1111, 0, s_len[3] / 2, 1, -1, EV_FRAME);
       end
       "core_reset": begin
-        add_list('{0, 1, 0, 1});
+        if (file_carriers < FLOOD_CASE + 1) fatal("the case has no flood carrier");
+        add_list('{FLOOD_CASE, 1, FLOOD_CASE, 1, SHORT_CASE, SINGLE_BEAT_CASE});
         stall_pct = '{0, 10, 20, 30};
+        s_idle_hold[2] = 1'b1;
+        s_start_hold[5] = 1'b1;
+        for (int n = 0; n < CAP_SWEEP_EDGES; n++) s_start_hold[add_carrier(SINGLE_BEAT_CASE)] = 1'b1;
       end
       "ring_reset": begin
         void'(add_carrier(0));
@@ -1745,12 +2179,27 @@ module cid_tb;
       end
       "short_passes": begin
         // the tie at lane 17 first, while the lane registers still hold their power-on values
-        if (case_name == "short_passes") add_list('{8, 0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11});
-        else for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
+        if (case_name == "short_passes") begin
+          add_list('{8, 0, 1, 2, 3, 4, 5, 6, 7, 9, 10, 11, 12, 13, 15, 14, 14, 14, 16});
+
+          // one link late with the last acquisition beat, another with the first despread beat
+          add_late(8, 2, s_passes[8] - 2, s_len[8] - 1, 20);
+          add_late(11, 1, s_passes[11] - 1, 0, 15);
+
+          // The passes of one and two beats start after the read of the carrier ahead, so that
+          // no read holds their last acquisition beat. The last carrier's single beat follows
+          // the despread pass of the one ahead at once, and its despread pass waits for the
+          // decoders, so its switch passes 255. The one ahead is read for its switch only.
+          for (int k = 12; k <= 16; k++) s_idle_start[k] = 1'b1;
+          s_check_winner[16] = 1'b0;
+          s_unheld[17] = 1'b1;
+        end else for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
       end
       "config": begin
         add_list('{0, 1});
         s_custom_cfg[1] = 1'b1;
+        void'(add_filler(0, 64));
+        s_custom_cfg[2] = 1'b1;
       end
       "test_clock": begin
         add_list('{0, 0});
@@ -1765,6 +2214,11 @@ module cid_tb;
         for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
       end
     endcase
+  endfunction
+
+  function automatic void plan_switch_reads();
+    for (int k = 0; k < n_sched; k++)
+      s_switch_read[k] = !s_check_winner[k] && (sweep_first < 0 || k < sweep_first);
   endfunction
 
   function automatic string default_case(string t);
@@ -1817,6 +2271,13 @@ module cid_tb;
         $display("carrier %0d switch %0d cycles (links not offering throughout, not counted)", k, sw);
         continue;
       end
+      if (reload_in_switch(k)) begin
+        check(sw > CODE_SETUP,
+              $sformatf("carrier %0d switch_cycles %0d above CODE_SETUP", k, sw));
+        $display("carrier %0d switch %0d cycles, its only beat taken before the reload after the core reset (not counted)",
+                 k, sw);
+        continue;
+      end
       wait_cycles = decoder_wait(k);
       if (wait_cycles < 0) begin
         $display("carrier %0d switch %0d cycles (result ahead dropped, not counted)", k, sw);
@@ -1834,6 +2295,37 @@ module cid_tb;
       hyp += longint'(4) * s_cfg[k].phase_count * s_len[k];
       acq += longint'(max_of(last_acq_t[k])) - longint'(max_of(first_t[k])) + 1;
     end
+    // every switch read back through the ring
+    for (int k = 0; k < n_sched; k++) begin
+      if (!switch_taken(k)) continue;
+      if (s_framing_odd[k]) begin
+        $display("carrier %0d switch %0d cycles at the links, framing apart (field not compared)", k,
+                 switch_of(k));
+        continue;
+      end
+      check(switch_seen[k], $sformatf("carrier %0d switch_cycles read back (%0d edges at the links)",
+                                      k, switch_of(k)));
+    end
+
+    // links that took the last acquisition beat or the first despread beat in different edges
+    for (int i = 0; i < n_late; i++) begin
+      int k = late_k[i];
+      int t [4];
+      int first;
+      for (int l = 0; l < 4; l++)
+        t[l] = late_pass[i] == s_passes[k] - 1 ? desp_t[k][l] : last_acq_t[k][l];
+      first = t[0];
+      for (int l = 1; l < 4; l++) if (t[l] < first) first = t[l];
+      check(t[late_link[i]] == max_of(t) && max_of(t) > first,
+            $sformatf("carrier %0d: link %0d took pass %0d beat %0d last, %0d edges after the first",
+                      k, late_link[i], late_pass[i], late_beat[i], max_of(t) - first));
+    end
+
+    if (open_gap_min >= 0)
+      check(open_gap_min >= OPEN_GAP,
+            $sformatf("links opened for a pass no earlier than %0d edges after the beat ahead",
+                      open_gap_min));
+
     if (test_name == "switch_worst") check(sw_max >= 0, "switch_cycles measured");
     if ((test_name == "workload" || test_name == "switch_worst") && sw_max >= 0)
       $display("FIGURE switch_cycles %0d", sw_max);
@@ -1878,6 +2370,7 @@ module cid_tb;
 
     load_case(case_name);
     build_schedule();
+    plan_switch_reads();
     cycle_limit = 200000;
     for (int k = 0; k < n_sched; k++) cycle_limit += 3 * s_passes[k] * (s_len[k] + 300) + 20000;
     $display("%0d carriers in the run, cycle limit %0d", n_sched, cycle_limit);
@@ -1886,6 +2379,7 @@ module cid_tb;
     fork
       config_thread();
       winner_thread();
+      switch_thread();
     join_none
 
     case (test_name)
