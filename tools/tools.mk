@@ -157,14 +157,13 @@ route-cid_top:
 	$(call routing,cid_top,$(TOP_NETLIST),route,5_route,$(FROM_ROUTE))
 
 # Setup ECO on the routed database (flow/eco.tcl): resizing on the paths that miss the margin with the wires
-# extracted as sign-off extracts them, the touched nets routed again, 5_2_route.odb replaced, so that filling
-# and the final stage follow it. laypnr's own extraction gave long nets a quarter of the resistance that
-# sign-off's gave (run 23), so OpenROAD extracts them (flow/extract.tcl) from a DEF of the database.
+# extracted as sign-off extracts them (flow/extract_routed.tcl), the touched nets routed again, 5_2_route.odb
+# replaced, so that filling and the final stage follow it.
 ECO_SETUP_MARGIN ?= 0.1
 
 define eco
 	$(call orfs_make,$(1),$(2)) RUN_SCRIPT=$(CID_ROOT)/flow/eco.tcl CID_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  CID_EXTRACTOR=$(OPENROAD) RUN_LOG_NAME_STEM=5_4_eco run
+	  RUN_LOG_NAME_STEM=5_4_eco run
 endef
 
 eco-cid_slice:
@@ -342,3 +341,37 @@ eqcheck-cid_slice:
 
 eqcheck-cid_top:
 	$(call equivalence,cid_top,--blackbox cid_slice,$(TOP_NETLIST),$(call yaml_list,clk ring_clk scan_clk))
+
+# Layout timing against sign-off's: for each level and mode, sign-off's 200 worst setup endpoints at the slow
+# corner (its timing table), their slack in laypnr on the routed database with extracted wires and on the
+# placed database with the placement estimate (flow/timing_correlation.tcl), compared by
+# flow/timing_correlation.py. Run after make signoff, on its build.
+CORRELATION := $(abspath build)/correlation
+CORRELATION_COUNT ?= 200
+CORRELATION_ROUTED ?= 6_final
+CORRELATION_PLACED ?= 3_place
+correlation_sta = $(abspath $(SIGNOFF_OUT))/$(1)/timing/$(2)/slow_1p08V_125C/sta.tsv
+
+.PHONY: timing-correlation
+timing-correlation:
+	rm -rf $(CORRELATION)
+	mkdir -p $(CORRELATION)
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  for mode in func shift; do \
+	    base=$(CORRELATION)/$$level.$$mode; \
+	    $(PYTHON) $(CID_ROOT)/flow/timing_correlation.py endpoints --sta $(call correlation_sta,$$level,$$mode) \
+	      --count $(CORRELATION_COUNT) --out $$base.endpoints || { failed="$$failed $$level.$$mode"; continue; }; \
+	    for stage in $(CORRELATION_ROUTED) $(CORRELATION_PLACED); do \
+	      netlist=$(SLICE_NETLIST); [ $$level = cid_top ] && netlist=$(TOP_NETLIST); \
+	      ( $(call orfs_make,$$level,$$netlist) RUN_SCRIPT=$(CID_ROOT)/flow/timing_correlation.tcl CID_TC_STAGE=$$stage CID_TC_MODE=$$mode \
+	        CID_TC_ENDPOINTS=$$base.endpoints CID_TC_OUT=$$base.$$stage.tsv \
+	        RUN_LOG_NAME_STEM=correlation_$${mode}_$$stage run ) > $$base.$$stage.log 2>&1 \
+	        || { tail -n 20 $$base.$$stage.log; failed="$$failed $$level.$$mode.$$stage"; }; \
+	    done; \
+	    $(PYTHON) $(CID_ROOT)/flow/timing_correlation.py compare --sta $(call correlation_sta,$$level,$$mode) \
+	      --routed $$base.$(CORRELATION_ROUTED).tsv --placed $$base.$(CORRELATION_PLACED).tsv --label "$$level $$mode" \
+	      --out $$base.txt || failed="$$failed $$level.$$mode"; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "timing-correlation: failed:$$failed" >&2; exit 1; fi
