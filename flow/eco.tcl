@@ -11,34 +11,10 @@ set_propagated_clock [all_clocks]
 set margin $::env(CID_ECO_SETUP_MARGIN)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
-# Wires are extracted by OpenROAD from a DEF of the database, as sign-off extracts them: the layout tool's own
-# extraction gave a quarter of the resistance on long nets (1,228 against 4,775 ohm on one net of run 23), and
-# the ECO then saw 0.35 ns more setup slack than sign-off. Sign-off takes the nominal rules' capacitance 1.12
-# times at the slow corner and 0.88 times at the fast one, so each corner reads its own scaled copy.
-set ::cid_capacitance_factors {slow 1.12 fast 0.88}
-set ::cid_flow_dir [file dirname [file normalize [info script]]]
-
-proc cid_extract {spef} {
-    set def [file rootname $spef].def
-    write_def $def
-    set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
-    set log [file rootname $spef]_extract.log
-    if {[catch {exec env CID_EXTRACT_LEFS=$lefs CID_EXTRACT_DEF=$def CID_EXTRACT_RULES=$::env(RCX_RULES) \
-                    CID_EXTRACT_SPEF=$spef $::env(CID_EXTRACTOR) -no_splash -no_init -exit \
-                    [file join $::cid_flow_dir extract.tcl] > $log 2>@1} message]} {
-        error "eco: extraction failed ($message), see $log"
-    }
-    foreach corner [sta::corners] {
-        set name [$corner name]
-        if {![dict exists $::cid_capacitance_factors $name]} {
-            error "eco: no capacitance factor for the corner $name"
-        }
-        set scaled [file rootname $spef]_$name.spef
-        puts [exec python3 [file join $::cid_flow_dir scale_spef.py] --in $spef --out $scaled \
-            --factor [dict get $::cid_capacitance_factors $name] 2>@1]
-        read_spef -corner $name $scaled
-    }
-}
+# Wires are extracted as sign-off extracts them (flow/extract_routed.tcl): with the platform's via resistance
+# the layout tool's extraction gave a quarter of the resistance on long nets (1,228 against 4,775 ohm on one net
+# of run 23), and the ECO then saw 0.35 ns more setup slack than sign-off.
+source [file join [file dirname [file normalize [info script]]] extract_routed.tcl]
 
 proc cid_report {label} {
     puts "eco $label: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns,\

@@ -5,9 +5,8 @@ set stage $::env(CID_REPORT_STAGE)
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 if {[design_is_routed]} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$stage.spef
-    read_spef $::env(RESULTS_DIR)/$stage.spef
+    source [file join [file dirname [file normalize [info script]]] extract_routed.tcl]
+    cid_extract $::env(RESULTS_DIR)/$stage.spef
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {

@@ -34,10 +34,10 @@ if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
     set_propagated_clock [all_clocks]
     read_spef $::env($spef_variable)
 } elseif {[design_is_routed]} {
+    # the routed database extracted as sign-off extracts it, at this session's corner
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
-    read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+    source [file join [file dirname [file normalize [info script]]] extract_routed.tcl]
+    cid_extract $::env(RESULTS_DIR)/${stage}_views.spef
 } else {
     if {[string index $stage 0] >= 4} {
         set_propagated_clock [all_clocks]

@@ -18,6 +18,9 @@ export CID_FLOW_SCAN_EN_FREE = 1
 
 # Corners
 export CORNERS = slow fast
+# Layer and via RC of the estimates, measured against sign-off's extraction (flow/rc.tcl), in place of the
+# platform's, whose 2 ohm vias gave long nets a quarter of sign-off's resistance
+export LAYER_PARASITICS_FILE = $(CID_ROOT)/flow/rc.tcl
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 

@@ -28,6 +28,9 @@ export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # Corners
 export CORNERS = slow fast
+# Layer and via RC of the estimates, measured against sign-off's extraction (flow/rc.tcl), in place of the
+# platform's, whose 2 ohm vias gave long nets a quarter of sign-off's resistance
+export LAYER_PARASITICS_FILE = $(CID_ROOT)/flow/rc.tcl
 # The typical corner serves the top's own timing view, written one corner a session
 export TYP_LIB_FILES = $(LIB_FILES)
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -1,5 +1,9 @@
 # Detailed placement hook: setup repair on the legal placement, with ideal clocks
 
+# The flow's detailed placement step sources the platform's RC script after loading the design, which puts
+# its own wire estimates and 2 ohm vias back; the project's layer and via RC (flow/rc.tcl) replace them again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Repair before legalization put new cells over macros and into slivers beside them, and legalizing then moved
 # them up to 500 um off their paths.
 # The repair also pads hold, which under ideal clocks only adds delay cells at SRAM inputs that the tree's
