@@ -105,3 +105,8 @@ scheme = "other"
 from = ["u_ring.shadow"]
 to = ["u_input.stage_seed", "u_input.stage_step"]
 reason = "the update handshake holds the ring shadow stable from before the top's synchronizer sees the request until after this copy, which ctl_load enables; a ring reset that meets the copy makes the top withhold ctl_apply, so a torn copy never reaches the working registers; the ring handshake model checks the order"
+
+# Power on the sustained workload at the typical corner: 10% below release 1.2's 25.27 mW (run 29)
+[[goal]]
+figure = "power_mw"
+max = 22.7

@@ -112,3 +112,9 @@ from = ["scan_in"]
 to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "scan chain inputs: scan_en holds every flop on its functional input in func mode, so the path carries no data"
+
+# Power of the top with its four slices on the sustained workload at the typical corner: 10% below release
+# 1.2's 174.3 mW (run 29)
+[[goal]]
+figure = "power_mw"
+max = 156.8
