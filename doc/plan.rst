@@ -296,6 +296,14 @@ equal with a smaller ``h``. After the last drain read, a three-level compare
 tree over the eight banks, by the same rule, gives the winner ``h``, its
 context and its sums ``(S_i, S_q)``.
 
+The peak search works only during a drain, so its registers are clock gated
+by what they carry. The input and magnitude stages of each bank load their
+entry, ``mag`` and sums only in a cycle whose valid bit is set, and hold
+them otherwise, since no register reads them beside a low valid. The best
+registers are clocked only beside a valid magnitude, and the two tree levels
+only in the cycle after a best register or the level below may have changed,
+so they hold exactly the values that a free-running clock would give.
+
 Despread pass
 =============
 

@@ -39,6 +39,11 @@ module cid_peak (
   logic [1:0][32:0]  level2_mag;
   logic [1:0][9:0]   level2_h;
 
+  logic              best_moved;
+  logic              level1_moved;
+  logic              level1_clk;
+  logic              level2_clk;
+  logic [7:0]        bank_better;
   logic [4:0]        done_delay;
   logic              winner_pick_high;
   logic [1:0][31:0]  candidate_i;
@@ -77,17 +82,35 @@ module cid_peak (
     logic [6:0]  keep_entry;
     logic [31:0] keep_i;
     logic [31:0] keep_q;
+    logic        drained_clk;
+    logic        mag_clk;
+    logic        keep_clk;
 
     // The far banks' read data registers sit across the bank columns, so the
-    // drained entry arrives over a stage of wire alone.
+    // drained entry arrives over a stage of wire alone. The data registers of
+    // this stage and the next load only beside a valid, since nothing reads
+    // them otherwise; the peak search idles outside a drain.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         drained_valid <= 1'b0;
+      end else begin
+        drained_valid <= drain_valid[bank];
+      end
+    end
+
+    cid_clkgate u_drained_gate (
+      .clk         (clk),
+      .enable      (drain_valid[bank]),
+      .test_enable (scan_en),
+      .clk_gated   (drained_clk)
+    );
+
+    always_ff @(posedge drained_clk or negedge rst_n) begin
+      if (!rst_n) begin
         drained_entry <= '0;
         drained_i <= '0;
         drained_q <= '0;
       end else begin
-        drained_valid <= drain_valid[bank];
         drained_entry <= drain_entry[bank];
         drained_i <= drain_i[bank];
         drained_q <= drain_q[bank];
@@ -105,12 +128,25 @@ module cid_peak (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mag_valid <= 1'b0;
+      end else begin
+        mag_valid <= drained_valid;
+      end
+    end
+
+    cid_clkgate u_mag_gate (
+      .clk         (clk),
+      .enable      (drained_valid),
+      .test_enable (scan_en),
+      .clk_gated   (mag_clk)
+    );
+
+    always_ff @(posedge mag_clk or negedge rst_n) begin
+      if (!rst_n) begin
         mag_entry <= '0;
         mag <= '0;
         mag_i <= '0;
         mag_q <= '0;
       end else begin
-        mag_valid <= drained_valid;
         mag_entry <= drained_entry;
         mag <= (abs_i >= abs_q) ? i_major : q_major;
         mag_i <= drained_i;
@@ -132,10 +168,17 @@ module cid_peak (
       end
     end
 
-    // A plain enable rather than a clock gate: the compare ends late in the
-    // cycle, and a gate would have to settle before its own clock, which runs
-    // ahead of the registers by the gated branch's insertion delay.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The compare ends late in the cycle, too late for a gate, whose clock runs
+    // ahead of the registers by the gated branch's insertion delay. The gate
+    // takes mag_valid, which better implies, and better stays a plain enable.
+    cid_clkgate u_keep_gate (
+      .clk         (clk),
+      .enable      (mag_valid),
+      .test_enable (scan_en),
+      .clk_gated   (keep_clk)
+    );
+
+    always_ff @(posedge keep_clk or negedge rst_n) begin
       if (!rst_n) begin
         keep_mag <= '0;
         keep_entry <= '0;
@@ -149,12 +192,41 @@ module cid_peak (
       end
     end
 
+    assign bank_better[bank] = better;
     assign best_valid[bank] = keep_valid;
     assign best_mag[bank] = keep_mag;
     assign best_entry[bank] = keep_entry;
     assign best_i[bank] = keep_i;
     assign best_q[bank] = keep_q;
   end
+
+  // The tree's registers follow the best registers, which change only on a
+  // better entry or a clear, so each level loads only in the cycle after its
+  // inputs may have moved. Both flags start set, so the first edge after a
+  // reset loads the tree as a free-running clock would.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_moved <= 1'b1;
+      level1_moved <= 1'b1;
+    end else begin
+      best_moved <= clear | (bank_better != '0);
+      level1_moved <= best_moved;
+    end
+  end
+
+  cid_clkgate u_level1_gate (
+    .clk         (clk),
+    .enable      (best_moved),
+    .test_enable (scan_en),
+    .clk_gated   (level1_clk)
+  );
+
+  cid_clkgate u_level2_gate (
+    .clk         (clk),
+    .enable      (level1_moved),
+    .test_enable (scan_en),
+    .clk_gated   (level2_clk)
+  );
 
   // tree level 1
   for (genvar pair = 0; pair < 4; pair++) begin : g_level1
@@ -167,7 +239,7 @@ module cid_peak (
     assign pick_high = beats(best_valid[2 * pair + 1], best_mag[2 * pair + 1], high_h,
                              best_valid[2 * pair], best_mag[2 * pair], low_h);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge level1_clk or negedge rst_n) begin
       if (!rst_n) begin
         level1_valid[pair] <= 1'b0;
         level1_mag[pair] <= '0;
@@ -187,7 +259,7 @@ module cid_peak (
     assign pick_high = beats(level1_valid[2 * pair + 1], level1_mag[2 * pair + 1], level1_h[2 * pair + 1],
                              level1_valid[2 * pair], level1_mag[2 * pair], level1_h[2 * pair]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge level2_clk or negedge rst_n) begin
       if (!rst_n) begin
         level2_valid[pair] <= 1'b0;
         level2_mag[pair] <= '0;
