@@ -157,6 +157,13 @@ In acquisition passes the dump is the rescaled complex square of the lane sum
 ``sat16`` clamps to -32768..32767. In the despread pass the dump is the lane
 sum ``(I, Q)`` itself.
 
+The serializer's pick and product registers are clock gated by the
+serializer's run, so between runs they hold the last pair of the window
+rather than reloading the pair at ``slice_id``. Their valid bits stay on the
+free clock and are low then, and the dump output registers, which load only
+beside a valid product or to clear a valid dump, show exactly what they
+showed before the gating.
+
 Slice timing
 ------------
 

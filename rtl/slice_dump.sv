@@ -68,11 +68,13 @@ module slice_dump #(
   logic [PAIR_BITS-1:0] serial_left;
 
   logic                 pick_run;
+  logic                 pick_clk;
   logic [8:0]           pick_phase;
   logic [1:0][15:0]     pick_i;
   logic [1:0][15:0]     pick_q;
 
   logic [1:0]           mul_valid;
+  logic                 mul_clk;
   logic [7:1]           mul_phase;
   logic [1:0][15:0]     raw_i;
   logic [1:0][15:0]     raw_q;
@@ -177,11 +179,27 @@ module slice_dump #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_run <= 1'b0;
+    end else begin
+      pick_run <= serial_run;
+    end
+  end
+
+  // Loads only while the serializer runs, so between runs the pick holds the
+  // last pair instead of the pair at slice_id. The product stage never takes
+  // it, since pick_run is low by then.
+  cid_clkgate u_pick_gate (
+    .clk         (clk),
+    .enable      (serial_run),
+    .test_enable (scan_en),
+    .clk_gated   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pick_phase <= '0;
       pick_i <= '0;
       pick_q <= '0;
     end else begin
-      pick_run <= serial_run;
       pick_phase <= held_base + 9'({serial_pair, 1'b0});
       pick_i[0] <= shadow_i[0][serial_pair];
       pick_q[0] <= shadow_q[0][serial_pair];
@@ -194,10 +212,25 @@ module slice_dump #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_valid <= '0;
-      mul_phase <= '0;
     end else begin
       mul_valid[0] <= pick_run & (pick_phase < held_limit);
       mul_valid[1] <= pick_run & ({1'b0, pick_phase} + 10'd1 < {1'b0, held_limit});
+    end
+  end
+
+  // Loads only behind a valid pick, so between runs the products hold the
+  // last pair's values. The output stage then sees mul_valid low and clears.
+  cid_clkgate u_mul_gate (
+    .clk         (clk),
+    .enable      (pick_run),
+    .test_enable (scan_en),
+    .clk_gated   (mul_clk)
+  );
+
+  always_ff @(posedge mul_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_phase <= '0;
+    end else begin
       mul_phase <= pick_phase[7:1];
     end
   end
@@ -207,12 +240,14 @@ module slice_dump #(
     logic signed [15:0] value_q;
     logic signed [31:0] product;
     logic signed [31:0] difference;
+    logic               out_load;
+    logic               out_clk;
 
     assign value_i = pick_i[port];
     assign value_q = pick_q[port];
     assign product = value_i * value_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge mul_clk or negedge rst_n) begin
       if (!rst_n) begin
         raw_i[port] <= '0;
         raw_q[port] <= '0;
@@ -231,7 +266,18 @@ module slice_dump #(
     // complex square or raw sum
     assign difference = 32'(square_i[port]) - 32'(square_q[port]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Outputs change only when a dump loads or a valid one is cleared, and
+    // with both flags low they already hold the cleared zeros.
+    assign out_load = mul_valid[port] | out_valid[port];
+
+    cid_clkgate u_out_gate (
+      .clk         (clk),
+      .enable      (out_load),
+      .test_enable (scan_en),
+      .clk_gated   (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
       if (!rst_n) begin
         out_valid[port] <= 1'b0;
         out_idx[port] <= '0;

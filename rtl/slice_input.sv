@@ -77,11 +77,13 @@ module slice_input (
   logic [8:0]        start_limit;
     logic [ARM_STEP:1] setup_q;
   logic              work_load;
+  logic              setup_load;
 
   logic              start_clk;
   logic              work_clk;
   logic              stage_clk;
   logic              live_clk;
+  logic              setup_clk;
 
   // beat boundary registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,7 +169,18 @@ module slice_input (
   end
 
   // set-up sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate closes only while start_q and every stage are low, when the
+  // shift would move zeros into zeros.
+  assign setup_load = start_q | (|setup_q);
+
+  cid_clkgate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_load),
+    .test_enable (scan_en),
+    .clk_gated   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_q <= '0;
     end else begin
