@@ -244,6 +244,14 @@ and the bank computes ``latency = (write cycle - capture cycle) + 1`` at the
 E8 write (E0 to E1 is a single register-to-register hop). Each bank keeps the
 minimum and maximum since the core reset, readable through the ring.
 
+The update path's address, operand and stamp registers are clock gated. A
+capture register loads beside a dump, and once more to clear after it, and a
+bank's select and transport stages load only when a dump or a drain token
+selects that bank. Between tokens these fields hold their last contents,
+and so do the later operand delay registers and the SRAM ports' address
+pins. No register reads them while the stage's dump and drain flags are
+low, and the flags stay on the free clock.
+
 Banks, drain and clear
 ======================
 

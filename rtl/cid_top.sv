@@ -468,6 +468,7 @@ module cid_top (
   cid_xbar u_xbar (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .dump_valid     (dump_valid),
     .dump_idx       (dump_idx),
     .dump_i         (dump_i),

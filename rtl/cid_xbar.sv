@@ -5,10 +5,12 @@
 // it, or a drain token in a cycle without any capture (E2), and the result
 // moves one more stage toward the bank rows (E3). In the despread pass no
 // bank is written, and the capture of the winner's hypothesis goes to the
-// despreader instead.
+// despreader instead. The data fields of each capture port, select stage and
+// transport stage run on a gated clock that opens only for a dump or a drain.
 module cid_xbar (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [7:0]        dump_valid,
   input  logic [7:0][10:0]  dump_idx,
@@ -62,15 +64,36 @@ module cid_xbar (
 
   // E1 capture
   for (genvar port = 0; port < 8; port++) begin : g_port
+    logic capture_load;
+    logic capture_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         capture_valid[port] <= 1'b0;
+      end else begin
+        capture_valid[port] <= dump_valid[port];
+      end
+    end
+
+    // A slice drives zeros on an idle dump port, so the one load after the
+    // last dump clears the fields as an ungated copy would. The stamp holds
+    // while the gate is shut, and only a hit reads it.
+    assign capture_load = dump_valid[port] | capture_valid[port];
+
+    cid_clkgate u_capture_gate (
+      .clk         (clk),
+      .enable      (capture_load),
+      .test_enable (scan_en),
+      .clk_gated   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
+      if (!rst_n) begin
         capture_idx[port] <= '0;
         capture_i[port] <= '0;
         capture_q[port] <= '0;
         capture_stamp[port] <= '0;
       end else begin
-        capture_valid[port] <= dump_valid[port];
         capture_idx[port] <= dump_idx[port];
         capture_i[port] <= dump_i[port];
         capture_q[port] <= dump_q[port];
@@ -97,6 +120,12 @@ module cid_xbar (
     logic [15:0] transport_operand_q;
     logic [3:0]  transport_stamp;
     logic [2:0]  winner;
+    logic        select_dump_next;
+    logic        select_drain_next;
+    logic        select_load;
+    logic        select_clk;
+    logic        transport_load;
+    logic        transport_clk;
 
     for (genvar port = 0; port < 8; port++) begin : g_hit
       assign hits[bank][port] = capture_valid[port] & (capture_idx[port][2:0] == 3'(bank)) & ~despread_mode;
@@ -114,17 +143,40 @@ module cid_xbar (
       end
     end
 
+    // select flags
+    assign select_dump_next = hits[bank] != '0;
+    assign select_drain_next = drain_take & drain_exist[bank];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         select_dump <= 1'b0;
         select_drain <= 1'b0;
+      end else begin
+        select_dump <= select_dump_next;
+        select_drain <= select_drain_next;
+      end
+    end
+
+    // select fields
+    // They load only with a dump or a drain token and hold in between. The
+    // banks read the address only under either flag, and the operands and
+    // stamp only under the dump flag.
+    assign select_load = select_dump_next | select_drain_next;
+
+    cid_clkgate u_select_gate (
+      .clk         (clk),
+      .enable      (select_load),
+      .test_enable (scan_en),
+      .clk_gated   (select_clk)
+    );
+
+    always_ff @(posedge select_clk or negedge rst_n) begin
+      if (!rst_n) begin
         select_addr <= '0;
         select_operand_i <= '0;
         select_operand_q <= '0;
         select_stamp <= '0;
       end else begin
-        select_dump <= hits[bank] != '0;
-        select_drain <= drain_take & drain_exist[bank];
         if (drain_take) begin
           select_addr <= drain_addr;
         end else begin
@@ -136,17 +188,36 @@ module cid_xbar (
       end
     end
 
+    // transport flags
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         transport_dump <= 1'b0;
         transport_drain <= 1'b0;
+      end else begin
+        transport_dump <= select_dump;
+        transport_drain <= select_drain;
+      end
+    end
+
+    // transport fields
+    // The select fields change only on an edge that also raises a select
+    // flag, so this gate drops no change.
+    assign transport_load = select_dump | select_drain;
+
+    cid_clkgate u_transport_gate (
+      .clk         (clk),
+      .enable      (transport_load),
+      .test_enable (scan_en),
+      .clk_gated   (transport_clk)
+    );
+
+    always_ff @(posedge transport_clk or negedge rst_n) begin
+      if (!rst_n) begin
         transport_addr <= '0;
         transport_operand_i <= '0;
         transport_operand_q <= '0;
         transport_stamp <= '0;
       end else begin
-        transport_dump <= select_dump;
-        transport_drain <= select_drain;
         transport_addr <= select_addr;
         transport_operand_i <= select_operand_i;
         transport_operand_q <= select_operand_q;
