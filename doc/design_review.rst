@@ -448,3 +448,64 @@ over capacity at one channel mouth (case 30).
        reset one core edge later than the last, from ahead of the
        acknowledge to past the ring edge that samples it, and checks each
        outcome against the text (run 29)
+   * - 41
+     - A reading of release 1.3's clock-gating text: the serializer's pick and
+       product registers were said to share the serializer's run as their
+       enable. The product stage, one register later, would then miss the last
+       pair of every window and send the previous pair's squares in its
+       place.
+     - medium (text)
+     - The RTL gates the product stage with the pick's valid, one cycle later.
+       The text now says so.
+     - ``test=workload`` and every other bench run compare each dump's result
+       with the reference model (run 31)
+   * - 42
+     - The same text said the dump output registers show what they showed
+       before; a reader took the clear after a dump to load the valid bit
+       alone, which would leave the held product visible.
+     - low (text)
+     - The clear zeroes the whole output word, as before. The text now says
+       so.
+     - bench runs (run 31); the crossbar's capture gating relies on the same
+       zeros
+   * - 43
+     - The update-path text said the SRAM ports' address pins hold between
+       tokens. Read literally, port A would stay at one address through the
+       reset clear, and entries from before a core reset would survive.
+     - high (text)
+     - Port A's address comes from the bank's own counter during the reset
+       clear and every clear after a drain, unchanged and not gated. The text
+       now says which fields hold.
+     - ``test=core_reset`` (core resets in mid-carrier and mid-switch, with
+       the results of the carriers after them checked, run 31)
+   * - 44
+     - The same text gave the select and transport stages one enable. Each
+       later stage would then take its predecessor's old contents, and the
+       last two dumps of a bank would be written with an earlier dump's
+       address.
+     - medium (text)
+     - The RTL loads each stage in the cycle in which the flag entering it is
+       set (select on the selection, transport on the select flags). The text
+       now says so.
+     - every bench run compares all bank contents through the results, and
+       the update-path latency stays 8 in every bank (run 31)
+   * - 45
+     - The text did not define the stamp of a drain token, which the held
+       capture stamp now sets, and the monitor computes the latency at an E8
+       write, which a clear after a drain also is.
+     - medium (text)
+     - The monitor counts only the writes of dumps, as the RTL did already.
+       The text now says so and that a drain token's stamp is not
+       defined.
+     - the latency log and ``test=workload`` (8 in every bank, run 31)
+   * - 46
+     - The peak-search text said the best registers are clocked only beside a
+       valid magnitude. Nothing would then restart them for a new carrier, and
+       a bank without entries in the next carrier would keep the old
+       best.
+     - high (text)
+     - Each bank's best-valid bit stays on the free clock and is cleared at
+       every carrier's start, as before, and the tree levels also load after a
+       clear. The text now says so.
+     - every bench run checks each carrier's winner against the reference
+       model, over carriers of different phase counts in turn (run 31)

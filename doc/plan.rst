@@ -157,12 +157,15 @@ In acquisition passes the dump is the rescaled complex square of the lane sum
 ``sat16`` clamps to -32768..32767. In the despread pass the dump is the lane
 sum ``(I, Q)`` itself.
 
-The serializer's pick and product registers are clock gated by the
-serializer's run, so between runs they hold the last pair of the window
-rather than reloading the pair at ``slice_id``. Their valid bits stay on the
-free clock and are low then, and the dump output registers, which load only
-beside a valid product or to clear a valid dump, show exactly what they
-showed before the gating.
+The serializer's pick registers (sums and phase) load only in the cycles in
+which the serializer runs, and the product registers only in the cycle after
+each of those, while the pick is valid. Between runs both hold the last pair
+of the window rather than reloading the pair at ``slice_id``. Their valid
+bits stay on the free clock and are low then. A dump output register loads a
+valid product, and in the cycle after a valid dump it clears the whole word
+(valid, index and sums) to zero, so the output registers show exactly what
+they showed before the gating. Every gate is a ``cid_clkgate`` instance with
+its test enable on ``scan_en``.
 
 Slice timing
 ------------
@@ -244,13 +247,19 @@ and the bank computes ``latency = (write cycle - capture cycle) + 1`` at the
 E8 write (E0 to E1 is a single register-to-register hop). Each bank keeps the
 minimum and maximum since the core reset, readable through the ring.
 
-The update path's address, operand and stamp registers are clock gated. A
-capture register loads beside a dump, and once more to clear after it, and a
-bank's select and transport stages load only when a dump or a drain token
-selects that bank. Between tokens these fields hold their last contents,
-and so do the later operand delay registers and the SRAM ports' address
-pins. No register reads them while the stage's dump and drain flags are
-low, and the flags stay on the free clock.
+The crossbar's address, operand and stamp registers are clock gated, and
+each stage loads in the cycle in which the flag entering it is set. A
+capture register (E1) loads beside a dump, and once more in the cycle after
+it, when it takes the slice's cleared zeros. A bank's select register (E2)
+loads in the cycle in which a dump or a drain token selects that bank, and
+its first transport register (E3) in the cycle after, when the select flags
+are set. Between tokens these fields hold their last contents, and the
+registers after E3 copy what they hold, so port B's address follows them in
+cycles without a read. Port A's address comes from the bank's own counter
+during the reset clear and every clear after a drain, as before. No register
+reads the held fields while the stage's dump and drain flags are low, the
+flags stay on the free clock, and the latency monitor counts only the writes
+of dumps, never those of drain tokens, whose stamp is not defined.
 
 Banks, drain and clear
 ======================
@@ -313,11 +322,14 @@ context and its sums ``(S_i, S_q)``.
 
 The peak search works only during a drain, so its registers are clock gated
 by what they carry. The input and magnitude stages of each bank load their
-entry, ``mag`` and sums only in a cycle whose valid bit is set, and hold
-them otherwise, since no register reads them beside a low valid. The best
-registers are clocked only beside a valid magnitude, and the two tree levels
-only in the cycle after a best register or the level below may have changed,
-so they hold exactly the values that a free-running clock would give.
+entry, ``mag`` and sums only in a cycle in which the valid bit entering the
+stage is set, and hold them otherwise, since no register reads them beside a
+low valid. The best registers' data load only beside a valid magnitude, while
+each bank's best-valid bit stays on the free clock and is cleared at every
+carrier's start, so a bank without entries takes no part in the tree. The
+two tree levels load only in the cycle after a best register, a best-valid
+bit or the level below may have changed, and in the first cycle after a
+reset, so they hold exactly the values that a free-running clock would give.
 
 Despread pass
 =============
@@ -818,7 +830,10 @@ The RTL changed twice after the freeze, both times in the configuration copy:
 the staged copy with its settle check (commit 279b883, design review case 19)
 and the reload that only an apply ends (commit 5e2582f, found by the ring
 model, run 14). They add 22 staging flops and the settle counter at the top
-and 26 staging flops in each slice.
+and 26 staging flops in each slice. Release 1.2 added the switch-cycles field
+(design review case 31), and release 1.3 adds clock gates and data-pin
+isolation for power, each for a cause in the power breakdown of run 30
+(see Power).
 
 Areas measured at freeze, by the definitions above (run 10, the layout of
 commit 28a90ae):
