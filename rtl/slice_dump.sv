@@ -101,6 +101,8 @@ module slice_dump #(
     logic        shadow_clk;
     logic [15:0] held_i;
     logic [15:0] held_q;
+    logic [15:0] sum_seen_i;
+    logic [15:0] sum_seen_q;
 
     cid_clkgate u_gate (
       .clk         (clk),
@@ -109,13 +111,20 @@ module slice_dump #(
       .clk_gated   (shadow_clk)
     );
 
+    // The lane sums change on most cycles, and each change costs the held
+    // registers' data pins more than the whole gated clock does. The sums
+    // reach those pins only in the cycle that closes a window, the one cycle
+    // in which the gated clock loads them.
+    assign sum_seen_i = window_close ? sum_i[lane] : '0;
+    assign sum_seen_q = window_close ? sum_q[lane] : '0;
+
     always_ff @(posedge shadow_clk or negedge rst_n) begin
       if (!rst_n) begin
         held_i <= '0;
         held_q <= '0;
       end else begin
-        held_i <= sum_i[lane];
-        held_q <= sum_q[lane];
+        held_i <= sum_seen_i;
+        held_q <= sum_seen_q;
       end
     end
 
