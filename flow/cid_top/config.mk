@@ -66,6 +66,9 @@ export POST_DETAIL_PLACE_TCL = $(CID_ROOT)/flow/hooks/post_detail_place.tcl
 # extraction reads wires about 11% above the flow's estimate, so repair aims 20% below each limit.
 export SLEW_MARGIN = 20
 export CID_TREE_PORTS = scan_en
+# scan_clk reaches the two test clock muxes across the die: repeaters along each path (see the resize hook)
+export CID_REPEAT_PORTS = scan_clk
+export CID_REPEAT_DISTANCE = 700
 export CID_TREE_DISTANCE = 800
 
 # Clock tree
