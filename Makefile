@@ -7,6 +7,7 @@ include tools/checks.mk
 include tools/tests.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/power.mk
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
