@@ -16,11 +16,12 @@ KEEPOUT_WIDTH = 0.15
 KEEPOUT_HEIGHT = 0.20
 
 # Growth of the counted cell area from synthesis to the routed database (scan flops, clock trees, repair
-# buffers, antenna cells), measured on the layout of run 10: slice 342,205 to 384,105 um2, the top's own
-# logic 818,523 to 1,010,858 um2. The outline is sized for the final area, so that the routed design
-# lands on the utilization targets.
-SLICE_GROWTH = 1.1224
-TOP_GROWTH = 1.2350
+# buffers, antenna cells), measured on the layout of run 33, the first with the layout timed on sign-off's
+# wires and with release 1.3's clock gates: slice 354,878 to 394,160 um2, the top's own logic 833,474 to
+# 1,095,927 um2 (run 10 had 1.1224 and 1.2350, which put run 33's top at 53.1%). The outline is sized for
+# the final area, so that the routed design lands on the utilization targets.
+SLICE_GROWTH = 1.1107
+TOP_GROWTH = 1.3149
 
 # Grid of the kit (um)
 SITE_WIDTH = 0.48
@@ -270,8 +271,15 @@ def plan(slice_area, top_area, sizes):
             high = middle
         else:
             low = middle
+    # Of the two row-snapped heights around the bisection's, the one whose utilization lies nearer the target.
+    # A row changes the top's utilization by about 0.3 point, and in run 33's plan the outline above the
+    # target passed the die-area goal's ceiling by 541 um2.
     height = snap_up(high - 2 * TOP_MARGIN_Y, ROW_HEIGHT) + 2 * TOP_MARGIN_Y
     result = layout(height, slice_core, top_area, sizes)
+    lower = layout(height - ROW_HEIGHT, slice_core, top_area, sizes)
+    if lower["fits"] and abs(lower["top_utilization"] - TOP_UTILIZATION) < abs(result["top_utilization"] - TOP_UTILIZATION):
+        height -= ROW_HEIGHT
+        result = lower
     slice_width = result["slice"]["width"]
     slice_height = result["slice"]["height"]
     result["slice"].update({
