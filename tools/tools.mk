@@ -32,13 +32,14 @@ yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 # test clock muxes, whose scan_clk inputs the functional constraints time as data: in shift mode the copies
 # then split the core tree by 0.8 ns, so -no_gate_clones keeps one mux a domain. CTS_ARGS replaces the
 # config's CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they are repeated here.
-# With the default buffers the tree's leaves were sg13g2_buf_8 and its clock power 6.5 mW of the slice's 25.3
-# (sign-off, run 29); with inverters, sg13g2_inv_4 at the clusters, the slice's estimate fell to 4.8 mW
-# and the top's to 7.3 mW at the tree stage, for 62 ps of skew in the slice.
-CTS_INVERTERS := -sink_clustering_buffer sg13g2_inv_4 -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-CTS_ARGS_cid_slice := -sink_clustering_size 8 -distance_between_buffers 500 $(CTS_INVERTERS)
-CTS_ARGS_cid_top := -sink_clustering_size 8 -distance_between_buffers 900 -max_skew 0.15 -no_gate_clones \
-  $(CTS_INVERTERS)
+# With the default buffers the slice's tree had sg13g2_buf_8 leaves and 6.5 mW of clock power at the tree
+# stage; with inverters, sg13g2_inv_4 at the clusters, 4.8 mW for 62 ps of skew, and sign-off's clock tree
+# figure fell from 3.7 to 3.3 mW (run 33). At the top, an inverter tree had a trunk of 33 levels and 3.5 ns
+# of mean insertion in shift mode, so that rst_n missed its 7.41 ns bound to slice 0 by 0.171 ns (run 33):
+# the top keeps the default buffers.
+CTS_ARGS_cid_slice := -sink_clustering_size 8 -distance_between_buffers 500 -sink_clustering_buffer sg13g2_inv_4 \
+  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+CTS_ARGS_cid_top := -sink_clustering_size 8 -distance_between_buffers 900 -max_skew 0.15 -no_gate_clones
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 # make matches -o by the name of the target as the flow's Makefile writes it, relative to WORK_HOME
