@@ -37,8 +37,10 @@ yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 # figure fell from 3.7 to 3.3 mW (run 33). At the top, an inverter tree had a trunk of 33 levels and 3.5 ns
 # of mean insertion in shift mode, so that rst_n missed its 7.41 ns bound to slice 0 by 0.171 ns (run 33):
 # the top keeps the default buffers.
+# In run 34's outline the inverter tree stopped with CTS-0900 (the tree does not reach its root) until its
+# root was an inverter too.
 CTS_ARGS_cid_slice := -sink_clustering_size 8 -distance_between_buffers 500 -sink_clustering_buffer sg13g2_inv_4 \
-  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} -root_buf sg13g2_inv_16
 CTS_ARGS_cid_top := -sink_clustering_size 8 -distance_between_buffers 900 -max_skew 0.15 -no_gate_clones
 
 orfs_results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
