@@ -5,7 +5,8 @@ Runs
 One row for each run that decided something, failed ones too. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV, setup WNS and TNS in ns, worst
 hold slack in ns, global-route overflow in GCells, router DRC markers, and
-standard-cell area in um2. A dash means the stage was not reached or the
+standard-cell area in um2, and sign-off's power on the sustained workload at
+the typical corner in mW (from run 29 on). A dash means the stage was not reached or the
 figure was not measured. Each record (``NN-*.rst``) gives the causes and the
 fixes.
 
@@ -21,6 +22,7 @@ fixes.
      - Overflow
      - DRC
      - Area
+     - Power, mW (typical)
    * - 01
      - slice
      - synthesis (48, 40, 32 lanes)
@@ -30,6 +32,7 @@ fixes.
      - -
      - -
      - 388,013 / 342,762 / 295,127
+     - -
    * - 02
      - slice
      - clock tree and repair
@@ -39,6 +42,7 @@ fixes.
      - -
      - -
      - 299,785 (synthesis)
+     - -
    * - 02
      - top
      - placement
@@ -48,6 +52,7 @@ fixes.
      - -
      - -
      - 2,323,261 with SRAMs (synthesis)
+     - -
    * - 02
      - top
      - clock tree and repair
@@ -57,9 +62,11 @@ fixes.
      - -
      - -
      - -
+     - -
    * - 03
      - slice
      - placed check (fails: 8 unsupplied scan cells)
+     - -
      - -
      - -
      - -
@@ -75,9 +82,11 @@ fixes.
      - -
      - -
      - -
+     - -
    * - 05
      - top
      - RTL bench, latency log, four-state checks
+     - -
      - -
      - -
      - -
@@ -93,6 +102,7 @@ fixes.
      - 0
      - 0
      - 384,312
+     - -
    * - 06
      - top
      - routed, extracted, sign-off timing
@@ -102,9 +112,11 @@ fixes.
      - 24 (50 after repair)
      - 0
      - 1,006,313 (cells), 4,043,783 (macros)
+     - -
    * - 07
      - both
      - mutants (top 26 of 30, slice 28 of 30)
+     - -
      - -
      - -
      - -
@@ -120,6 +132,7 @@ fixes.
      - -
      - -
      - -
+     - -
    * - 09
      - slice
      - whole sign-off run: 24 passed; structure, crossings (configuration), gatesim (bench) failed and pass on rerun; record open
@@ -129,6 +142,7 @@ fixes.
      - -
      - 0 (kit deck)
      - 384,311
+     - -
    * - 10
      - both
      - shift skew budget, rebuilt from the tree (slice) and placement (top); slice whole sign-off run: SIGNOFF PASS; flat timing passes
@@ -138,6 +152,7 @@ fixes.
      - -
      - 0 (kit deck, slice)
      - 384,105 (slice)
+     - -
    * - 11
      - top
      - whole sign-off run: first LVS error (slice not yet signed off), stopped in DRC; recorded run: SIGNOFF PASS
@@ -147,6 +162,7 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,010,858 (cells)
+     - -
    * - 12
      - both
      - make signoff from a clean checkout: both SIGNOFF PASS, record within 2%, every project check passes
@@ -156,9 +172,11 @@ fixes.
      - -
      - 0 (kit deck)
      - 1,012,983 (top cells), 385,047 (slice)
+     - -
    * - 13
      - both
      - bench: mutants (top 29 of 30, slice 28 of 30), switch_cycles 123 at most, ring reset sweep over an update
+     - -
      - -
      - -
      - -
@@ -174,6 +192,7 @@ fixes.
      - -
      - -
      - -
+     - -
    * - 15
      - both
      - hand-off views, self-standing SDCs and slice budgets on the layout of runs 10 and 11; boundary comparison fails on the layout's views (2,615 optimistic pin checks) and passes on the hand-off views
@@ -183,9 +202,11 @@ fixes.
      - -
      - -
      - -
+     - -
    * - 16
      - both
      - static IR drop on the bump plan (top) and the top's vias (slice): top 0.240%, slice 0.036%
+     - -
      - -
      - -
      - -
@@ -201,6 +222,7 @@ fixes.
      - -
      - -
      - 367,282 (slice placed at the new outline)
+     - -
    * - 18
      - top
      - new outline, first route: sign-off setup fails at the bank 6 sum path
@@ -209,6 +231,7 @@ fixes.
      - -
      - 39 (settings of run 11), 1 with the density caps and smaller reserves
      - 0
+     - -
      - -
    * - 18
      - both
@@ -219,6 +242,7 @@ fixes.
      - 7 (before the final reserves)
      - 0
      - 379,520 (slice), 1,004,768 (top cells)
+     - -
    * - 19
      - both
      - release build: make signoff SIGNOFF_FLAGS=--release from a clean checkout of e442c6b, SIGNOFF PASS on both levels at the release bars, every project check passes; make handoff
@@ -228,6 +252,7 @@ fixes.
      - 5 top, 1 slice
      - 0 (router and kit deck)
      - 1,027,663 (top cells), 383,974 (slice)
+     - -
    * - 20
      - top
      - full-chip checks of run 19's hand-off GDS: the kit's DRC deck finishes all 37 tables, 0 markers in the block's own layout (1,024 inside the kit's Viterbi SRAM); the kit's KLayout LVS deck gives no result; LVS in Magic and Netgen matches uniquely
@@ -236,6 +261,7 @@ fixes.
      - -
      - -
      - 0 (kit deck, whole GDS)
+     - -
      - -
    * - 21
      - both
@@ -246,6 +272,7 @@ fixes.
      - 6 top, 1 slice
      - 0 (router, sign-off decks and the whole GDS)
      - 1,027,663 (top cells), 383,974 (slice)
+     - -
    * - 22
      - both
      - slice views against flat timing (release 1.0's views fail the comparison on 2,612 pin checks; finished views with the slice's input buffers at its pins err by 1.4 ps at most), top global route with bank channels of 75, 90, 105 and 92.35 um, signoff run --only timing on each top layout
@@ -254,6 +281,7 @@ fixes.
      - +0.076 top, +0.059 slice
      - 6 / 6 at 75 um to 1 / 0 at 92.35 um (first route / last), 1 slice
      - 0 (router)
+     - -
      - -
    * - 23
      - both
@@ -264,6 +292,7 @@ fixes.
      - 7 / 0 top, 1 slice
      - 0 (router and sign-off decks)
      - -
+     - -
    * - 24
      - both
      - release build of 1.1: make signoff SIGNOFF_FLAGS=--release from a clean checkout of c6571f8, SIGNOFF PASS on both levels at the release bars, every project check passes, the views that the top's sign-off read never more optimistic than flat timing; make handoff fails one of 48 SDC cases by 6.0 ps against 5; make fullchip-checks passes DRC (0 markers in the block's own layout) and LVS of the whole hand-off GDS
@@ -273,6 +302,7 @@ fixes.
      - 7 / 0 top, 2 / 1 slice (first route / last)
      - 0 (router and sign-off decks)
      - 1,034,045 (top cells), 379,427 (slice)
+     - -
    * - 25
      - top (ECO)
      - release 1.2's switch_cycles ECO developed on run 24's routed top: E1 to E10 of the ECO stage (dont_touch tree nets, a scan trace through inverter pairs, unbuffered copied cones at -15.2 ns, locked start cells moved by the layout tool's repair and legalizer, a clock leaf at 495 ps of slew, port reads before hold cells, 847 nets rerouted against a first bound of 600); E10: 179 cells added, 42 removed, none moved, 770 nets rerouted
@@ -282,6 +312,7 @@ fixes.
      - 0 new (the incremental global route stored no congestion marker)
      - 0 (router)
      - 1,035,900 (top cells)
+     - -
    * - 26
      - top (ECO), both frozen
      - release build of 1.2: make signoff SIGNOFF_FLAGS=--release from a clean checkout of 28c42ce, SIGNOFF PASS on both frozen levels, the ECO'd top 31 of 32 checks (record missed one goal figure), then SIGNOFF PASS cid_top_eco from 9e556f1 on the same build; every project check passes on the ECO'd top (flat timing at three corners, boundary, scan, reset, latency, floorplan); make handoff passes every check (48 of 48 SDC cases at 0.0 ps); make fullchip-checks passes DRC and LVS of the ECO'd GDS; CI on a clean clone of 9e556f1 passes in 1,422 s
@@ -291,6 +322,7 @@ fixes.
      - 0 new (incremental global route of the ECO)
      - 0 (router and sign-off decks)
      - 1,035,901 (top cells), 379,427 (slice)
+     - -
    * - 27
      - top (ECO), both frozen
      - make signoff SIGNOFF_FLAGS=--release and make handoff from a clean checkout of 9e556f1: every step passed, SIGNOFF PASS on cid_slice, cid_top and cid_top_eco; the hand-off equals run 26's (GDS apart from date fields, extractions apart from date lines, every other file byte for byte)
@@ -300,6 +332,7 @@ fixes.
      - 0 new
      - 0 (router and sign-off decks)
      - 1,035,901 (top cells), 379,427 (slice)
+     - -
    * - 28
      - top (ECO), both frozen
      - release build of 1.2 at 941a43a, whose bench adds the one-beat carrier after a core reset (96) and passes of 12 beats at window_offset 21 (114): make signoff SIGNOFF_FLAGS=--release from a clean checkout, every step passed, SIGNOFF PASS on cid_slice, cid_top and cid_top_eco with run 26's figures; make handoff passes every check; make fullchip-checks adds the antenna check of the whole GDS with a diode counted only from the metal that joins it (0 markers; 232 with the top's diodes taken out)
@@ -309,6 +342,7 @@ fixes.
      - 0 new
      - 0 (router, sign-off decks and the full-chip antenna check)
      - 1,035,901 (top cells), 379,427 (slice)
+     - -
    * - 29
      - top (ECO), both frozen
      - tests for the mutant survivors of three draws (each draw 29 of 30 after, seed 2 25 of 30 before) and a sweep of captures across a core reset, which found the specification's rule for a capture pending at a core reset wrong (now given by the ring edge that samples the acknowledge); release build of 1.2 from a clean checkout of 902ce87: make signoff SIGNOFF_FLAGS=--release, make handoff and make fullchip-checks, every step passed, SIGNOFF PASS on cid_slice, cid_top and cid_top_eco with run 28's layout and figures
@@ -318,3 +352,54 @@ fixes.
      - 0 new
      - 0 (router, sign-off decks and the full-chip antenna check)
      - 1,035,901 (top cells), 379,427 (slice)
+     - 174.33 top with slices, 25.27 slice
+   * - 30
+     - both
+     - release 1.2 folded into the sources, clean checkout of 6111f8a, make signoff --release: slice SIGNOFF PASS, top failed only record (10 more excepted endpoints), then SIGNOFF PASS with --record; flat timing and boundary PASS; layer and via RC measured against sign-off, power by unit
+     - +0.222 top, +0.324 slice
+     - 0
+     - +0.076 top, +0.059 slice
+     - 0
+     - 0
+     - 1,033,624 (top cells), 379,427 (slice)
+     - 175.34 top with slices, 25.27 slice
+   * - 31
+     - both
+     - layout RC from sign-off's fits, peak search and slice dump clock gates (636e5f6): top power goal met, slice goal missed
+     - +0.327 top, +0.415 slice
+     - 0
+     - +0.026 top
+     - -
+     - -
+     - -
+     - 152.13 top, 24.27 slice
+   * - 32
+     - both
+     - + crossbar gates, lane shadows fed in the closing cycle (278f24b): top failed in shift mode (scan_clk's unbuffered net to the core mux, 1.8 ns)
+     - -1.374 top (shift), slice passed
+     - -
+     - shift misses at the top
+     - -
+     - -
+     - -
+     - 24.21 slice
+   * - 33
+     - both
+     - + inverter clock trees, scan_clk repeaters (ef9072c): slice goals (power, die area) missed, top utilization 53.1% and a shift-mode setup miss of rst_n
+     - -0.171 top (shift), +0.550 slice
+     - -
+     - +0.052 slice
+     - 0
+     - 0
+     - 394,160 (slice)
+     - 144.09 top with slices, 23.13 slice
+   * - 34
+     - both
+     - outlines from run 33's growth, default tree at the top, inverter root in the slice (ac8fa4b): first start stopped at CTS-0900 in the slice, restarted; not finished when recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

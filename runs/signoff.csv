@@ -20,35 +20,17 @@ cid_top,bench_hypotheses_per_cycle,111
 cid_top,bench_switch_cycles,88
 cid_top,bench_update_latency_max,8
 cid_top,bench_update_latency_min,8
-cid_top,cell_area_um2,1.03406e+06
+cid_top,cell_area_um2,1.03362e+06
 cid_top,core_area_um2,8.05356e+06
 cid_top,die_area_um2,8.21437e+06
-cid_top,excepted_endpoints,17802
+cid_top,excepted_endpoints,17812
 cid_top,exceptions,16
-cid_top,hold_slack_ns,0.099177
+cid_top,hold_slack_ns,0.076269
 cid_top,max_delays_ns,7.41
 cid_top,period_ns,7.41
-cid_top,power_mw,174.129
-cid_top,setup_slack_ns,0.130898
-cid_top,synth_cells,36304
-cid_top,timed_endpoints,55444
+cid_top,power_mw,175.341
+cid_top,setup_slack_ns,0.222213
+cid_top,synth_cells,36402
+cid_top,timed_endpoints,55474
 cid_top,update_latency_spread,0
-cid_top,wire_length_um,4.79129e+06
-cid_top_eco,bench_hypotheses_per_cycle,111
-cid_top_eco,bench_switch_cycles,88
-cid_top_eco,bench_update_latency_max,8
-cid_top_eco,bench_update_latency_min,8
-cid_top_eco,cell_area_um2,1.0359e+06
-cid_top_eco,core_area_um2,8.05356e+06
-cid_top_eco,die_area_um2,8.21437e+06
-cid_top_eco,excepted_endpoints,17812
-cid_top_eco,exceptions,16
-cid_top_eco,hold_slack_ns,0.101755
-cid_top_eco,max_delays_ns,7.41
-cid_top_eco,period_ns,7.41
-cid_top_eco,power_mw,174.333
-cid_top_eco,setup_slack_ns,0.10643
-cid_top_eco,synth_cells,36402
-cid_top_eco,timed_endpoints,55474
-cid_top_eco,update_latency_spread,0
-cid_top_eco,wire_length_um,4.88256e+06
+cid_top,wire_length_um,4.72157e+06
