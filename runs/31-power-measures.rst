@@ -128,8 +128,28 @@ The first start of run 34 stopped in the slice's clock tree: ``CTS-0900
 Clock core_clk: the tree does not reach its root`` with the inverter tree in
 the new outline. Three trials on its placed database (an inverter root; a
 sg13g2_buf_16 in the list; sg13g2_inv_8 clusters) all built the tree; the
-slice takes the inverter root (ac8fa4b). Run 34 was restarted at 14:27 and
-had not finished when this record was written: it has no figures here.
+slice takes the inverter root (ac8fa4b), and run 34 was run again:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cid_slice (not signed off): 27 passed; failed: goals, record
+     fail power_mw: 24.031 (at most 22.7)          die area 692,890 um2 passes
+   SIGNOFF FAIL cid_top (not signed off): 29 passed; failed: levels, record
+     setup +0.820 ns, power 144.35 mW (goal 156.8 met), die area 8,413,300 um2
+   check-cid_slice: FAIL utilization 59.0% is outside 57% to 59%
+   check-cid_top: PASS
+   flat timing: PASS
+   largest excess of the views over flat: +4.8 ps (func slow hold u_slice1/dmp1_idx[4])
+   views optimistic on 1234 pin checks, tolerance 0.0 ps
+   BOUNDARY FAIL
+
+The run had no pending row for the slice's power goal (it was written after
+the run started), so ``goals`` fails there; ``record`` fails on every level
+because the figures of release 1.3 are not recorded yet. Still open from
+this run: the slice's power rose from 23.13 to 24.03 mW with the inverter
+root and the smaller outline (not yet broken down); the slice's final
+utilization sits on the upper edge (59.0%); and the slice's views are up to
+4.8 ps more optimistic than flat timing on hold at the slice's dump outputs.
 
 The layout tool's power on the workload
 =======================================

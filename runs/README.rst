@@ -395,11 +395,11 @@ fixes.
      - 144.09 top with slices, 23.13 slice
    * - 34
      - both
-     - outlines from run 33's growth, default tree at the top, inverter root in the slice (ac8fa4b): first start stopped at CTS-0900 in the slice, restarted; not finished when recorded
+     - outlines from run 33's growth, default tree at the top, inverter root in the slice (ac8fa4b): first start stopped at CTS-0900 in the slice; then slice goals (power) and slice utilization (59.0%) missed, top passes but levels and record, flat timing PASS, BOUNDARY FAIL (views 4.8 ps optimistic on hold)
+     - +0.820 top
      - -
      - -
      - -
      - -
-     - -
-     - -
-     - -
+     - 401,230 (slice), 1,081,100 (top cells)
+     - 144.35 top with slices, 24.03 slice
