@@ -3,11 +3,13 @@
 // Each link has a two-entry skid, drops beats until its own first beat of a
 // carrier, and takes no beat of a pass before that pass is set up: after a
 // pass's last beat, and after the carrier's first beat, it waits for the
-// set-up of a pass whose last beat is not in its skid. A beat is released
-// into all four release registers in one cycle only when every link holds
-// one, the pass's CODE_SETUP hold has run out and, for a window-ending beat,
-// WINDOW_SPACING cycles have passed since the previous window-ending beat.
-// Flags are taken from link 0.
+// set-up of a pass whose last beat is not in its skid. The release of link
+// 0's last beat of a despread pass ends the carrier on every link, and each
+// link then drops what it holds or takes up to its own next first beat. A
+// beat is released into all four release registers in one cycle only when
+// every link holds one, the pass's CODE_SETUP hold has run out and, for a
+// window-ending beat, WINDOW_SPACING cycles have passed since the previous
+// window-ending beat. Flags are taken from link 0.
 module cid_ingress (
   input  logic             clk,
   input  logic             rst_n,
@@ -199,16 +201,27 @@ module cid_ingress (
     logic        release_last;
     logic [39:0] release_sample;
 
+    logic        drop_tail;
+    logic        drop_incoming;
+    logic        first_remains;
+
     assign smp_ready[link] = links_on & ~held & (count != 2'd2);
     assign accept = smp_valid[link] & smp_ready[link];
-    assign keep = accept & (~discarding | smp_first[link]);
+    assign keep = accept & (~discarding | smp_first[link]) & ~drop_incoming;
     assign incoming = {smp_first[link], smp_last[link], smp_i[link], smp_q[link], smp_hi[link], smp_hq[link]};
 
     assign head_present[link] = count != 2'd0;
     assign head_first[link] = head[41];
     assign head_last[link] = head[40];
     assign link_mismatch[link] = (head_first[link] != head_first[0]) | (head_last[link] != head_last[0]);
-    assign link_frame_err[link] = accept & discarding & ~smp_first[link] & ~quiet;
+    assign link_frame_err[link] = (accept & discarding & ~smp_first[link] & ~quiet) | drop_tail | drop_incoming;
+
+    // The despread pass ends at link 0's last beat. A beat that a link holds
+    // behind it or takes with it belongs to no carrier unless it is a first
+    // beat, so it is dropped, as the discard state would drop it.
+    assign drop_tail = carrier_done & (count == 2'd2) & ~tail[41];
+    assign drop_incoming = carrier_done & accept & ~smp_first[link];
+    assign first_remains = ((count == 2'd2) & tail[41]) | (accept & smp_first[link]);
 
     // A pass's set-up reopens a link only when the skid holds none of that
     // pass's own last beat, which a pass of one or two beats can leave there
@@ -220,7 +233,7 @@ module cid_ingress (
     assign link_held[link] = held;
     assign link_despread_wait[link] = despread_wait;
 
-    assign head_load = (keep & ((count == 2'd0) | ((count == 2'd1) & pop))) | (pop & (count == 2'd2));
+    assign head_load = (keep & ((count == 2'd0) | ((count == 2'd1) & pop))) | (pop & (count == 2'd2) & ~drop_tail);
     assign tail_load = keep & (count == 2'd1) & ~pop;
 
     // receiver state
@@ -232,14 +245,14 @@ module cid_ingress (
         discarding <= 1'b1;
         quiet <= 1'b1;
       end else begin
-        count <= count + {1'b0, keep} - {1'b0, pop};
+        count <= count + {1'b0, keep} - {1'b0, pop} - {1'b0, drop_tail};
         held <= (held & ~release_hold) | (keep & (smp_last[link] | (smp_first[link] & ~pass_open)));
         despread_wait <= (despread_wait & ~keep) | (reopen & despread_pass);
 
         // After a despread pass every link drops beats until the next
         // carrier's first beat. A beat dropped there is a framing error,
         // unlike one dropped after a core reset.
-        if (carrier_done && count == 2'd1 && !keep) begin
+        if (carrier_done && !first_remains) begin
           discarding <= 1'b1;
           quiet <= 1'b0;
         end else if (keep) begin
