@@ -19,8 +19,10 @@ KEEPOUT_HEIGHT = 0.20
 # buffers, antenna cells), measured on the layout of run 33, the first with the layout timed on sign-off's
 # wires and with release 1.3's clock gates: slice 354,878 to 394,160 um2, the top's own logic 833,474 to
 # 1,095,927 um2 (run 10 had 1.1224 and 1.2350, which put run 33's top at 53.1%). The outline is sized for
-# the final area, so that the routed design lands on the utilization targets.
-SLICE_GROWTH = 1.1107
+# the final area, so that the routed design lands on the utilization targets. In run 34 the slice grew by
+# 1.1306 (401,230 um2) and landed at 59.0%. An outline for that growth would pass the slice's die-area
+# ceiling of 696,000 um2, so the slice takes the widest outline under it (1164.96 x 597.24 um).
+SLICE_GROWTH = 1.1150
 TOP_GROWTH = 1.3149
 
 # Grid of the kit (um)

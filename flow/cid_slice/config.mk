@@ -66,9 +66,10 @@ export SKIP_REPORT_METRICS = 1
 # The top's synchronizers release both resets, so the views keep the removal checks that the slice's own SDC drops.
 export CID_VIEW_REMOVAL_PORTS = rst_n ring_rst_n
 export CID_VIEW_FINISH = python3 $(CID_ROOT)/flow/view_guard.py
-# Against flat timing the finished views were at most 1.4 ps optimistic on any pin check (run 22); the rest of
-# the guard band covers the top's layout moving between builds.
-export CID_VIEW_GUARD_NS = 0.003
+# Against flat timing the finished views were at most 1.4 ps optimistic on any pin check in run 22, and 7.8 ps
+# with the inverter tree in run 34 (hold at the dump outputs, slow corner). The rest of the guard band covers
+# the top's layout moving between builds.
+export CID_VIEW_GUARD_NS = 0.010
 # The tables step from 0.33 to 0.64 ns, so the views hold the slew at every input within the last fine step.
 export CID_VIEW_INPUT_SLEW_NS = 0.33
 # The top bounds its bypassed resets in shift mode, and in functional mode its scan inputs where they cross
