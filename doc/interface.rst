@@ -16,7 +16,7 @@ The ring ports use ``ring_clk``.
 Sample links
 ------------
 
-Four identical links, ``N`` = 0 to 3, on the west edge.
+Four identical links, ``N`` = 0 to 3, on the west edge. Link N feeds slice N.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +67,12 @@ beat ``smpN_ready`` stays low until 10 edges after the sequencer raises
 pass's first beat 11 edges after ``ctl_start``. If the link's skid still holds
 a beat flagged last at that edge, it stays closed until the next pass. A link
 that takes a first beat while no pass is open stops the same way until pass
-0's set-up. After the despread pass's last beat is released, every link is
-ready again and discards beats until its own next first beat. A link whose
-last flag disagrees with link 0's is ready again as soon as that beat is
-released. Each link takes a pass's last beat in its own cycle, and the status
+0's set-up. A carrier ends when link 0's last beat of the despread pass is
+released. Every link is ready again from the cycle after that release, and
+discards beats until its own next first beat, which it keeps: a beat that it
+still holds behind the released one, one that it takes in the cycle of the
+release, and every later one. A link whose last flag disagrees with link
+0's is ready again as soon as that beat is released. Each link takes a pass's last beat in its own cycle, and the status
 field ``switch_cycles`` counts from the last of the four.
 
 Result
@@ -104,7 +106,9 @@ Result
 One result is given per carrier, in carrier order. ``res_data`` and
 ``res_fail`` are stable while ``res_valid`` is high and ``res_ready`` low.
 The result buffer holds two results. A result that finds it full is dropped
-and sets the sticky flag ``res_overflow``.
+and sets the sticky flag ``res_overflow``. A take from a full buffer
+makes room for a result that arrives in the same edge. A result arrives in
+the buffer one edge before it can first be taken.
 
 Configuration ring
 ------------------
@@ -223,10 +227,11 @@ configuration that the core is running on.
      - as above
    * - 31:22
      - ``winner_h``
-     - winning hypothesis of the last carrier
+     - winning hypothesis of the last carrier whose despread pass has ended;
+       0 after a core reset
    * - 32
      - ``winner_ctx``
-     - its context
+     - its context; 0 after a core reset
    * - 40:33
      - ``switch_cycles``
      - last context switch, saturating at 255: the edges from the one in
@@ -238,10 +243,11 @@ configuration that the core is running on.
        any value up to 255
    * - 54:41
      - ``carrier_count``
-     - carriers completed since the core reset, wrapping
+     - carriers whose despread pass has ended since the core reset, wrapping
    * - 55
      - ``last_fail``
-     - ``res_fail`` of the last result
+     - ``res_fail`` of the last result decoded, kept or dropped; 0 after a
+       core reset
    * - 56
      - ``link_err``
      - sticky: a link's first or last flag disagreed with link 0's
@@ -290,7 +296,7 @@ Slice node (28 bits)
    * - 25:16
      - ``code_seed``
      - 1023
-     - G2 start value
+     - G2 start value: bit i of ``code_seed`` is ``r2[i+1]``
    * - 27:26
      - ``slice_id``
      - (capture only)
@@ -367,12 +373,17 @@ datapaths, crossbar, banks' pipelines, peak, decoders and the result buffer
 from the cycle ``rst_n`` is sampled low. After the synchronized release the
 banks clear both contexts, 256 cycles, and the links stay not ready. Then
 every link accepts and discards beats until its own next first beat, which it
-keeps. The channelizer must restart all four links at the same carrier's
+keeps. Beats discarded before the first carrier after a core reset do not set
+``frame_err``. The channelizer must restart all four links at the same carrier's
 first beat after a core reset. The core raises a reload request, which the
 ring answers like an update without touching the shadows, so the next carrier
 runs on the ring's shadows. The reload keeps ``upd_busy`` high for a few
 ``ring_clk`` cycles after the clear, and a ``ring_upd`` in that time is lost
-and sets ``upd_lost``.
+and sets ``upd_lost``. A ``ring_upd`` while ``rst_n`` is low is either taken,
+and applied by the reload after the clear, or lost with ``upd_lost`` set. After
+a core reset during an update's settle time, the reload after the clear
+applies the shadows once, and that apply also answers the update.
+
 A core reset does not change the ring. A beat offered in the first cycle after
 the clear is accepted if the skid has room, and is discarded unless it is a
 first beat. A core reset clears ``switch_cycles``, in the middle of a context
@@ -411,7 +422,8 @@ Ring reset alone
 ----------------
 
 ``ring_rst_n`` low returns every node's shift register and shadow to the reset
-values, clears the request and ``upd_lost``, and aborts a capture. It acts as
+values, and 0 in every other bit of the shift registers (top node 127:22,
+slice node 27:26), clears the request and ``upd_lost``, and aborts a capture. It acts as
 it falls, with no ``ring_clk`` edge, so ``ring_so`` is 0 while ``ring_rst_n``
 is low. The core
 keeps running on the configuration it last took and keeps counting a context
@@ -469,7 +481,12 @@ Collisions and order
      - exclusive by construction: a clear follows only a drain read, and the
        reset clear runs before any link is ready
    * - The first or last flags of the links disagree
-     - taken as link 0 says; ``link_err`` is set
+     - taken as link 0 says, and ``link_err`` is set, except a first flag
+       where a carrier must start. There each link starts at its own next
+       first beat, so a first flag that some links lack leaves the links a
+       carrier apart, with undefined results, until a core reset.
+       ``frame_err`` is then set, except on the first carrier after a core
+       reset
    * - A first flag in mid-carrier
      - ignored; ``frame_err`` is set
    * - A beat without a first flag where a carrier must start

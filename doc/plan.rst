@@ -448,9 +448,9 @@ The sequencer runs one carrier at a time:
    result, it sends ``ctl_start`` for the despread pass. The decoders need
    about 520 cycles after a frame's last soft value, so the wait only
    occurs with snapshots too short to hold a frame.
-#. After the despread pass's last beat it returns to step 1, and every link
-   discards beats until its own next first beat. The decoders finish the
-   carrier in the background.
+#. After link 0's last beat of the despread pass it returns to step 1, and
+   every link discards beats until its own next first beat. The decoders
+   finish the carrier in the background.
 
 A link takes no beat of a pass before that pass's set-up. After it takes a
 pass's last beat it stops, and ``CODE_SETUP`` - 2 edges after the sequencer
@@ -460,9 +460,12 @@ the sequencer starts the carrier only when all four links hold it: a link
 takes a first beat while no pass is open, stops after it, and opens at pass
 0's set-up. Only a pass of one beat can still be in the skid from before the
 carrier started, since a link stops after the first beat, and that link stays
-closed until the beat has left and pass 1 is set up. After the despread
-pass's last beat is released every link opens and discards beats until its
-own next first beat. A first flag closes a link only while no pass is open,
+closed until the beat has left and pass 1 is set up. The release of link 0's
+last beat of the despread pass ends the carrier on every link. In that edge
+each link drops the beat that it holds behind the released one, or takes
+along with it, unless that beat is a first beat. Every link then opens and
+discards beats until its own next first beat, and each beat dropped or
+discarded this way sets ``frame_err``. A first flag closes a link only while no pass is open,
 and a link whose last flag disagrees with link 0's opens again as soon as
 that beat is released, so that no flag error can stop the links.
 
