@@ -33,6 +33,7 @@ class Carrier:
     soft_shift: int = None
     gap: tuple = None
     interferer: sig.CarrierSignal = None
+    behind: int = 0
 
 
 @dataclass
@@ -235,6 +236,13 @@ def noise(seed, *, code_seed, steps, phase_count, length, window_offset, gap, si
 
 def interfered(entry, interferer):
     entry.interferer = interferer
+    return entry
+
+
+def behind(entry, beats):
+    """A carrier that follows a faulted end of a despread pass, whose winner must move by beats
+    phases when its slice runs that many beats behind the others."""
+    entry.behind = beats
     return entry
 
 
@@ -524,7 +532,42 @@ def build_cases():
                      phase_count=16, winner_slice=1, tau=9, shift=11, step=32, size=22790,
                      spread=20))
 
-    return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config]
+    # the ends of despread passes that the sample links disagree on, drawn last
+    strong = dict(amplitude=80.0, sigma=10.0, host=150.0, check="release")
+    link_release = Case("link_release", "Short carriers for the release of the links at the end "
+                        "of a despread pass, which the flags run reads after its own case and sends "
+                        "in two groups. Each has one strong carrier and one acquisition pass. The "
+                        "first group of four has passes of 48, 64, 37 and 80 beats (sym_windows 1, "
+                        "2, 1 and 2) with the carrier in slice 1, the third and fourth at phases 17 "
+                        "and 9 (h = 273 and 265). The second group of five has passes of 40, 52, 20, "
+                        "60 and 33 beats, the carrier in slice 1, 2 and then three times 3, the last "
+                        "three at phases 19, 5 and 1 (h = 787, 773 and 769). Each carrier after the "
+                        "faulted one is checked to move its winner down by as many phases as its "
+                        "slice runs beats behind the others, which is two in the first group and "
+                        "one in the second. They decode to ID 0.", [
+        carrier(ident(), 901, code_seed=0x0D5, tau=13, first_bin=-3000, winner_slice=1,
+                phase_count=24, theta=30.0, length=48, **strong),
+        carrier(ident(), 902, code_seed=0x2A7, tau=26, first_bin=1200, winner_slice=1,
+                phase_count=32, theta=110.0, length=64, sym_windows=2, window_offset=7, **strong),
+        behind(carrier(ident(), 903, code_seed=0x163, tau=17, first_bin=-5000, winner_slice=1,
+                       phase_count=20, theta=200.0, length=37, window_offset=3, **strong), 2),
+        behind(carrier(ident(), 904, code_seed=0x38E, tau=9, first_bin=2500, winner_slice=1,
+                       phase_count=16, theta=290.0, length=80, sym_windows=2, window_offset=30,
+                       **strong), 2),
+        carrier(ident(), 911, code_seed=0x119, tau=11, first_bin=-6000, winner_slice=1,
+                phase_count=16, theta=60.0, length=40, **strong),
+        carrier(ident(), 912, code_seed=0x24C, tau=23, first_bin=-2000, winner_slice=2,
+                phase_count=32, theta=150.0, length=52, window_offset=5, **strong),
+        behind(carrier(ident(), 913, code_seed=0x2C4, tau=19, first_bin=-8000, winner_slice=3,
+                       phase_count=24, theta=240.0, length=20, window_offset=12, **strong), 1),
+        behind(carrier(ident(), 914, code_seed=0x0A9, tau=5, first_bin=-4500, winner_slice=3,
+                       phase_count=8, theta=330.0, length=60, **strong), 1),
+        behind(carrier(ident(), 915, code_seed=0x1E2, tau=1, first_bin=-7000, winner_slice=3,
+                       phase_count=32, theta=15.0, length=33, window_offset=31, **strong), 1),
+    ])
+
+    return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config,
+            link_release]
 
 
 def choose_soft_shift(config, transmission, lanes):
@@ -952,6 +995,8 @@ def check(entry, config, transmission, result):
         median = float(np.median(np.abs(result.soft)))
         if not 4 <= median <= 6:
             problems.append(f"median |soft| {median}")
+    if entry.check == "release":
+        problems += release_problems(entry, config, transmission, result)
     if entry.check == "decode" and (result.fail or result.ident != signal.ident):
         problems.append("ID not recovered")
     if entry.check == "fail" and not result.fail:
@@ -1079,6 +1124,31 @@ def balanced_problems(entry, config, transmission, result):
         for change in (0, 1, "inverted"):
             if changed_dump_decodes(config, transmission, result, bit, change):
                 problems.append(f"the frame still decodes with bit {bit} of the I dumps {change}")
+    return problems
+
+
+def release_problems(entry, config, transmission, result):
+    """A strong winner and, where the carrier has behind set, the winner that its slice gives when
+    it runs that many beats behind the other three: behind phases lower."""
+    problems = []
+    if result.winner_mag < 3 * result.runner_mag:
+        problems.append(f"margin {result.winner_mag}/{result.runner_mag} under 3")
+    if not entry.behind:
+        return problems
+    snapshot = transmission.snapshot
+    late = cid.Snapshot(*(np.roll(values, entry.behind)
+                          for values in (snapshot.x_i, snapshot.x_q, snapshot.e_i, snapshot.e_q)))
+    acquisition = cid.acquire(config, late)
+    bank_i = list(result.acquisition.bank_i)
+    bank_q = list(result.acquisition.bank_q)
+    first = 256 * entry.winner_slice
+    for h in range(first, first + config.phase_count):
+        bank_i[h] = acquisition.bank_i[h]
+        bank_q[h] = acquisition.bank_q[h]
+    moved = cid.peak_search(bank_i, bank_q, config.phase_count)
+    if moved != result.winner_h - entry.behind:
+        problems.append(f"with slice {entry.winner_slice} {entry.behind} beats behind the winner is "
+                        f"{moved}, not {result.winner_h - entry.behind}")
     return problems
 
 

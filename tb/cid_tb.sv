@@ -61,6 +61,15 @@ module cid_tb;
   // cycles from the staging edge of an update to the decision to apply it
   localparam int CONFIG_SETTLE = 16;
 
+  // The flags run ends on the link_release case: two groups of carriers, each with a carrier
+  // whose despread pass the links end apart, and a core reset ahead of each group
+  localparam int RELEASE_CARRIERS = 9;
+  localparam int RELEASE_SECOND = 4;
+  localparam int RELEASE_STRAY = 2;
+
+  // cycles from a sticky flag's event to a capture that must see it (sticky_expect)
+  localparam int STICKY_SETTLE = 100;
+
   // Capture sweep across a core reset. Trial n asserts the reset just after core edge n from the
   // ring edge that takes ring_cap. Twelve edges reach past the acknowledge in the third, the next
   // ring edge about 5.4 edges on and the ring edge after it.
@@ -197,8 +206,10 @@ module cid_tb;
 
   // test data from the reference model
   logic [31:0] cfg_mem [CFG_WORDS];
+  logic [31:0] cfg_file [CFG_WORDS];
   logic [39:0] smp_mem [BEAT_MAX];
   int          file_carriers = 0;
+  int          file_beats = 0;
 
   // carriers in the order the run sends them
   int          n_sched = 0;
@@ -220,6 +231,7 @@ module cid_tb;
   bit          s_idle_hold    [SCHED_MAX];
   bit          s_idle_start   [SCHED_MAX];
   bit          s_framing_odd  [SCHED_MAX];
+  string       s_note         [SCHED_MAX];
 
   // flag changes on single beats
   int n_ovr = 0;
@@ -328,6 +340,9 @@ module cid_tb;
   // ring reset sweep
   int sweep_first = -1;
 
+  // first carrier of the link_release case in the flags run
+  int release_first = -1;
+
   // bookkeeping
   int errors = 0;
   int checks = 0;
@@ -382,17 +397,38 @@ module cid_tb;
     return (phase_count + LANES - 1) / LANES + 1;
   endfunction
 
-  task automatic load_case(string name);
+  // Appends a case to the case memories and returns the index of its first carrier. Its beats
+  // go after the lines already in use, and its carriers' first lines move with them.
+  function automatic int load_case(string name);
     string cfg_path = {case_dir, "/", name, ".cfg.hex"};
     string smp_path = {case_dir, "/", name, ".smp.hex"};
-    cfg_mem[0] = '0;
-    $readmemh(cfg_path, cfg_mem);
-    $readmemh(smp_path, smp_mem);
-    if ($isunknown(cfg_mem[0]) || cfg_mem[0] < 1 || cfg_mem[0] > 64)
-      fatal($sformatf("cannot read %s (carrier count %h)", cfg_path, cfg_mem[0]));
-    file_carriers = int'(cfg_mem[0]);
-    $display("case %s: %0d carriers", name, file_carriers);
-  endtask
+    int first = file_carriers;
+    int offset = file_beats;
+    int count;
+    int base;
+    cfg_file[0] = '0;
+    $readmemh(cfg_path, cfg_file);
+    if ($isunknown(cfg_file[0]) || cfg_file[0] < 1 || cfg_file[0] > 64)
+      fatal($sformatf("cannot read %s (carrier count %h)", cfg_path, cfg_file[0]));
+    count = int'(cfg_file[0]);
+    if (first + count > 64)
+      fatal($sformatf("case %s: more than 64 carriers in the run's cases", name));
+    $readmemh(smp_path, smp_mem, offset);
+
+    for (int c = 0; c < count; c++)
+      for (int w = 0; w < 16; w++) cfg_mem[1 + 16 * (first + c) + w] = cfg_file[1 + 16 * c + w];
+    for (int c = first; c < first + count; c++) begin
+      base = word(c, 15) + offset;
+      cfg_mem[1 + 16 * c + 15] = base;
+      if (base + word(c, 0) > file_beats) file_beats = base + word(c, 0);
+    end
+    file_carriers = first + count;
+
+    if (first == 0) $display("case %s: %0d carriers", name, count);
+    else $display("case %s: %0d carriers, appended as case carriers %0d to %0d", name, count, first,
+                  file_carriers - 1);
+    return first;
+  endfunction
 
   function automatic void clear_entry(int k);
     s_file[k] = -1;
@@ -412,6 +448,7 @@ module cid_tb;
     s_idle_hold[k] = 1'b0;
     s_idle_start[k] = 1'b0;
     s_framing_odd[k] = 1'b0;
+    s_note[k] = "";
     switch_read_done[k] = 1'b0;
     switch_seen[k] = 1'b0;
     s_started[k] = 1'b0;
@@ -696,6 +733,11 @@ module cid_tb;
     return have && !link_hold[l];
   endfunction
 
+  // what a run says of carrier k in its messages, if anything
+  function automatic string note_of(int k);
+    return s_note[k] == "" ? "" : {" [", s_note[k], "]"};
+  endfunction
+
   // result port
 
   function automatic void result_accept(logic [63:0] data, logic fail_bit);
@@ -718,10 +760,11 @@ module cid_tb;
     check(sent, $sformatf("result of carrier %0d comes after its despread pass was sent", k));
     if (s_check_result[k])
       check(data === s_id[k] && fail_bit === s_fail[k],
-            $sformatf("carrier %0d result id %h fail %b (expected id %h fail %b)", k, data,
-                      fail_bit, s_id[k], s_fail[k]));
+            $sformatf("carrier %0d result id %h fail %b (expected id %h fail %b)%s", k, data,
+                      fail_bit, s_id[k], s_fail[k], note_of(k)));
     else
-      $display("[%0d] carrier %0d result id %h fail %b (not compared)", cycle, k, data, fail_bit);
+      $display("[%0d] carrier %0d result id %h fail %b (not compared)%s", cycle, k, data, fail_bit,
+               note_of(k));
     if (s_check_winner[k]) winner_q.push_back(k);
   endfunction
 
@@ -1230,8 +1273,8 @@ module cid_tb;
       count = 0;
       for (int j = 0; j <= k; j++) if (s_epoch[j] == s_epoch[k] && !s_lost[j]) count++;
       check(top[31:22] == 10'(s_winner[k]) && top[32] == s_ctx[k][0],
-            $sformatf("carrier %0d winner_h %0d ctx %0d (expected %0d ctx %0d)", k, top[31:22],
-                      top[32], s_winner[k], s_ctx[k]));
+            $sformatf("carrier %0d winner_h %0d ctx %0d (expected %0d ctx %0d)%s", k, top[31:22],
+                      top[32], s_winner[k], s_ctx[k], note_of(k)));
       check(top[54:41] == 14'(count) && top[55] == res_fail_got[k],
             $sformatf("carrier %0d carrier_count %0d last_fail %b (expected %0d and %b)", k,
                       top[54:41], top[55], count, res_fail_got[k]));
@@ -1464,15 +1507,53 @@ module cid_tb;
     s_start_hold[3] = 1'b0;
   endtask
 
-  task automatic run_flags();
-    logic [239:0] v;
-    while (!(winner_done[1] && cfg_done[2])) @(posedge core_clock);
+  // A core reset ahead of held carrier k, once the winner of the carrier before it is read and
+  // k's update is written
+  task automatic flags_reset(int k, string why);
+    while (!(winner_done[k - 1] && cfg_done[k])) @(posedge core_clock);
     ring_acquire();
-    core_reset_assert("between carriers 1 and 2, to clear the sticky flags");
-    s_start_hold[2] = 1'b0;
+    core_reset_assert(why);
+    s_start_hold[k] = 1'b0;
     core_reset_release(4);
     clear_read("after the clear that follows the core reset");
     check(st_top(last_status)[57] == 1'b0, "frame_err cleared by the core reset");
+  endtask
+
+  // The sticky flags after the carrier whose despread pass the links end apart, read once the
+  // next carrier has started
+  task automatic release_flags_read(int k, string tag);
+    logic [239:0] v;
+    while (!s_started[k + 1]) @(posedge core_clock);
+    repeat (STICKY_SETTLE) @(posedge core_clock);
+    status_read(tag, v);
+    check(st_top(v)[56] == 1'b1 && st_top(v)[57] == 1'b1,
+          $sformatf("%s: link_err %b and frame_err %b, both set expected", tag, st_top(v)[56],
+                    st_top(v)[57]));
+  endtask
+
+  task automatic run_flags();
+    int second = release_first + RELEASE_SECOND;
+    int t_upd;
+
+    flags_reset(2, "between carriers 1 and 2, to clear the sticky flags");
+
+    // The first link_release carrier's update goes to the idle core after the last winner read.
+    // Written while the carriers ahead run, it would delay their winner reads and so their beats.
+    while (!winner_done[release_first - 1]) @(posedge core_clock);
+    ring_acquire();
+    ring_write(s_cfg[release_first], $sformatf("configuration of carrier %0d", release_first), t_upd);
+    note_update(s_cfg[release_first], t_upd);
+    ring_release();
+    repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
+    cfg_done[release_first] = 1'b1;
+
+    // two link_release groups, each after a core reset
+    flags_reset(release_first, "ahead of the link_release carriers, to clear the sticky flags");
+    release_flags_read(release_first + 1,
+                       $sformatf("first link_release group, after carrier %0d", release_first + 1));
+    flags_reset(second, "between the two link_release groups, to clear the sticky flags");
+    release_flags_read(second + 1,
+                       $sformatf("second link_release group, after carrier %0d", second + 1));
   endtask
 
   task automatic run_core_reset();
@@ -2150,6 +2231,7 @@ module cid_tb;
         // defined, and the field is left unchecked for this carrier
         s_framing_odd[2] = 1'b1;
         add_override(3, 'b1111, 0, s_len[3] / 2, 1, -1, EV_FRAME);
+        add_release(load_case("link_release"));
       end
       "core_reset": begin
         if (file_carriers < FLOOD_CASE + 1) fatal("the case has no flood carrier");
@@ -2214,6 +2296,48 @@ module cid_tb;
         for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
       end
     endcase
+  endfunction
+
+  // The link_release case from case carrier c on, held for a core reset ahead of each of its two
+  // groups. Each group has a carrier whose despread pass the links end apart, so that a link holds
+  // beats behind the pass's last beat when it is released. Every link must discard them, and
+  // every carrier after that one must still find its own winner.
+  function automatic void add_release(int c);
+    int k;
+    int second;
+    if (file_carriers - c < RELEASE_CARRIERS) fatal("the link_release case has too few carriers");
+    release_first = n_sched;
+    second = release_first + RELEASE_SECOND;
+    for (int i = 0; i < RELEASE_CARRIERS; i++) void'(add_carrier(c + i));
+    s_custom_cfg[release_first] = 1'b1;
+    s_start_hold[release_first] = 1'b1;
+    s_start_hold[second] = 1'b1;
+
+    // First group: link 1 lacks the last flag on its carrier 1's last despread beat, and every
+    // link offers two beats with neither flag right after that beat. Link 0's flags end the pass
+    // all the same, so that carrier runs whole and its result is the model's.
+    k = release_first + 1;
+    add_override(k, 'b0010, s_passes[k] - 1, s_len[k] - 1, -1, 0, EV_LINK);
+    s_junk[k + 1] = '{RELEASE_STRAY, RELEASE_STRAY, RELEASE_STRAY, RELEASE_STRAY};
+    s_framing_odd[k] = 1'b1;
+    s_note[k] = "first group's carrier 1, link 1 without the last flag on its last despread beat";
+    for (int i = 2; i < RELEASE_SECOND; i++)
+      s_note[release_first + i] = $sformatf("first group's carrier %0d, after link 1's missing last flag and %0d stray beats",
+                                            i, RELEASE_STRAY);
+
+    // Second group: link 0 raises the last flag one beat early in its carrier 1's despread pass,
+    // and links 1 to 3 only on the pass's last beat. The pass ends at link 0's flag, so its last
+    // beat is discarded on every link (frame_err), and the result of a pass one beat short is
+    // not compared.
+    k = second + 1;
+    add_override(k, 'b0001, s_passes[k] - 1, s_len[k] - 2, -1, 1, EV_LINK);
+    add_override(k, 'b1111, s_passes[k] - 1, s_len[k] - 1, -1, -1, EV_FRAME);
+    s_framing_odd[k] = 1'b1;
+    s_check_result[k] = 1'b0;
+    s_note[k] = "second group's carrier 1, link 0's last flag one beat early";
+    for (int i = 2; i < RELEASE_CARRIERS - RELEASE_SECOND; i++)
+      s_note[second + i] = $sformatf("second group's carrier %0d, after link 0 ended a despread pass one beat early",
+                                     i);
   endfunction
 
   function automatic void plan_switch_reads();
@@ -2368,7 +2492,7 @@ module cid_tb;
       fatal($sformatf("unknown test %s", test_name));
     run_test_mode = test_name == "test_clock";
 
-    load_case(case_name);
+    void'(load_case(case_name));
     build_schedule();
     plan_switch_reads();
     cycle_limit = 200000;
