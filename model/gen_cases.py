@@ -240,8 +240,9 @@ def interfered(entry, interferer):
 
 
 def behind(entry, beats):
-    """A carrier that follows a faulted end of a despread pass, whose winner must move by beats
-    phases when its slice runs that many beats behind the others."""
+    """A carrier that follows a faulted end of a despread pass, whose winner must move down by beats
+    phases when its slice runs that many beats behind the others, or up when beats is negative and
+    the slice runs ahead."""
     entry.behind = beats
     return entry
 
@@ -534,17 +535,25 @@ def build_cases():
 
     # the ends of despread passes that the sample links disagree on, drawn last
     strong = dict(amplitude=80.0, sigma=10.0, host=150.0, check="release")
+    shared = dict(code_seed=0x31D, first_bin=-5500, phase_count=24, soft_shift=8, **strong)
     link_release = Case("link_release", "Short carriers for the release of the links at the end "
-                        "of a despread pass, which the flags run reads after its own case and sends "
-                        "in two groups. Each has one strong carrier and one acquisition pass. The "
-                        "first group of four has passes of 48, 64, 37 and 80 beats (sym_windows 1, "
-                        "2, 1 and 2) with the carrier in slice 1, the third and fourth at phases 17 "
-                        "and 9 (h = 273 and 265). The second group of five has passes of 40, 52, 20, "
-                        "60 and 33 beats, the carrier in slice 1, 2 and then three times 3, the last "
-                        "three at phases 19, 5 and 1 (h = 787, 773 and 769). Each carrier after the "
-                        "faulted one is checked to move its winner down by as many phases as its "
-                        "slice runs beats behind the others, which is two in the first group and "
-                        "one in the second. They decode to ID 0.", [
+                        "of a despread pass, which the flags run reads after its own case and "
+                        "sends in three groups. Each has one strong carrier and one acquisition "
+                        "pass. The first group of four has passes of 48, 64, 37 and 80 beats "
+                        "(sym_windows 1, 2, 1 and 2) with the carrier in slice 1, the third and "
+                        "fourth at phases 17 and 9 (h = 273 and 265). The second group of five "
+                        "has passes of 40, 52, 20, 60 and 33 beats, the carrier in slice 1, 2 and "
+                        "then three times 3, the last three at phases 19, 5 and 1 (h = 787, 773 "
+                        "and 769). The third group of five has passes of 56, 40, 64, 44 and 52 "
+                        "beats, the carrier in slice 2, 1, 3, 2 and 1. Its last four share one "
+                        "configuration (phase_count 24, window_offset 0, soft_shift 8), so no "
+                        "update is written between them. The second's passes end on a window of 8 "
+                        "beats, whose last beat waits for the window spacing. The third and "
+                        "fourth sit at phases 6 and 15 (h = 774 and 527). Each carrier after a "
+                        "faulted one is checked to move its winner by as many phases as its slice "
+                        "runs beats behind the others, down by two in the first group and by one "
+                        "in the second, and up by one in the third, where the slice runs a beat "
+                        "ahead. They decode to ID 0.", [
         carrier(ident(), 901, code_seed=0x0D5, tau=13, first_bin=-3000, winner_slice=1,
                 phase_count=24, theta=30.0, length=48, **strong),
         carrier(ident(), 902, code_seed=0x2A7, tau=26, first_bin=1200, winner_slice=1,
@@ -564,6 +573,12 @@ def build_cases():
                        phase_count=8, theta=330.0, length=60, **strong), 1),
         behind(carrier(ident(), 915, code_seed=0x1E2, tau=1, first_bin=-7000, winner_slice=3,
                        phase_count=32, theta=15.0, length=33, window_offset=31, **strong), 1),
+        carrier(ident(), 921, code_seed=0x15B, tau=14, first_bin=-1500, winner_slice=2,
+                phase_count=16, theta=45.0, length=56, window_offset=9, **strong),
+        carrier(ident(), 922, tau=10, winner_slice=1, theta=100.0, length=40, **shared),
+        behind(carrier(ident(), 923, tau=6, winner_slice=3, theta=190.0, length=64, **shared), -1),
+        behind(carrier(ident(), 924, tau=15, winner_slice=2, theta=280.0, length=44, **shared), -1),
+        carrier(ident(), 925, tau=20, winner_slice=1, theta=350.0, length=52, **shared),
     ])
 
     return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config,
@@ -1129,7 +1144,7 @@ def balanced_problems(entry, config, transmission, result):
 
 def release_problems(entry, config, transmission, result):
     """A strong winner and, where the carrier has behind set, the winner that its slice gives when
-    it runs that many beats behind the other three: behind phases lower."""
+    it runs that many beats behind the other three (ahead when negative): behind phases lower."""
     problems = []
     if result.winner_mag < 3 * result.runner_mag:
         problems.append(f"margin {result.winner_mag}/{result.runner_mag} under 3")
@@ -1147,8 +1162,9 @@ def release_problems(entry, config, transmission, result):
         bank_q[h] = acquisition.bank_q[h]
     moved = cid.peak_search(bank_i, bank_q, config.phase_count)
     if moved != result.winner_h - entry.behind:
-        problems.append(f"with slice {entry.winner_slice} {entry.behind} beats behind the winner is "
-                        f"{moved}, not {result.winner_h - entry.behind}")
+        side = "behind" if entry.behind > 0 else "ahead"
+        problems.append(f"with slice {entry.winner_slice} {abs(entry.behind)} beats {side} the "
+                        f"winner is {moved}, not {result.winner_h - entry.behind}")
     return problems
 
 

@@ -61,11 +61,18 @@ module cid_tb;
   // cycles from the staging edge of an update to the decision to apply it
   localparam int CONFIG_SETTLE = 16;
 
-  // The flags run ends on the link_release case: two groups of carriers, each with a carrier
+  // The flags run ends on the link_release case: three groups of carriers, each with a carrier
   // whose despread pass the links end apart, and a core reset ahead of each group
-  localparam int RELEASE_CARRIERS = 9;
+  localparam int RELEASE_CARRIERS = 14;
   localparam int RELEASE_SECOND = 4;
+  localparam int RELEASE_THIRD = 9;
   localparam int RELEASE_STRAY = 2;
+
+  // Link 2 offers the last despread beat of the third group's carrier 2 this many cycles late.
+  // That is more than WINDOW_SPACING, so the release waits for link 2 alone and comes in the
+  // cycle after link 2 takes the beat.
+  localparam int RELEASE_LATE_LINK = 2;
+  localparam int RELEASE_LATE = 40;
 
   // cycles from a sticky flag's event to a capture that must see it (sticky_expect)
   localparam int STICKY_SETTLE = 100;
@@ -231,6 +238,7 @@ module cid_tb;
   bit          s_idle_hold    [SCHED_MAX];
   bit          s_idle_start   [SCHED_MAX];
   bit          s_framing_odd  [SCHED_MAX];
+  bit          s_first_inside [SCHED_MAX];
   string       s_note         [SCHED_MAX];
 
   // flag changes on single beats
@@ -275,6 +283,9 @@ module cid_tb;
   int   resume_t    [SCHED_MAX][4];
   bit   switch_read_done [SCHED_MAX];
   bit   switch_seen [SCHED_MAX];
+
+  // edge that ends the release of link 0's last despread beat, seen as link 0 ready again
+  int   release_t   [SCHED_MAX];
 
   // edge in which each link took the beat that closes it ahead of pass p: the carrier's first
   // beat ahead of pass 0, the last beat of pass p - 1 ahead of the others
@@ -448,6 +459,7 @@ module cid_tb;
     s_idle_hold[k] = 1'b0;
     s_idle_start[k] = 1'b0;
     s_framing_odd[k] = 1'b0;
+    s_first_inside[k] = 1'b0;
     s_note[k] = "";
     switch_read_done[k] = 1'b0;
     switch_seen[k] = 1'b0;
@@ -463,6 +475,7 @@ module cid_tb;
     res_got[k] = 1'b0;
     res_fail_got[k] = 1'b0;
     res_t[k] = -1;
+    release_t[k] = -1;
     for (int l = 0; l < 4; l++) begin
       s_junk[k][l] = 0;
       first_t[k][l] = -1;
@@ -625,10 +638,11 @@ module cid_tb;
   endfunction
 
   // A link takes no beat of a pass before that pass's set-up, which follows the beat ahead on all
-  // four links.
+  // four links. A link that took the carrier's first beat while the despread pass ahead was still
+  // open is not stopped by it, and takes the second beat before pass 0's set-up as well.
   function automatic void check_opening(int k, int l, int p);
     int latest = -1;
-    if (s_framing_odd[k] || s_passes[k] > PASS_MAX) return;
+    if (s_framing_odd[k] || s_passes[k] > PASS_MAX || (p == 0 && s_first_inside[k])) return;
     for (int i = 0; i < 4; i++) begin
       if (close_t[k][i][p] < 0) begin
         void'(check_quiet(1'b0, $sformatf("link %0d took carrier %0d pass %0d before link %0d took the beat ahead",
@@ -731,6 +745,15 @@ module cid_tb;
         && !smp_valid[l])
       s_gap[k] = 1'b1;
     return have && !link_hold[l];
+  endfunction
+
+  // Link 0 takes no beat after its last despread beat until that beat is released, and is ready
+  // again from the edge that ends the release cycle. A beat that another link takes in that same
+  // edge was taken in the cycle of the release.
+  function automatic void note_release();
+    if (smp_ready[0] !== 1'b1) return;
+    for (int k = 0; k < n_sched; k++)
+      if (end_t[k][0] >= 0 && end_t[k][0] < cycle && release_t[k] < 0) release_t[k] = cycle;
   endfunction
 
   // what a run says of carrier k in its messages, if anything
@@ -862,6 +885,7 @@ module cid_tb;
     if (redirect_pending) apply_redirect();
 
     port_checks(reset_now, first_ready);
+    note_release();
     ready_seen = smp_ready;
     res_valid_seen = res_valid;
     res_data_seen = res_data;
@@ -1521,18 +1545,37 @@ module cid_tb;
 
   // The sticky flags after the carrier whose despread pass the links end apart, read once the
   // next carrier has started
-  task automatic release_flags_read(int k, string tag);
+  task automatic release_flags_read(int k, string tag, bit frame);
     logic [239:0] v;
     while (!s_started[k + 1]) @(posedge core_clock);
     repeat (STICKY_SETTLE) @(posedge core_clock);
     status_read(tag, v);
-    check(st_top(v)[56] == 1'b1 && st_top(v)[57] == 1'b1,
-          $sformatf("%s: link_err %b and frame_err %b, both set expected", tag, st_top(v)[56],
-                    st_top(v)[57]));
+    check(st_top(v)[56] == 1'b1 && st_top(v)[57] == frame,
+          $sformatf("%s: link_err %b and frame_err %b, expected 1 and %b", tag, st_top(v)[56],
+                    st_top(v)[57], frame));
+  endtask
+
+  // Where carrier k's next first beat lay when link 0's last despread beat was released. Links 1
+  // to 3 offer it right behind their own last beat, which lacks the last flag, so each must have
+  // taken it before the release, into its skid tail. The late link takes it in the release cycle.
+  task automatic release_order_check(int k, int late_link);
+    int next = k + 1;
+    while (!s_started[next]) @(posedge core_clock);
+    for (int l = 1; l < 4; l++) begin
+      if (l == late_link)
+        check(release_t[k] >= 0 && first_t[next][l] == release_t[k],
+              $sformatf("link %0d took carrier %0d's first beat in edge %0d, which ends the release of carrier %0d's last beat (%0d)",
+                        l, next, first_t[next][l], k, release_t[k]));
+      else
+        check(release_t[k] >= 0 && first_t[next][l] >= 0 && first_t[next][l] < release_t[k],
+              $sformatf("link %0d held carrier %0d's first beat behind carrier %0d's last beat at its release (taken in edge %0d, released in edge %0d)",
+                        l, next, k, first_t[next][l], release_t[k]));
+    end
   endtask
 
   task automatic run_flags();
     int second = release_first + RELEASE_SECOND;
+    int third = release_first + RELEASE_THIRD;
     int t_upd;
 
     flags_reset(2, "between carriers 1 and 2, to clear the sticky flags");
@@ -1547,13 +1590,19 @@ module cid_tb;
     repeat (RELOAD_RING_CYCLES) @(negedge ring_clock);
     cfg_done[release_first] = 1'b1;
 
-    // two link_release groups, each after a core reset
+    // three link_release groups, each after a core reset
     flags_reset(release_first, "ahead of the link_release carriers, to clear the sticky flags");
     release_flags_read(release_first + 1,
-                       $sformatf("first link_release group, after carrier %0d", release_first + 1));
-    flags_reset(second, "between the two link_release groups, to clear the sticky flags");
+                       $sformatf("first link_release group, after carrier %0d", release_first + 1),
+                       1'b1);
+    flags_reset(second, "between the first two link_release groups, to clear the sticky flags");
     release_flags_read(second + 1,
-                       $sformatf("second link_release group, after carrier %0d", second + 1));
+                       $sformatf("second link_release group, after carrier %0d", second + 1), 1'b1);
+    flags_reset(third, "between the last two link_release groups, to clear the sticky flags");
+    release_flags_read(third + 1,
+                       $sformatf("third link_release group, after carrier %0d", third + 1), 1'b0);
+    release_order_check(third + 1, -1);
+    release_order_check(third + 2, RELEASE_LATE_LINK);
   endtask
 
   task automatic run_core_reset();
@@ -2298,20 +2347,23 @@ module cid_tb;
     endcase
   endfunction
 
-  // The link_release case from case carrier c on, held for a core reset ahead of each of its two
+  // The link_release case from case carrier c on, held for a core reset ahead of each of its three
   // groups. Each group has a carrier whose despread pass the links end apart, so that a link holds
   // beats behind the pass's last beat when it is released. Every link must discard them, and
   // every carrier after that one must still find its own winner.
   function automatic void add_release(int c);
     int k;
     int second;
+    int third;
     if (file_carriers - c < RELEASE_CARRIERS) fatal("the link_release case has too few carriers");
     release_first = n_sched;
     second = release_first + RELEASE_SECOND;
+    third = release_first + RELEASE_THIRD;
     for (int i = 0; i < RELEASE_CARRIERS; i++) void'(add_carrier(c + i));
     s_custom_cfg[release_first] = 1'b1;
     s_start_hold[release_first] = 1'b1;
     s_start_hold[second] = 1'b1;
+    s_start_hold[third] = 1'b1;
 
     // First group: link 1 lacks the last flag on its carrier 1's last despread beat, and every
     // link offers two beats with neither flag right after that beat. Link 0's flags end the pass
@@ -2335,9 +2387,32 @@ module cid_tb;
     s_framing_odd[k] = 1'b1;
     s_check_result[k] = 1'b0;
     s_note[k] = "second group's carrier 1, link 0's last flag one beat early";
-    for (int i = 2; i < RELEASE_CARRIERS - RELEASE_SECOND; i++)
+    for (int i = 2; i < RELEASE_THIRD - RELEASE_SECOND; i++)
       s_note[second + i] = $sformatf("second group's carrier %0d, after link 0 ended a despread pass one beat early",
                                      i);
+
+    // Third group: links 1 to 3 lack the last flag on the last despread beat of its carriers 1 and
+    // 2, and every link offers the next first beat right behind that beat. Links 1 to 3 take it
+    // before link 0's last beat is released, and must keep it. The case gives these carriers one
+    // configuration, so no update holds back a first beat.
+    for (int i = 1; i <= 2; i++) begin
+      k = third + i;
+      add_override(k, 'b1110, s_passes[k] - 1, s_len[k] - 1, -1, 0, EV_LINK);
+      s_framing_odd[k] = 1'b1;
+    end
+    s_first_inside[third + 2] = 1'b1;
+    s_first_inside[third + 3] = 1'b1;
+
+    // link 2 late, to take carrier 3's first beat in the cycle of the release
+    k = third + 2;
+    add_late(k, RELEASE_LATE_LINK, s_passes[k] - 1, s_len[k] - 1, RELEASE_LATE);
+
+    s_note[third + 1] = "third group's carrier 1, links 1 to 3 without the last flag on its last despread beat";
+    s_note[third + 2] = $sformatf("third group's carrier 2, first beat in the skid tails, links 1 to 3 without the last flag and link %0d late on it",
+                                  RELEASE_LATE_LINK);
+    s_note[third + 3] = $sformatf("third group's carrier 3, first beat in the skid tails of the other links and taken by link %0d at the release",
+                                  RELEASE_LATE_LINK);
+    s_note[third + 4] = "third group's carrier 4, after both faulted passes";
   endfunction
 
   function automatic void plan_switch_reads();
@@ -2437,7 +2512,8 @@ module cid_tb;
       int t [4];
       int first;
       for (int l = 0; l < 4; l++)
-        t[l] = late_pass[i] == s_passes[k] - 1 ? desp_t[k][l] : last_acq_t[k][l];
+        if (late_pass[i] != s_passes[k] - 1) t[l] = last_acq_t[k][l];
+        else t[l] = late_beat[i] == 0 ? desp_t[k][l] : end_t[k][l];
       first = t[0];
       for (int l = 1; l < 4; l++) if (t[l] < first) first = t[l];
       check(t[late_link[i]] == max_of(t) && max_of(t) > first,
