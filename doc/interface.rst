@@ -67,13 +67,17 @@ beat ``smpN_ready`` stays low until 10 edges after the sequencer raises
 pass's first beat 11 edges after ``ctl_start``. If the link's skid still holds
 a beat flagged last at that edge, it stays closed until the next pass. A link
 that takes a first beat while no pass is open stops the same way until pass
-0's set-up. A carrier ends when link 0's last beat of the despread pass is
-released. Every link is ready again from the cycle after that release, and
-discards beats until its own next first beat, which it keeps: a beat that it
-still holds behind the released one, one that it takes in the cycle of the
-release, and every later one. A link whose last flag disagrees with link
-0's is ready again as soon as that beat is released. Each link takes a pass's last beat in its own cycle, and the status
-field ``switch_cycles`` counts from the last of the four.
+0's set-up. A link whose last flag disagrees with link 0's is ready again as
+soon as that beat is released.
+
+A carrier ends when link 0's last beat of the despread pass is released. In
+that edge each link drops the beat that it still holds behind the released
+one, or takes in the same cycle, unless that beat is a first beat. A link
+left with a first beat keeps it and stops until pass 0's set-up. Every other
+link is ready again from the cycle after the release, and discards beats
+until its own next first beat, which it keeps. Each link takes a pass's last
+beat in its own cycle, and the status field ``switch_cycles`` counts from
+the last of the four.
 
 Result
 ------

@@ -463,11 +463,13 @@ carrier started, since a link stops after the first beat, and that link stays
 closed until the beat has left and pass 1 is set up. The release of link 0's
 last beat of the despread pass ends the carrier on every link. In that edge
 each link drops the beat that it holds behind the released one, or takes
-along with it, unless that beat is a first beat. Every link then opens and
-discards beats until its own next first beat, and each beat dropped or
-discarded this way sets ``frame_err``. A first flag closes a link only while no pass is open,
-and a link whose last flag disagrees with link 0's opens again as soon as
-that beat is released, so that no flag error can stop the links.
+along with it, unless that beat is a first beat. A link left with a first
+beat stays closed until pass 0's set-up. Every other link opens and discards
+beats until its own next first beat, and each beat dropped or discarded this
+way sets ``frame_err``. A first flag closes a link only while no pass is open
+or at that release, and a link whose last flag disagrees with link 0's opens
+again as soon as that beat is released, so that no flag error can stop the
+links.
 
 The context switch is counted at the links, in edges, from the edge in which
 the last of the four links takes the last acquisition beat to the edge in

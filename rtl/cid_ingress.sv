@@ -246,7 +246,9 @@ module cid_ingress (
         quiet <= 1'b1;
       end else begin
         count <= count + {1'b0, keep} - {1'b0, pop} - {1'b0, drop_tail};
-        held <= (held & ~release_hold) | (keep & (smp_last[link] | (smp_first[link] & ~pass_open)));
+        // A first beat kept at the release stops the link until pass 0's set-up, as one taken while no
+        // pass is open does.
+        held <= (held & ~release_hold) | (keep & (smp_last[link] | (smp_first[link] & ~pass_open))) | (carrier_done & first_remains);
         despread_wait <= (despread_wait & ~keep) | (reopen & despread_pass);
 
         // After a despread pass every link drops beats until the next
