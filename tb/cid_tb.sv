@@ -238,7 +238,6 @@ module cid_tb;
   bit          s_idle_hold    [SCHED_MAX];
   bit          s_idle_start   [SCHED_MAX];
   bit          s_framing_odd  [SCHED_MAX];
-  bit          s_first_inside [SCHED_MAX];
   string       s_note         [SCHED_MAX];
 
   // flag changes on single beats
@@ -459,7 +458,6 @@ module cid_tb;
     s_idle_hold[k] = 1'b0;
     s_idle_start[k] = 1'b0;
     s_framing_odd[k] = 1'b0;
-    s_first_inside[k] = 1'b0;
     s_note[k] = "";
     switch_read_done[k] = 1'b0;
     switch_seen[k] = 1'b0;
@@ -638,11 +636,11 @@ module cid_tb;
   endfunction
 
   // A link takes no beat of a pass before that pass's set-up, which follows the beat ahead on all
-  // four links. A link that took the carrier's first beat while the despread pass ahead was still
-  // open is not stopped by it, and takes the second beat before pass 0's set-up as well.
+  // four links. Where the links end a pass of the carrier apart on its flags, the beat ahead of a
+  // later pass is not defined, so only pass 0 is checked.
   function automatic void check_opening(int k, int l, int p);
     int latest = -1;
-    if (s_framing_odd[k] || s_passes[k] > PASS_MAX || (p == 0 && s_first_inside[k])) return;
+    if ((s_framing_odd[k] && p > 0) || s_passes[k] > PASS_MAX) return;
     for (int i = 0; i < 4; i++) begin
       if (close_t[k][i][p] < 0) begin
         void'(check_quiet(1'b0, $sformatf("link %0d took carrier %0d pass %0d before link %0d took the beat ahead",
@@ -2393,15 +2391,13 @@ module cid_tb;
 
     // Third group: links 1 to 3 lack the last flag on the last despread beat of its carriers 1 and
     // 2, and every link offers the next first beat right behind that beat. Links 1 to 3 take it
-    // before link 0's last beat is released, and must keep it. The case gives these carriers one
-    // configuration, so no update holds back a first beat.
+    // before link 0's last beat is released, and must keep it and stop until pass 0's set-up. The
+    // case gives these carriers one configuration, so no update holds back a first beat.
     for (int i = 1; i <= 2; i++) begin
       k = third + i;
       add_override(k, 'b1110, s_passes[k] - 1, s_len[k] - 1, -1, 0, EV_LINK);
       s_framing_odd[k] = 1'b1;
     end
-    s_first_inside[third + 2] = 1'b1;
-    s_first_inside[third + 3] = 1'b1;
 
     // link 2 late, to take carrier 3's first beat in the cycle of the release
     k = third + 2;
