@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # Targets
@@ -16,14 +17,18 @@ KEEPOUT_WIDTH = 0.15
 KEEPOUT_HEIGHT = 0.20
 
 # Growth of the counted cell area from synthesis to the routed database (scan flops, clock trees, repair
-# buffers, antenna cells), measured on the layout of run 33, the first with the layout timed on sign-off's
-# wires and with release 1.3's clock gates: slice 354,878 to 394,160 um2, the top's own logic 833,474 to
-# 1,095,927 um2 (run 10 had 1.1224 and 1.2350, which put run 33's top at 53.1%). The outline is sized for
-# the final area, so that the routed design lands on the utilization targets. In run 34 the slice grew by
-# 1.1306 (401,230 um2) and landed at 59.0%. An outline for that growth would pass the slice's die-area
-# ceiling of 696,000 um2, so the slice takes the widest outline under it (1164.96 x 597.24 um).
+# buffers, antenna cells). The outline is sized for the final area, so that the routed design lands on the
+# utilization targets. The slice grew by 1.1306 in run 34 (354,878 to 401,230 um2) and landed at 59.0%. An
+# outline for that growth would pass the slice's die-area ceiling of 696,000 um2, so the slice takes the
+# widest outline under it (1164.96 x 597.24 um). The top's own logic grew by 1.2928 in run 36 (measured
+# from its 51.6% in the outline planned at 1.3149 from run 33), and 1.3149 had put run 36's outline
+# 494 um2 over the top's ceiling.
 SLICE_GROWTH = 1.1150
-TOP_GROWTH = 1.3149
+TOP_GROWTH = 1.2928
+
+# Die-area goals of the sign-off limits. An outline outside them would fail sign-off only after the whole
+# layout, so the plan stops on it.
+LIMITS = Path(__file__).resolve().parent.parent / "signoff"
 
 # Grid of the kit (um)
 SITE_WIDTH = 0.48
@@ -291,6 +296,15 @@ def plan(slice_area, top_area, sizes):
     core_box = result["slice"]["core"]
     result["slice"]["utilization"] = slice_area / ((core_box[2] - core_box[0]) * (core_box[3] - core_box[1]))
     return result
+
+
+def die_area_goal(level):
+    with open(LIMITS / f"{level}.limits.toml", "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return goal.get("min", 0.0), goal.get("max", math.inf)
+    sys.exit(f"floorplan: no die_area_um2 goal in {level}.limits.toml")
 
 
 def tcl_box(box):
@@ -562,6 +576,12 @@ def main():
         "sram": sram_area,
     }
     result["growth"] = {"slice": SLICE_GROWTH, "top": TOP_GROWTH}
+    for level, box in (("cid_slice", result["slice"]["die"]), ("cid_top", result["die"])):
+        low, high = die_area_goal(level)
+        area = box[2] * box[3]
+        if not low <= area <= high:
+            sys.exit(f"floorplan: the {level} outline {box[2]:.2f} x {box[3]:.2f} um ({area:.0f} um2) lies outside "
+                     f"its die-area goal of {low:.0f} to {high:.0f} um2")
     result["targets"] = {"slice_utilization": SLICE_UTILIZATION, "top_utilization": TOP_UTILIZATION,
                          "keepout_width": KEEPOUT_WIDTH, "keepout_height": KEEPOUT_HEIGHT,
                          "slice_channel_max": SLICE_CHANNEL, "aspect": DIE_ASPECT}
