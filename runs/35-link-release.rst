@@ -1,6 +1,6 @@
-======================================================
-35 and 36: sample links at the end of a despread pass
-======================================================
+=============================================================
+35 to 37: sample links at the end of a despread pass
+=============================================================
 
 The links' receiver kept beats that belonged to no carrier. The interface
 specification (Sample links) ends a carrier at the release of link 0's last
@@ -148,3 +148,31 @@ now stops until pass 0's set-up, as a link that takes a first beat while no
 pass is open does, and the bench's check on the opening of each pass covers
 those carriers too. Run 35's layout predates this change, so the top was
 laid out again in run 36.
+
+Run 36 (57a2908)
+================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clone of 57a2908 (the
+receiver of 7d6b884, the bench of 591cf0a), with an empty build folder:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cid_slice (not signed off): 27 passed; open: goals
+   SIGNOFF FAIL cid_top (not signed off): 28 passed; failed: goals; open: levels
+     fail die_area_um2/max: 8.4405e+06 (at most 8.44e+06)
+     setup +0.806 ns, hold +0.093 ns, power 144.59 mW, utilization 51.6%
+   flat timing: PASS
+   largest excess of the views over flat: -4.9 ps (func slow hold u_slice2/dmp1_idx[4])
+   BOUNDARY PASS
+
+The slice stays open while its power goal is pending, and the top's
+``levels`` check reads that as open. The top's outline passed its die-area
+ceiling by 494 um2: the mended ingress synthesized 0.4% larger (37,610
+counted cells against 36,866), and the plan still sized the top for run 33's
+growth of 1.3149, under which run 35's and run 36's tops landed at 51.4% and
+51.6%. The growth measured here is 1.2928, which gives 3302.40 x 2540.16 um
+(8,388,624 um2) at a planned 52.1%. The plan now also reads both levels'
+die-area goals from the sign-off limits and stops on an outline outside
+them, so such a miss shows in seconds (3b1b1bb; on run 36's netlists with the
+old growth it stops with ``the cid_top outline 3312.96 x 2547.72 um
+(8440494 um2) lies outside its die-area goal``).

@@ -403,3 +403,23 @@ fixes.
      - -
      - 401,230 (slice), 1,081,100 (top cells)
      - 144.35 top with slices, 24.03 slice
+   * - 35
+     - both
+     - sample links mended at the end of a despread pass, top laid out anew (no ECO), slice outline at the widest under its die-area ceiling, views' guard band 10 ps (53844a2): every check passed but record (and the top's levels, which reads the slice's report); slice power goal open (pending); flat timing and boundary PASS; its top predates the receiver change of 7d6b884
+     - +0.455 top, +0.200 slice
+     - 0
+     - +0.082 top, +0.083 slice
+     - 0
+     - 0
+     - 401,760 (slice), 1,052,500 (top cells)
+     - 144.22 top with slices, 24.18 slice
+   * - 36
+     - both
+     - receiver keeps a first beat at the end of a carrier and stops until pass 0's set-up (7d6b884), third link-release group in the bench (57a2908): slice open on its pending power goal, top failed its die-area goal by 494 um2 (outline from run 33's growth); flat timing and boundary PASS
+     - +0.806 top, +0.200 slice
+     - 0
+     - +0.093 top, +0.083 slice
+     - 0
+     - 0
+     - 401,759 (slice), 1,077,300 (top cells)
+     - 144.59 top with slices, 24.18 slice
