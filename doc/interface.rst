@@ -300,7 +300,7 @@ Slice node (28 bits)
    * - 25:16
      - ``code_seed``
      - 1023
-     - G2 start value: bit i of ``code_seed`` is ``r2[i+1]``
+     - G2 start value (block specification, Code generator)
    * - 27:26
      - ``slice_id``
      - (capture only)

@@ -106,7 +106,8 @@ Fibonacci registers ``r1`` and ``r2`` (bits ``r[1]`` to ``r[10]``) shift
 
 * G1: feedback ``r1[3] ^ r1[10]``, start value all ones.
 * G2: feedback ``r2[2] ^ r2[3] ^ r2[6] ^ r2[8] ^ r2[9] ^ r2[10]``, start
-  value ``code_seed`` (a seed of zero is taken as all ones).
+  value ``code_seed``, bit i of ``code_seed`` in ``r2[i+1]`` (a seed of zero
+  is taken as all ones).
 
 Chip ``c[i]`` for ``i`` from 0 to 1,022 is ``r1[10] ^ r2[10]`` after ``i``
 shifts from the start values. Chip 1,023 is 0, and the registers do not shift
