@@ -1,8 +1,9 @@
-# Setup ECO on the routed database
+# Slew and setup ECO on the routed database
 #
-# With extracted wires, the cells on paths that miss the margin are resized, the nets whose pins changed or
-# moved lose their wires and are routed again, and the result replaces 5_2_route.odb, so that filling and
-# the final stage run on it. Sizing, pin swaps and buffers leave the other wires as they are.
+# With extracted wires, nets near a slew or capacitance limit are buffered and cells on paths that miss the
+# setup margin are resized, the nets whose pins changed or moved lose their wires and are routed again, and
+# the result replaces 5_2_route.odb, so that filling and the final stage run on it. Sizing, pin swaps and
+# buffers leave the other wires as they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -24,11 +25,6 @@ proc cid_report {label} {
 cid_extract $spef
 cid_report before
 
-if {[sta::worst_slack -max] >= $margin} {
-    puts "eco: every endpoint meets the setup margin of $margin ns; the routed database stays as it is"
-    exit
-}
-
 # Masters and places before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -37,11 +33,21 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $margin -sequence "size swap buffer" -verbose
-detailed_placement
-check_placement
+
+# Slew and capacitance within 10% of each limit. Sign-off read 2.523 ns at a port buffer of run 37's top
+# where this extraction read 2.44 ns, against the limit of 2.507 ns, at the end of a 2.3 mm wire that the
+# earlier stages had repaired on their estimates.
+repair_design -slew_margin 10 -cap_margin 10
+
+if {[sta::worst_slack -max] < $margin} {
+    repair_timing -setup -setup_margin $margin -sequence "size swap buffer" -verbose
+} else {
+    puts "eco: every endpoint meets the setup margin of $margin ns"
+}
 
 # Every net on a cell that changed master or place is routed again
+detailed_placement
+check_placement
 set nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -52,6 +58,10 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set nets [$net getName] $net
     }
+}
+if {[dict size $nets] == 0} {
+    puts "eco: no cell changed; the routed database stays as it is"
+    exit
 }
 puts "eco: [dict size $nets] nets to route again"
 dict for {name net} $nets {
@@ -78,4 +88,5 @@ if {![design_is_routed]} {
 
 cid_extract $spef
 cid_report after
+report_check_types -max_slew -max_capacitance -violators
 write_db $::env(RESULTS_DIR)/5_2_route.odb
