@@ -119,7 +119,8 @@ class Balanced:
     inverted moves them all one way and does not turn the frame into its complement. A Q part of
     64, -32 and -32 times tilt turns the winner sum a few degrees off the I axis, so the carrier
     phase lands a few table steps above 0 and not on the turn of 180 degrees, and it cancels in
-    every symbol.
+    every symbol. With axis "q" the two parts trade places, the carrier phase lands a few table
+    steps below 90 degrees, and the changed dumps are the Q dumps.
     """
     ident: int
     seed: int
@@ -133,6 +134,7 @@ class Balanced:
     tilt: int = 1
     soft_shift: int = 0
     dump_bits: tuple = (2, 15)
+    axis: str = "i"
     check: str = "balanced"
 
 
@@ -581,8 +583,20 @@ def build_cases():
         carrier(ident(), 925, tau=20, winner_slice=1, theta=350.0, length=52, **shared),
     ])
 
+    # symbol sums of small differences on Q, in slice 3 at an odd phase, drawn last
+    q_dumps = Case("q_dumps", "One carrier for the inverted run, read after that run's own case. "
+                   "It sits in slice 3 at phase 21, so its dumps leave on the slice's second dump "
+                   "port, and has three windows per symbol whose Q sums are b + c plus or minus 2, "
+                   "-b and -c, with b and c from 128 to 959, and whose I sums cancel. The carrier "
+                   "phase lands a few table steps below 90 degrees. Every window is strong in the "
+                   "acquisition while each symbol sums to 2 or -2 on Q, so any bit from 1 to 15 "
+                   "of the winner's Q dumps held at 0 or 1, or inverted, breaks the frame.", [
+        Balanced(ident(), seed=608, code_seed=0x2E7, steps=(3000, -9000, 20000, 0),
+                 phase_count=32, winner_slice=3, tau=21, margin=2, dump_bits=(1, 15), axis="q"),
+    ])
+
     return [workload, switch_worst, short_passes, full_scale, errors, inverted, reset, config,
-            link_release]
+            link_release, q_dumps]
 
 
 def choose_soft_shift(config, transmission, lanes):
@@ -790,21 +804,27 @@ def balanced_transmission(entry):
     c = rng.integers(entry.parts[0], entry.parts[1] + 1, cid.FRAME_SYMBOLS)
     sums_i = np.stack([b + c + entry.margin * signs, -b, -c], axis=1)
     sums_q = np.tile(np.array([64, -32, -32]) * entry.tilt, (cid.FRAME_SYMBOLS, 1))
+    if entry.axis == "q":
+        sums_i, sums_q = sums_q, sums_i
     snapshot = window_samples(sums_i.reshape(-1), sums_q.reshape(-1), entry.code_seed, entry.tau,
                               rng)
     return sig.Transmission(snapshot, frame, coded)
 
 
-def changed_dump_decodes(config, transmission, result, bit, change):
-    """Whether the frame still decodes with one bit of the winner's I dumps held at 0 or 1, or
-    inverted."""
+def changed_dump_decodes(config, transmission, result, bit, change, axis="i"):
+    """Whether the frame still decodes with one bit of the winner's I or Q dumps held at 0 or 1,
+    or inverted."""
     dumps_i, dumps_q = cid.despread(config, transmission.snapshot, result.winner_h)
     mask = 1 << bit
+    dumps = dumps_q if axis == "q" else dumps_i
     if change == "inverted":
-        changed = [cid.wrap(d ^ mask, 16) for d in dumps_i]
+        changed = [cid.wrap(d ^ mask, 16) for d in dumps]
     else:
-        changed = [cid.wrap((d | mask) if change == 1 else (d & ~mask), 16) for d in dumps_i]
-    v_i, v_q = cid.symbol_sums(changed, dumps_q, config.sym_windows)
+        changed = [cid.wrap((d | mask) if change == 1 else (d & ~mask), 16) for d in dumps]
+    if axis == "q":
+        v_i, v_q = cid.symbol_sums(dumps_i, changed, config.sym_windows)
+    else:
+        v_i, v_q = cid.symbol_sums(changed, dumps_q, config.sym_windows)
     soft = cid.soft_values(v_i, v_q, result.phase_index, config.soft_shift)
     bch = cid.bch_decode(cid.bits_to_frame(cid.viterbi(soft).bits))
     return not bch.fail and bch.ident == result.ident
@@ -1137,8 +1157,9 @@ def balanced_problems(entry, config, transmission, result):
     low, high = entry.dump_bits
     for bit in range(low, high + 1):
         for change in (0, 1, "inverted"):
-            if changed_dump_decodes(config, transmission, result, bit, change):
-                problems.append(f"the frame still decodes with bit {bit} of the I dumps {change}")
+            if changed_dump_decodes(config, transmission, result, bit, change, entry.axis):
+                problems.append(f"the frame still decodes with bit {bit} of the "
+                                f"{entry.axis.upper()} dumps {change}")
     return problems
 
 

@@ -37,6 +37,10 @@ module cid_tb;
   // taken at the links. A reset this many cycles after the bench sees that beat lands among them.
   localparam int DUMP_DELAY = 15;
 
+  // The test_clock run's pulse comes a cycle earlier, while slice 0 still offers the window's last
+  // dump and the first has reached the banks' read stage, so every stage between holds a dump.
+  localparam int PULSE_DELAY = 14;
+
   // ring cycles from a ring_cap to a second one that falls after the load but inside the handshake
   localparam int CAP_AGAIN = 4;
 
@@ -2216,7 +2220,7 @@ module cid_tb;
     shadow_model = s_cfg[0];
     target = (cur_n[0] / WINDOW + 2) * WINDOW - int'(s_cfg[0].window_offset);
     while (!all_links_past(0, 0, target)) @(posedge core_clock);
-    repeat (DUMP_DELAY) @(posedge core_clock);
+    repeat (PULSE_DELAY) @(posedge core_clock);
     @(posedge core_clock);
     #(core_period * 0.05);
     ring_rst_n = 1'b0;
@@ -2334,6 +2338,10 @@ module cid_tb;
         add_list('{0, 0});
         s_start_hold[1] = 1'b1;
         exact_clear = 1'b1;
+      end
+      "inverted": begin
+        for (int i = 0; i < file_carriers; i++) void'(add_carrier(i));
+        void'(add_carrier(load_case("q_dumps")));
       end
       "errors": begin
         // the corrected and the failing frames; clean frames decode in every other run
