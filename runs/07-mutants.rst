@@ -131,3 +131,95 @@ equivalent by the sign-off command, and control 20 of 20. Two survive:
   which is held low by ``core_ready`` for the 256-cycle bank clear, and the
   reload now ends only on an apply, not on a request seen. Nothing samples the
   stale value, so no port can differ.
+
+Survivors on the RTL of 57a2908
+===============================
+
+``signoff run signoff/LEVEL.toml --only bench,coverage,mutants -j 4`` on the
+RTL of 57a2908 passed both bars, but three of the top's mutants and four of
+the slice's survived. Each was built by hand in a copy of the RTL and ran
+through all twelve runs in the four-state simulator without a failure. Two
+now fail a run, and five are equivalent at the ports.
+
+Two gained a test:
+
+* Top 30, ``u_slice3.u_dump.pick_q[17]`` stuck at 0. This is bit 1 of the Q
+  value that slice 3 picks for its second dump port, so every odd phase of
+  slice 3 loses bit 1 of its Q lane sum in the despread pass, and the complex
+  square of the acquisition changes below its scaling. Every carrier's
+  symbols were far too strong for a change of 2 LSB. The inverted run now
+  reads the new case ``q_dumps`` after its own. Its carrier wins in slice 3
+  at phase 21, and its Q window sums are ``b + c`` plus or minus 2, ``-b`` and
+  ``-c``, so each symbol sums to 2 or -2 on Q while every window is strong in
+  the acquisition. With the mutant the decoders return ID 0 and the run fails
+  (``carrier 5 result id 0000000000000000 fail 0 (expected id
+  3f74f40938d94a7a fail 0)``).
+* Slice 97, ``u_dump.out_valid`` without its reset. A test-mode reset pulse
+  that finds slice 0 offering a dump leaves both dump ports valid for one
+  edge after the pulse, with index 0 and zero sums. Both select bank 0
+  during its clear, which sets ``xbar_conflict`` and gives bank 0 a latency
+  of 8. The pulse of the ``test_clock`` run came one cycle after slice 0's
+  last dump of the window (eight per port at ``phase_count`` 16). It now
+  comes 14 cycles after the links take the window's last beat, not 15, so
+  slice 0 still holds that dump and the first dump of the window has reached
+  the banks' read stage. The mutant fails the read after the clear
+  (``xbar_conflict set`` and ``bank 0 latency min 8 max 8 before any
+  write``). The bank 6 transport flag without its reset, which only this
+  pulse caught before, is still caught.
+
+The other five change nothing at the ports:
+
+* Top 5, ``u_ring.u_request_sync.stable`` without its reset. The argument
+  for the release build still holds, and is tighter. Since the first stage
+  is reset, the second holds its old value only up to the first edge after
+  the reset. Until then the core reads it only through ``config_pending``,
+  which ``core_ready`` holds low from the reset on because the bank clear
+  starts with it, and through the acknowledge register, which the reset has
+  cleared and which can rise only on ``config_apply``.
+* Top 9, ``u_peak.level1_moved`` stuck at 1. Level 2 of the peak tree then
+  loads in every cycle instead of only in the cycle after level 1 loaded.
+  Level 1 changes only on an edge with ``best_moved`` high, and that edge
+  sets ``level1_moved`` for the next one, so the real level 2 takes every
+  new level 1 value one edge later, as the mutant does. Both flags reset to
+  1, and the zeros that level 2 resets to are those that level 1's reset
+  values give it. Only the power of the level 2 clock changes.
+* Slice 5, ``g_lane[0].u_lane.u_sum_gate.clk`` inverted at the clock pin of
+  lane 26's shadow gate (the core clock under its first name). The argument
+  above holds for the present dump, whose shadows take ``sum_seen`` and load
+  only through their gates. The gate's latch then opens while ``clk`` is
+  high, so the shadow loads on the falling edge inside the cycle in which
+  ``window_close`` is high, half a cycle early. The lane sum and
+  ``window_close`` are the same at both edges. The serializer reads lane 26
+  (pair 13) 2 to 17 edges after ``window_close`` rises, and the next close is
+  at least 32 cycles later.
+* Slice 29, ``u_input.y_valid`` without its reset (line 121 now). The
+  argument above holds. ``y_i``, ``y_q`` and ``y_end`` are still reset, so a
+  stale valid puts a zero into the lanes with ``z_end`` low, and the one chip
+  that the code generator steps is reloaded by the next arm step.
+* Slice 90, ``u_input.start_q`` without its reset. In functional use the
+  reset synchronizer holds the slice in reset for two edges in which
+  ``start_q`` takes ``ctl_start``, which the sequencer's reset holds low, and
+  ``setup_q`` stays reset. Only a test-mode pulse in the cycle after a
+  ``ctl_start`` leaves it high, and it then starts a set-up sequence of its
+  own on registers that the pulse has reset. The jump registers load their
+  reset values again (``work_seed`` 1023), pass 0 takes no jump step, and the
+  arm step loads the window count, the oscillator and the pass fields with
+  the values that they already hold. Only the code generator's registers
+  and taps differ, and the arm step of the next pass loads all of them from
+  the jump registers. That pass starts after the 256-cycle bank clear, and
+  no beat reaches the lanes before its arm step.
+
+With the new bench the draws are the same as before on both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL and bench of 57a2908
+     - Bench of this change, same RTL
+   * - ``cid_top``
+     - 27 of 30, control 20 of 20
+     - 28 of 30, control 20 of 20
+   * - ``cid_slice``
+     - 28 of 30, control 18 of 20
+     - 28 of 30, control 19 of 20
