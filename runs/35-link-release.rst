@@ -1,5 +1,5 @@
 =============================================================
-35 to 37: sample links at the end of a despread pass
+35 to 38: sample links at the end of a despread pass
 =============================================================
 
 The links' receiver kept beats that belonged to no carrier. The interface
@@ -176,3 +176,102 @@ die-area goals from the sign-off limits and stops on an outline outside
 them, so such a miss shows in seconds (3b1b1bb; on run 36's netlists with the
 old growth it stops with ``the cid_top outline 3312.96 x 2547.72 um
 (8440494 um2) lies outside its die-area goal``).
+
+Run 37 (3b1b1bb)
+================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in a clone of 3b1b1bb (the
+bench of 2a2b798, the top's outline from the measured growth), with an empty
+build folder, 67 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN cid_slice (not signed off): 27 passed; open: goals
+   SIGNOFF FAIL cid_top (not signed off): 28 passed; failed: electrical; open: levels
+     fail slew/func/slow_1p08V_125C: 1 pins over; worst scan_out_buffer_11/A 2.523 ns (at most 2.507)
+     setup +0.881 ns, hold +0.077 ns, power 145.15 mW, die area 8,388,600 um2, utilization 52.4%
+   flat timing: PASS
+   largest excess of the views over flat: -4.3 ps (func slow hold u_slice0/dmp0_i[8])
+   BOUNDARY PASS
+
+The top's outline now lands at 52.4% and inside its die-area goal. One slew
+failed: a ``sg13g2_buf_8`` that placement's repair had put after the last
+flop of scan chain 11 drove a 2.3 mm wire, mostly on Metal5 with many short
+jogs, to the port buffer at the south edge. The routed database's own
+extraction read 2.44 ns at that pin, sign-off's 2.523 ns, so neither the
+layout's 20% slew margin on its estimates nor the setup ECO, which looked
+only at setup, caught it. The ECO stage on the routed database now first
+repairs slew and capacitance within 10% of each limit on the extracted
+wires (489c668). On run 37's routed top it adds one buffer on that net and
+brings the pin to 2.05 ns, and it changes nothing in the slice.
+
+Run 38 (489c668)
+================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in run 37's clone after
+pulling 489c668: synthesis and the floorplan were reused by content, and
+every layout stage of both levels was redone. The ECO stage routed three nets
+again in the top and changed nothing in the slice:
+
+.. code-block:: text
+
+   eco before: setup 0.834 ns, hold 0.082 ns, setup TNS 0.000 ns
+   eco: every endpoint meets the setup margin of 0.1 ns
+   eco: 3 nets to route again
+   eco after: setup 0.834 ns, hold 0.082 ns, setup TNS 0.000 ns
+
+   SIGNOFF OPEN cid_slice (not signed off): 27 passed; open: goals
+   SIGNOFF OPEN cid_top (not signed off): 29 passed; open: levels
+     electrical: 0 pins over the slew limit; worst u_slice2/scan_en 0.2529 ns (at most 0.33)
+     setup +0.881 ns, hold +0.077 ns, power 145.15 mW, IR 0.274%, utilization 52.4%
+   check-cid_slice, check-cid_top, scan shift, four-state reset check, latency log: PASS
+   flat timing: PASS
+   largest excess of the views over flat: -4.3 ps (func slow hold u_slice0/dmp0_i[8])
+   BOUNDARY PASS
+   make signoff: every step passed
+
+Its figures are in ``runs/signoff.csv``, and the supply points that it wrote
+for the IR check are committed with them. Every check passes on both levels
+except the slice's power goal, which stays open in ``signoff/pending``, and
+the top's ``levels`` check, which reads that open verdict. The handoff and
+the full-chip checks were not run on this layout.
+
+The bench of 1427151, with the two tests that catch top mutant 30 and slice
+mutant 97 (run 07's record), came after this run. Continuous integration's
+function checks at that commit, on the same RTL:
+
+.. code-block:: text
+
+   cid_slice mutants: 28 of 30 caught, control 19 of 20; lines 99.336%, branches 96.694%
+   cid_top   mutants: 28 of 30 caught (1 others proved equivalent), control 20 of 20; lines 99.075%, branches 97.674%
+   survivors: top 5, 9; slice 5, 29, 90 (argued equivalent at the ports in run 07's record)
+
+Before and after against run 29, the last release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 29
+     - Run 38
+   * - Top setup, hold, ns
+     - +0.106, +0.102 (the ECO'd top)
+     - +0.881, +0.077
+   * - Slice setup, hold, ns
+     - +0.324, +0.059
+     - +0.200, +0.083
+   * - Power, top with slices and slice, mW
+     - 174.33, 25.27
+     - 145.15, 24.18
+   * - Utilization, top and slice
+     - 52.2%, 57.1%
+     - 52.4%, 58.9%
+   * - Die area, top and slice, um2
+     - 8,214,369, 677,896
+     - 8,388,624, 695,761
+   * - Cell area, top and slice, um2
+     - 1,035,901, 379,427
+     - 1,093,160, 401,759
+   * - IR drop, top and slice
+     - 0.265%, 0.034%
+     - 0.274%, 0.037%

@@ -423,3 +423,23 @@ fixes.
      - 0
      - 401,759 (slice), 1,077,300 (top cells)
      - 144.59 top with slices, 24.18 slice
+   * - 37
+     - both
+     - top outline from the measured growth, plan stops outside the die-area goals (3b1b1bb), clean checkout, 67 minutes: slice open on its pending power goal, top failed one slew (2.523 ns against 2.507 at a port buffer after a 2.3 mm wire); flat timing and boundary PASS
+     - +0.881 top, +0.200 slice
+     - 0
+     - +0.077 top, +0.083 slice
+     - 0
+     - 0
+     - 401,759 (slice), 1,093,200 (top cells)
+     - 145.15 top with slices, 24.18 slice
+   * - 38
+     - both
+     - ECO stage repairs slew and capacitance within 10% of each limit on the extracted wires (489c668), in run 37's clone with every layout stage redone: every check passed but the slice's pending power goal and the top's levels check that reads it; flat timing and boundary PASS; figures recorded
+     - +0.881 top, +0.200 slice
+     - 0
+     - +0.077 top, +0.083 slice
+     - 0
+     - 0
+     - 401,759 (slice), 1,093,160 (top cells)
+     - 145.15 top with slices, 24.18 slice

@@ -588,4 +588,24 @@ sources.VSS = [
   ["Metal5", 1077.520, 524.160],
   ["Metal5", 1077.520, 554.400],
   ["Metal5", 1077.520, 584.640],
+  ["Metal5", 1153.120, 10.080],
+  ["Metal5", 1153.120, 40.320],
+  ["Metal5", 1153.120, 70.560],
+  ["Metal5", 1153.120, 100.800],
+  ["Metal5", 1153.120, 131.040],
+  ["Metal5", 1153.120, 161.280],
+  ["Metal5", 1153.120, 191.520],
+  ["Metal5", 1153.120, 221.760],
+  ["Metal5", 1153.120, 252.000],
+  ["Metal5", 1153.120, 282.240],
+  ["Metal5", 1153.120, 312.480],
+  ["Metal5", 1153.120, 342.720],
+  ["Metal5", 1153.120, 372.960],
+  ["Metal5", 1153.120, 403.200],
+  ["Metal5", 1153.120, 433.440],
+  ["Metal5", 1153.120, 463.680],
+  ["Metal5", 1153.120, 493.920],
+  ["Metal5", 1153.120, 524.160],
+  ["Metal5", 1153.120, 554.400],
+  ["Metal5", 1153.120, 584.640],
 ]
