@@ -233,8 +233,22 @@ again in the top and changed nothing in the slice:
 Its figures are in ``runs/signoff.csv``, and the supply points that it wrote
 for the IR check are committed with them. Every check passes on both levels
 except the slice's power goal, which stays open in ``signoff/pending``, and
-the top's ``levels`` check, which reads that open verdict. The handoff and
-the full-chip checks were not run on this layout.
+the top's ``levels`` check, which reads that open verdict.
+
+``make handoff THREADS=8`` and then ``make fullchip-checks
+FULLCHIP_DRC_PARTS=8 THREADS=8`` ran on the same build (1524522):
+
+.. code-block:: text
+
+   sdc check: largest difference from sign-off on its own views: 0.0 ps, tolerance 5.0 ps; 48 passed, 0 failed
+   cid_slice.lef, cid_top.lef: PASS (no pin on a wrong edge, nothing in the keep-out)
+   flat timing: PASS; latency: PASS; BOUNDARY PASS
+   FULL-CHIP DRC PASS: no marker in the design's own layout; 1024 inside the kit's blocks, listed above
+   FULL-CHIP LVS PASS: the layout's netlist matches the hand-off netlists
+   ANTENNA (strict) PASS
+
+The DRC runner exits with 1 because of the 1,024 markers inside the kit's
+Viterbi SRAM layout, which the report lists apart, as in run 20.
 
 The bench of 1427151, with the two tests that catch top mutant 30 and slice
 mutant 97 (run 07's record), came after this run. Continuous integration's
